@@ -1,0 +1,314 @@
+Snoop filter slice: interface
+=============================
+
+The slice is seen from the mesh router of its tile, from the AHB-Lite fabric and from the tester. This document gives everything that can be observed at those ports: the pins, the flit formats, the credit protocol, the coherence behaviour and its timing, the registers, and what each reset does. A testbench written from it alone must be able to predict every output flit, its contents and the cycle in which it appears.
+
+Ports
+-----
+
+Every output is driven by a flip-flop and every input is captured by a flip-flop, except `mesh_rst_n`, `hresetn` and `slice_id`.
+
+===================== ====== ======= ======== =====================================================
+port                  dir    width   clock    use
+===================== ====== ======= ======== =====================================================
+`mesh_clk`            in     1                mesh clock, 850 MHz
+`mesh_rst_n`          in     1       async    mesh reset, low active, synchronized inside
+`hclk`                in     1                fabric clock, 250 MHz, asynchronous to `mesh_clk`
+`hresetn`             in     1       `hclk`   fabric reset, low active, synchronous
+`slice_id`            in     6       static   slice number strap, stable while `mesh_rst_n` is high
+`req_valid`           in     1       mesh     request flit present
+`req_flit`            in     144     mesh     request flit
+`req_credit`          out    1       mesh     one request queue slot returned per cycle high
+`srsp_valid`          in     1       mesh     snoop-response flit present
+`srsp_flit`           in     72      mesh     snoop response or completion acknowledgement
+`srsp_credit`         out    1       mesh     one snoop-response queue slot returned per cycle high
+`snp_valid`           out    1       mesh     snoop flit present
+`snp_flit`            out    144     mesh     snoop flit
+`snp_credit`          in     1       mesh     one snoop credit returned by the router per cycle high
+`cmp_valid`           out    1       mesh     completion flit present
+`cmp_flit`            out    72      mesh     completion flit
+`cmp_credit`          in     1       mesh     one completion credit returned per cycle high
+`ring_in_data`        in     512     mesh     mesh data ring, west side
+`ring_in_side`        in     64      mesh     ring sideband, west side
+`ring_out_data`       out    512     mesh     mesh data ring, east side, two cycles later
+`ring_out_side`       out    64      mesh     ring sideband, east side, two cycles later
+`hsel`                in     1       `hclk`   AHB-Lite slave select
+`haddr`               in     8       `hclk`   byte address within the register space
+`htrans`              in     2       `hclk`   transfer type
+`hwrite`              in     1       `hclk`   write transfer
+`hsize`               in     3       `hclk`   transfer size
+`hready`              in     1       `hclk`   previous transfer on the bus has ended
+`hwdata`              in     32      `hclk`   write data
+`hrdata`              out    32      `hclk`   read data
+`hreadyout`           out    1       `hclk`   transfer done
+`hresp`               out    1       `hclk`   0 OKAY, 1 ERROR
+`err_irq`             out    1       `hclk`   error interrupt, level, high active
+`scan_en`             in     1       test     scan shift enable, 0 in functional mode
+`scan_mode`           in     1       test     scan mode, 0 in functional mode
+`scan_in`             in     16      test     scan chain inputs
+`scan_out`            out    16      test     scan chain outputs, 0 while `scan_mode` is 0
+===================== ====== ======= ======== =====================================================
+
+All mesh channel ports are on the north edge, the ring on the west (in) and east (out) edges, and the rest on the south edge. The integration notes give the pin order.
+
+Mesh channels
+-------------
+
+Flit transfer and credits
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A flit is transferred in every `mesh_clk` cycle in which its valid is high. There is no ready signal, so a sender may only send while it holds a credit. One credit is one slot in the receiver's queue. Each cycle in which a credit output is high returns exactly one credit.
+
+The slice receives on two channels. The request queue and the snoop-response queue each have 8 slots. After the mesh domain leaves reset and its directory initialization is done (see Resets), the slice returns 8 credits on `req_credit` and 8 on `srsp_credit`, one per cycle in 8 consecutive cycles. From then on it returns one credit in the cycle after each flit leaves a queue. A sender must not send more flits than it holds credits. A flit that arrives with no free slot is dropped and counted as a protocol error (`ERR_FLAGS.OVERRUN`).
+
+The slice sends on two channels and starts with no credits after reset. It sends a snoop only while it holds a snoop credit and a completion only while it holds a completion credit. Each counter holds at most 15 credits. A credit pulse that would take a counter past 15 is ignored and logged as `ERR_FLAGS.OVERRUN`.
+
+Flit protection
+^^^^^^^^^^^^^^^
+
+Every flit has a payload (128 bits on the 144-bit channels, 64 bits on the 72-bit channels) followed by one even-parity bit per payload byte. Parity bit i is the XOR of payload bits 8i to 8i+7. Payload bits that are not assigned below are reserved. The slice sends them as 0 and ignores their value on input, although they are still covered by the parity check.
+
+Request flit (`req_flit`)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======== ======= ==============================================
+bits     name    meaning
+======== ======= ==============================================
+3:0      opcode  request kind, see below
+9:4      core    requesting core (0 to 63)
+21:10    tag     requester's transaction tag, returned in the completion
+67:22    line    line address LA[45:0] (physical address bits 51:6)
+127:68           reserved
+143:128  parity  byte parity of bits 127:0
+======== ======= ==============================================
+
+=== =============== ==============================================================
+op  name            meaning
+=== =============== ==============================================================
+0   `RD_SHARED`     read data, a shared copy is enough
+1   `RD_UNIQUE`     read data for writing
+2   `UPGRADE`       the requester holds a shared copy and wants to write
+3   `TAG_RD_SHARED` read the line's allocation tags
+4   `TAG_RD_OWNED`  read the allocation tags for writing
+5   `TAG_RELEASE`   the requester gives up its allocation tags and keeps its data
+6   `EVICT`         the requester has dropped its data and tags
+7-15                reserved
+=== =============== ==============================================================
+
+Snoop-response flit (`srsp_flit`)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======= ====== =================================================
+bits    name   meaning
+======= ====== =================================================
+1:0     kind   1 snoop response, 2 completion acknowledgement, 0 and 3 reserved
+7:2     core   responding core
+12:8    id     the slice's transaction id from the snoop or completion
+63:13          reserved
+71:64   parity byte parity of bits 63:0
+======= ====== =================================================
+
+Snoop flit (`snp_flit`)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+======== ======= ==================================================
+bits     name    meaning
+======== ======= ==================================================
+3:0      kind    snoop kind, see below
+9:4      slice   `slice_id`
+14:10    id      transaction id: request entries 0 to 23, recall entries 24 to 27
+15               reserved
+61:16    line    line address LA[45:0]
+63:62            reserved
+127:64   targets one bit per core, bit c set if core c must respond
+143:128  parity  byte parity of bits 127:0
+======== ======= ==================================================
+
+The mesh delivers a copy of the flit to each core named in `targets`. Every target returns exactly one snoop response with the flit's `id`.
+
+==== =============== ============================================================
+kind name            the target must
+==== =============== ============================================================
+1    `DOWN_DATA`     downgrade its data to shared and keep its allocation tags
+2    `INV_DATA`      drop its data (no tags are cached for the line)
+3    `INV_TAG`       drop its allocation tags and keep its data
+4    `INV_BOTH`      drop its data and its allocation tags
+5    `DOWN_TAG`      downgrade its owned allocation tags to shared
+==== =============== ============================================================
+
+Completion flit (`cmp_flit`)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+======= ========= ====================================================
+bits    name      meaning
+======= ========= ====================================================
+3:0     opcode    the request's opcode
+9:4     core      the requesting core, which the mesh delivers it to
+15:10   slice     `slice_id`
+27:16   tag       the request's tag
+32:28   id        transaction id, to be returned in the acknowledgement
+34:33   data      data state granted: 0 none, 1 exclusive, 2 shared
+36:35   tags      tag state granted: 0 none, 1 shared, 2 owned
+37      error     the request failed and granted nothing
+38      ack       the requester must acknowledge this completion
+63:39             reserved
+71:64   parity    byte parity of bits 63:0
+======= ========= ====================================================
+
+A completion that grants a data or a tag state has `ack` set. The requester must return exactly one completion acknowledgement with the completion's `id`, and the line stays blocked in the slice until it arrives. Completions of `TAG_RELEASE` and `EVICT` and every completion with `error` set grant nothing and need no acknowledgement.
+
+Directory and coherence
+-----------------------
+
+Address map
+^^^^^^^^^^^
+
+A line belongs to the slice whose number is LA[5:0] XOR LA[11:6] XOR LA[17:12] XOR LA[23:18] XOR LA[29:24] XOR LA[35:30] XOR LA[41:36] XOR {00, LA[45:42]}. A request whose line does not belong to `slice_id` is rejected (see Rejected requests). Within the slice, LA[6] selects the bank, LA[14:7] the set within the bank and LA[45:15] is the stored tag.
+
+Entry
+^^^^^
+
+Each directory entry is 64 bits: 57 payload bits and 7 check bits.
+
+======= ============ ========================================================
+bits    field        meaning
+======= ============ ========================================================
+30:0    tag          LA[45:15]
+32:31   data state   0 invalid, 1 exclusive, 2 shared, 3 poisoned
+48:33   sharers      exclusive: owner core in bits 38:33, bits 48:39 zero. Shared: coarse vector, bit g for cores 4g to 4g+3
+50:49   tag state    0 none, 1 shared, 2 owned (3 is never written)
+56:51   tag owner    the core that owns the tags while the tag state is owned, else 0
+63:57   check        SEC-DED check bits
+======= ============ ========================================================
+
+An entry of all zeros is invalid and has correct check bits. The check bits form an extended Hamming code. Number the 63 code positions 1 to 63. Check bit k (k = 0 to 5, entry bit 57+k) sits at position 2^k, and payload bit j (0 to 56) sits at the (j+1)-th position that is not a power of two (payload bit 0 at position 3, bit 1 at 5, bit 2 at 6, bit 3 at 7, bit 4 at 9, and so on). Check bit k is the XOR of every payload bit whose position has bit k set. Entry bit 63 is the XOR of entry bits 62:0. On a read, the syndrome s is the XOR of the positions of all set bits among entry bits 62:0 (a 6-bit value), and p is the XOR of all 64 bits. s = 0 and p = 0 is a clean entry. p = 1 is a correctable error in the bit at position s (entry bit 63 when s = 0). s not 0 with p = 0 is an uncorrectable error.
+
+The holders of an entry are its owner if it is exclusive, and every core of each group whose sharers bit is set if it is shared. The holders are a superset of the cores that hold the line. The cores that may hold the line's tags are the holders, and the tag owner is always among them. In a target mask for a request, the requesting core is always removed.
+
+A way hits when its data state is exclusive or shared and its tag equals LA[45:15]. An invalid or poisoned way never hits.
+
+Request outcomes
+^^^^^^^^^^^^^^^^
+
+R is the requesting core, O the exclusive owner, T the tag owner, and g(c) = c / 4 the group of core c. "Completion" without a note means that the completion is sent in the same pass, and "after responses" that a snoop is sent in the pass and the completion follows the last response (see Timing). A grant is the requester's new state. A miss with no invalid way in the set takes a victim first (see Replacement). A line that is not present and a line whose entry no longer names R are treated alike where the table says "R not a holder".
+
+=============== ===================================== ========================== ================================================= ===========================
+request         entry found                           snoop                      new entry                                         completion grants (data, tags)
+=============== ===================================== ========================== ================================================= ===========================
+`RD_SHARED`     miss                                  none                       exclusive, owner R, tags none                     exclusive, none
+`RD_SHARED`     exclusive, O = R                      none                       unchanged                                         exclusive, none
+`RD_SHARED`     exclusive, O not R                    `DOWN_DATA` to O           shared, bits g(O) and g(R), tag fields unchanged  shared, none, after responses
+`RD_SHARED`     shared                                none                       bit g(R) added                                    shared, none
+`RD_UNIQUE`     miss                                  none                       exclusive, owner R, tags none                     exclusive, none
+`RD_UNIQUE`     exclusive, O = R                      none                       unchanged                                         exclusive, none
+`RD_UNIQUE`     exclusive, O not R                    inv to O                   exclusive, owner R, tags none                     exclusive, none, after responses
+`RD_UNIQUE`     shared                                inv to holders except R    exclusive, owner R, tags none                     exclusive, none, after responses
+`UPGRADE`       any                                   as `RD_UNIQUE`             as `RD_UNIQUE`                                    as `RD_UNIQUE`
+`TAG_RD_SHARED` R not a holder                        none                       unchanged                                         error
+`TAG_RD_SHARED` R holder, tags none or shared         none                       tags shared                                       d(R), shared
+`TAG_RD_SHARED` R holder, tags owned, T = R           none                       unchanged                                         d(R), owned
+`TAG_RD_SHARED` R holder, tags owned, T not R         `DOWN_TAG` to T            tags shared, tag owner 0                          d(R), shared, after responses
+`TAG_RD_OWNED`  R not a holder                        none                       unchanged                                         error
+`TAG_RD_OWNED`  R holder, tags none                   none                       tags owned, T = R                                 d(R), owned
+`TAG_RD_OWNED`  R holder, tags shared                 `INV_TAG` to holders exc. R tags owned, T = R                                d(R), owned, after responses
+`TAG_RD_OWNED`  R holder, tags owned, T = R           none                       unchanged                                         d(R), owned
+`TAG_RD_OWNED`  R holder, tags owned, T not R         `INV_TAG` to T             T = R                                             d(R), owned, after responses
+`TAG_RELEASE`   tags owned, T = R                     none                       tags none, tag owner 0                            completion, no grant
+`TAG_RELEASE`   any other                             none                       unchanged                                         completion, no grant
+`EVICT`         exclusive, O = R                      none                       invalid (all zero)                                completion, no grant
+`EVICT`         shared, tags owned, T = R             none                       tags none, tag owner 0                            completion, no grant
+`EVICT`         any other                             none                       unchanged                                         completion, no grant
+=============== ===================================== ========================== ================================================= ===========================
+
+d(R) is exclusive if the entry is exclusive and shared if it is shared. "inv" is `INV_DATA` when the tag state is none and `INV_BOTH` otherwise. In a shared entry the holders are the whole groups, so an invalidation of a shared entry always has at least one target. A miss of `TAG_RD_SHARED`, `TAG_RD_OWNED`, `TAG_RELEASE` or `EVICT` allocates nothing and writes nothing new.
+
+When a request hits a way whose entry the table leaves unchanged, the row is still written back with the same value.
+
+Poisoned ways and errors
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every miss (of any request kind) in a set that holds a poisoned way completes with `error` set, grants nothing and changes nothing, because the lost line may be the one requested. A hit in another way of that set is served normally.
+
+ECC is checked on all eight ways in every pass.
+
+- A correctable error in any way: the pass writes the corrected row (and poisons any uncorrectable way), changes no state, sends nothing, logs the error and replays the request once.
+- On that replay, a correctable error is handled as uncorrectable.
+- An uncorrectable way is written as poisoned: data state 3, the other payload bits as read, and fresh check bits. The error is logged. The request is then served in the same pass with that way poisoned.
+- A pass with both kinds poisons first and then replays, as for a correctable error.
+
+Rejected requests
+^^^^^^^^^^^^^^^^^
+
+A request flit with a parity error, a reserved opcode or a line that belongs to another slice is rejected. It takes a transaction entry, does no lookup and matches no line, and its entry sends a completion with `error` set, the flit's opcode, core and tag, and no grant. The reason is logged (`ERR_FLAGS`).
+
+A snoop-response flit with a parity error, a reserved kind, or an id that is not waiting for that kind of flit is dropped and logged as `ERR_FLAGS.UNEXPECTED`.
+
+Replacement
+^^^^^^^^^^^
+
+A miss that allocates (`RD_SHARED`, `RD_UNIQUE`, `UPGRADE`) takes the lowest-numbered invalid way. If no way is invalid, the set is full and a victim way is chosen among the ways that are not poisoned, whose line has no open transaction (a request entry in any state, or a recall entry), and which are not the line of a request in the conflict stage for the same bank in that cycle. Exclusive ways are preferred to shared ways. Within the preferred class, the first eligible way at or after the bank's replacement pointer (counting upwards and wrapping from 7 to 0) is taken, and the pointer then moves to the way after it. The pointer of each bank is 0 after reset and moves only when a victim is taken.
+
+The victim's line and holders move to a free recall entry, which sends `INV_BOTH` to every holder of the victim (the requester is not removed) and blocks the victim's line until every response has arrived. The request is then served in the victim's way as a miss. If every way is busy, or no recall entry is free, the pass writes nothing and sends nothing, and the request waits until any transaction or recall ends and is then replayed.
+
+Ordering
+--------
+
+Requests on one line are served one at a time, in the order in which they were accepted at the request port. A request that arrives while an earlier transaction or a recall on the same line is open waits behind the youngest of them and is replayed when that one ends. A request transaction ends when the slice receives the acknowledgement of its completion, or, when its completion needs none, when the completion is queued for sending. A recall ends with its last snoop response.
+
+Requests on different lines are independent. Their completions and snoops can leave in any order that the timing rules below give, and no order is promised between the snoop channel and the completion channel. Snoop responses from different targets may arrive in any order. Responses and acknowledgements are counted, never ordered.
+
+Two requests from different cores that meet on one line are served in acceptance order. The first one's snoops and completion follow from the entry as the table gives it, and the second is looked up only after the first has ended (after its acknowledgement where one is needed), so it sees the entry that the first wrote. This covers lock hand-off on a line.
+
+Timing
+------
+
+The cycle in which a request flit is presented with `req_valid` high is cycle 0. With no contention (an idle slice, credits available), the first snoop or completion flit of the request is presented in cycle 6. Where a pass sends a snoop, the snoop is presented in cycle 6 and the completion follows the last snoop response. A rejected request's completion is presented in cycle 3. The plan gives the full cycle rules of the pipeline (stage order, bank and set holds, egress reservations, replay priority), and the reference model in model/ follows them.
+
+A completion that waits for snoop responses is presented at the earliest three cycles after the last response was presented: the response is queued, taken from the queue in the next cycle, and the completion is then sent from its transaction entry.
+
+Mesh data ring
+--------------
+
+`ring_out_data` and `ring_out_side` give the values that `ring_in_data` and `ring_in_side` had two `mesh_clk` cycles earlier. The ring stages have no reset and keep passing the ring through a reset of the slice.
+
+Registers
+---------
+
+The register block is an AHB-Lite slave on `hclk`, with 32-bit registers at word addresses. Only 32-bit transfers (`hsize` = 2, `haddr[1:0]` = 0) are accepted. Any other size or alignment, and an address with no register, ends with a two-cycle ERROR response and has no effect. A transfer is taken when `hsel`, `hready` and `htrans[1]` are high. Registers marked mesh live in the mesh domain and are reached over a handshake, so an access to them inserts wait states (`hreadyout` low) for about 4 `hclk` cycles. While the mesh domain is in reset or initializing, an access to a mesh register ends with an ERROR response.
+
+======= ============== ====== ========= ===============================================================
+address name           domain access    fields
+======= ============== ====== ========= ===============================================================
+0x00    `CTRL`         fabric RW        [0] `IRQ_EN` error interrupt enable (reset 0)
+0x04    `STATUS`       fabric RO        [0] `MESH_READY` mesh domain out of reset and initialized, [1] `ERR_PENDING` any sticky error flag set, [2] `INJECT_ARMED`, [3] `ENTRY_BUSY`
+0x08    `ERR_FLAGS`    mesh   RW1C      [0] `CE` corrected ECC error, [1] `UE` uncorrectable ECC error (way poisoned), [2] `REQ_PARITY`, [3] `REQ_OPCODE`, [4] `REQ_SLICE` misrouted request, [5] `UNEXPECTED` response, [6] `OVERRUN` queue or credit overrun, [7] `POISON_MISS` a miss completed with error in a poisoned set
+0x0C    `ERR_COUNT`    mesh   RO, W clr [15:0] passes with a corrected error, [31:16] passes with an uncorrectable error, each saturating at 0xFFFF. Any write clears both
+0x10    `ERR_FIRST`    mesh   RO, W clr [0] valid, [1] overflow (a later error arrived while valid), [4:2] flag number of the first error, [5] bank, [13:6] set, [16:14] way (ECC errors, else 0). Any write clears it
+0x14    `REQ_COUNT`    mesh   RO, W clr requests accepted since reset or the last write
+0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm; reads 1 until the injection is done), [1] bank, [2] two bits, [9:3] bit position p within the 128-bit row
+0x1C    `ENTRY_ADDR`   fabric RW        [0] bank, [8:1] set, [11:9] way
+0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned. `STATUS.ENTRY_BUSY` is 1 until done
+0x24    `ENTRY_LO`     fabric RO        bits 31:0 of the entry as read (before correction)
+0x28    `ENTRY_HI`     fabric RO        bits 63:32 of the entry as read
+0x2C    `ID`           fabric RO        [5:0] `slice_id` as sampled in the fabric domain, [31:16] 0x5346
+======= ============== ====== ========= ===============================================================
+
+Error flags, counters and the first-error record are set in the mesh domain, because the pipeline can raise an error in every cycle and several in one cycle. `ERR_FIRST` records the lowest-numbered flag among the errors of the first cycle in which any error occurs while it is not valid. `err_irq` is high while `CTRL.IRQ_EN` is 1 and any bit of `ERR_FLAGS` is set, seen through a two-flop synchronizer, so it rises a few `hclk` cycles after the error.
+
+Error injection: writing `INJECT` with `ARM` set arms an injection into the next directory write of the chosen bank. That write flips row bit p, and also bit (p + 1) mod 128 when two bits is set. The check bits are computed before the flip, so one flip is a correctable error and two flips in one way are an uncorrectable one at the next read. `ARM` reads 1 until the write has taken place. Writing `INJECT` while armed changes nothing.
+
+Entry access: `ENTRY_CMD` read places the addressed way's 64 bits in `ENTRY_LO` and `ENTRY_HI`. Clear writes an all-zero entry in the addressed way if its data state is poisoned after correction, and leaves the row otherwise. Both pass through the bank's lookup pipeline like a request (taking the bank before any request in the same cycle), send no flit, and hold off request issue in that bank only as a request would. Clear is the only way to remove a poisoned way.
+
+Resets
+------
+
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid`, `srsp_valid`, `snp_credit` and `cmp_credit`, and answers any access to a mesh register with ERROR. `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values, but an armed injection or a pending entry command is dropped. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides.
+
+`hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, an access in flight is abandoned, and a transfer in the first `hclk` cycle after `hresetn` rises is taken normally (a mesh register is then read once the mesh domain answers). The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place.
+
+The ring stages have no reset.
+
+Scan
+----
+
+In scan shift (`scan_mode` = 1, `scan_en` = 1), both clocks run at 10 ns from the tester. There are 16 chains, chain 15 on `hclk` and chains 0 to 14 on `mesh_clk`. The reset synchronizers are not scanned and are bypassed to the reset ports while `scan_mode` is 1. The scan flip-flops have only an inverting output, so a chain inverts the data at every flip-flop. The chain lengths and order are written by the flow with the netlist. While `scan_mode` is 0, every `scan_out` bit is 0 and `scan_en` and `scan_in` have no effect.

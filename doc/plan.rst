@@ -1,0 +1,168 @@
+Snoop filter slice: specification
+=================================
+
+The snoop filter slice tracks which private L2 caches of the 64 cores hold each line of one address-hashed sixty-fourth of physical memory, for the line's data and for its allocation tags. The chip has 64 slices, one per mesh tile. A slice receives requests from the mesh, looks them up in a 4,096-entry directory (8 ways by 512 sets, two banks of 256 sets), sends snoops to the caches that must give up or downgrade a copy, and returns a completion to the requester. It moves no line data. A 576-bit mesh data ring passes through the block with two register stages.
+
+The directory follows the sparse directory of Directory Cache Design for Multi-Core Processor (section 1), with the sharer field of In-depth Analysis of L2-Cache-Based Directory Coherence Protocols (section 3.1.1) used in two ways: an exact owner pointer while one cache holds the line and a coarse vector of 16 groups of four cores once it is shared. What is seen at the ports, the flit formats, the request outcomes and the registers are in the interface document. This document gives the structure, the cycle rules of the pipeline, the clocks, the floorplan and the derivation of the main sizes.
+
+Units
+-----
+
+====================== ===================== ==================================================================
+unit                   module                contents
+====================== ===================== ==================================================================
+mesh ingress           `sf_ingress`          request queue (8 entries of decoded fields), snoop-response queue (8 entries), parity checks, credit return
+conflict and recall    `sf_txn_table`        `TXN_ENTRIES` request entries, `RECALL_ENTRIES` recall entries, line match, wait chains, response counting, deferred completions
+bank arbiter           `sf_arbiter`          single-issue choice among ready entries and entry commands, bank write hold, set interlock, egress reservations
+lookup (two)           `sf_lookup`           four SRAMs of one bank, 8-way tag compare and hit encode, L-stage registers
+state update (two)     `sf_update`           ECC check and correction, data-state and tag-state next state, victim choice, target mask, ECC encode, row merge and write
+egress                 `sf_egress`           snoop queue and completion queue (4 entries each), credit counters, output registers
+register block         `sf_regs`             AHB-Lite slave on `hclk`, mesh-domain error registers and counters, handshakes
+ring stages            `sf_ring`             two register stages for 512 data and 64 sideband bits
+wrappers               `sram_256x128`, `clock_gate`, `sync_2ff`, `reset_sync`, `scan_gate`
+====================== ===================== ==================================================================
+
+`TXN_ENTRIES` is 16 in the plan and may be set from 12 to 24. `RECALL_ENTRIES` is 4.
+
+Directory organization
+----------------------
+
+Bank b holds the sets with LA[6] = b. In each bank, SRAM m (m = 0 to 3) holds ways 2m and 2m+1 of every set of the bank, in row LA[14:7]: way 2m in row bits 63:0 and way 2m+1 in bits 127:64. This set-and-way-to-macro map is part of the hand-off and is the only place where a set and a way meet a macro instance (`u_lookup<b>/u_sram<m>/u_macro`).
+
+The SRAMs have no write mask, so every directory write is a read-modify-write of one 128-bit row. A bank reads at the end of its R stage and writes at the end of W, three cycles later.
+
+Pipeline
+--------
+
+Every request passes the stages below on `mesh_clk`. The stage letter is the suffix of the stage's registers in the RTL.
+
+===== ===== ==========================================================================================
+stage cycle work
+===== ===== ==========================================================================================
+A     0     request flit written into the request queue
+C     1     head of the queue: decode, reject check, line match against the table, entry allocated
+R     2     arbiter issues one entry, drives the four SRAMs of its bank (address captured at the end of R)
+L     3     SRAM read, tag compare of eight ways, hit encode, all eight ways registered
+U     4     ECC check and correction, outcome, victim, next data and tag state, target mask, recall allocation
+W     5     ECC encode, row merge, SRAM write (captured at the end of W), flit into the egress
+\     6     first snoop or completion flit presented
+===== ===== ==========================================================================================
+
+Latency is counted in `mesh_clk` cycles from the cycle in which the request flit is presented (cycle 0) to the first cycle in which a snoop or completion flit of it is presented. The uncontended latency is 6, which is the limit, so no stage may be added. The egress is bypassed when its queue is empty and it holds a credit, and U stays one cycle.
+
+Admission (C)
+^^^^^^^^^^^^^
+
+In each cycle the head of the request queue is taken if a request entry is free (as registered at the start of the cycle). It is given the lowest-numbered free entry and leaves the queue, and its credit is returned in the next cycle. A rejected request (parity, opcode, slice) is written in the send state, with an error completion. Otherwise its line (LA[45:6]) is compared with every open request entry and every open recall entry. An entry that ends in this cycle counts as closed. If a match is found, the new entry waits behind the youngest matching entry (the tail of that line) and becomes the new tail. Otherwise it is written ready and is the tail of its line.
+
+Issue (R)
+^^^^^^^^^
+
+At most one operation is issued in a cycle, to one bank. The candidates are a pending entry command from the register block, then the ready request entries in order of entry number, lowest first. The first candidate that meets all of these is issued:
+
+- its bank holds no operation in W in this cycle (the SRAM cannot read and write on one edge);
+- no operation of its bank with the same set is in L, U or W (set interlock, there is no data bypass);
+- for a request entry only, a snoop slot and a completion slot are free.
+
+Free slots of a queue are its depth (4) less the flits queued at the start of the cycle, less the request operations in L, U and W (each holds one reservation in each queue), less one in the completion queue if a deferred completion is sent in this cycle. W returns the reservation that it does not use by simply not queuing a flit. With requests alternating between the banks, the write of one bank always falls in a cycle in which the other bank issues, so the slice issues one request per cycle.
+
+Lookup (L)
+^^^^^^^^^^
+
+The four SRAMs of the bank return 512 bits. Each way's tag (bits 30:0 of the way) and data state are compared with the request's tag, and the eight hit bits and the raw 512 bits are registered in the bank's way channels. The hit uses the uncorrected entry. A hit in a way with an ECC error is not trusted, because that pass is replayed or the way is poisoned.
+
+Update (U)
+^^^^^^^^^^
+
+U checks all eight ways. It decides the pass outcome in this order:
+
+1. any correctable error: correct the row, poison uncorrectable ways, replay;
+2. else, with the uncorrectable ways taken as poisoned: the request's outcome from the interface document's table, on a hit way, or on a miss: error if the set holds a poisoned way, nothing for a non-allocating miss, the lowest invalid way, or a victim.
+
+A victim is chosen as the interface document gives. The busy test uses the table as registered at the start of U and the line in C of the same bank in that cycle. The recall entry is written at the end of U, the lowest-numbered free one, so it is visible to C from the next cycle. A pass that needs a victim and finds every way busy or no recall entry free is a wait pass.
+
+An entry command in U: a read returns the addressed way's raw 64 bits to the register block. A clear writes the corrected row with the addressed way zeroed, if that way is poisoned after correction, and otherwise writes nothing. An entry command logs no error.
+
+Write (W)
+^^^^^^^^^
+
+W encodes the new entries, merges the row and writes it, except in a wait pass and for an entry read (which write nothing). An armed injection for this bank flips its bit or bits in the written row, after encoding. The pass then queues at most one snoop and at most one completion:
+
+================================ ============================ ===========================================
+pass                             flits queued at W            request entry after W
+================================ ============================ ===========================================
+completion, needs an ack         completion                   waits for the ack
+completion, no ack               completion                   ends (freed)
+snoop                            snoop                        counts responses (mask population)
+victim taken                     completion and recall snoop  as for its own completion
+replay (correctable error)       none                         ready, marked as replayed once
+wait pass                        none                         waits for any end, see below
+================================ ============================ ===========================================
+
+A wait pass makes the entry ready again at the first end of any request transaction or recall after the pass left U. If one ended in the cycle of U or of W, the entry is made ready at once.
+
+Table events
+^^^^^^^^^^^^
+
+One snoop-response flit is taken from the head of its queue in each cycle. A snoop response decrements the count of its entry. When a request entry's count reaches zero, the entry moves to the send state. When a recall entry's count reaches zero, the recall ends. An acknowledgement ends its request entry.
+
+In each cycle the lowest-numbered entry in the send state sends its completion if the completion queue has a free slot (as defined above, before the issue of the same cycle). A completion needing an ack then waits for it. Otherwise the entry ends.
+
+When an entry or recall ends, the entry waiting behind it (at most one) is made ready, and every entry waiting for any end is made ready. Both take effect at the end of the cycle.
+
+Egress
+^^^^^^
+
+Each egress has an output register and a queue of 4. In each cycle in which it holds a credit, the oldest flit (the queue head, else a flit arriving in that cycle) is loaded into the output register and presented in the next cycle, and one credit is spent. When the W flit and a deferred completion arrive in the same cycle, the W flit is older.
+
+Hazards and how they are closed
+-------------------------------
+
+============================================== ==================================================================
+hazard                                         rule
+============================================== ==================================================================
+read and write of one bank on one edge         no issue to a bank while it holds an operation in W
+read of a set whose write is pending           set interlock over L, U and W
+two requests for one line                      match at C, wait chains, one open request per line
+request for a victim line                      victim choice skips open lines and the line in C of the same bank; the recall is visible to C from W
+lost wake-up                                   an entry that ends in the cycle of the match counts as closed; a wait pass sees ends from its U cycle on
+egress overflow                                issue reserves one slot in each queue; a deferred completion needs a free slot
+completion before copies are given up          a pass that snoops sends no completion; it follows the last response
+ECC replay loop                                one replay, then a correctable error counts as uncorrectable
+============================================== ==================================================================
+
+A request whose line matches an open recall cannot reach U: a victim is never an open line, and every later request for it waits at C. The RTL asserts this.
+
+Clocks and resets
+-----------------
+
+=========== ========== =========== ==================
+clock       port       period      uncertainty (setup, hold)
+=========== ========== =========== ==================
+mesh clock  `mesh_clk` 1.176 ns    35 ps, 8 ps
+fabric      `hclk`     4.0 ns      120 ps, 8 ps
+scan shift  both ports 10 ns       as above
+=========== ========== =========== ==================
+
+The two functional clocks are asynchronous. Every crossing goes through a `sync_2ff` two-flop synchronizer, either as a quasi-static value or as the request or acknowledge of a four-phase handshake whose data is held stable while it is sampled. Every crossing has a `set_max_delay` bound of one mesh period (1.176 ns), and the hold check between the clocks is removed.
+
+========================= =============== ======================================================
+crossing                  direction       scheme
+========================= =============== ======================================================
+`CTRL.IRQ_EN`             none            used in the fabric domain only
+mesh register access      fabric to mesh  four-phase handshake, address and write data held
+entry command             fabric to mesh  four-phase handshake, bank, set, way and command held
+injection                 fabric to mesh  four-phase handshake, bank, bits and position held
+error flags (for irq)     mesh to fabric  sticky flags ORed, quasi-static level, `sync_2ff`
+mesh ready                mesh to fabric  level, `sync_2ff`
+mesh reset                mesh to fabric  `reset_sync` on `hclk` resets the fabric end of every handshake
+========================= =============== ======================================================
+
+`mesh_rst_n` is synchronized by `reset_sync` (two flip-flops with asynchronous reset). Every mesh-domain flip-flop except the ring stages resets synchronously from the synchronized reset, because no ASAP7 scan flip-flop has an asynchronous reset. `hresetn` is synchronous and is used directly in the fabric domain. In `shift`, `scan_mode` bypasses each synchronized reset to its port.
+
+Clock gates are instantiated through `clock_gate` on the registers that load under an enable (queue entries, table entries, stage registers of the data path). Its test enable is `scan_en`.
+
+Verification
+------------
+
+The protocol and the pipeline are model-checked in Murphi (`make model`), the reference model in model/ predicts every output flit and its cycle, and the testbench in tb/ compares the RTL with it. The models, their sizes and what they leave out are described in formal/README.rst.
