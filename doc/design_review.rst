@@ -1,0 +1,67 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (tb/sf_tb.sv), and models by their file in formal/.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - X (bank 0) reads at the end of cycle 2 and writes at the end of cycle 5. Z (bank 0, another set) is accepted in cycle 3 and reaches R in cycle 5, so the single-port SRAMs would capture Z's read and X's write on one edge.
+     - high
+     - The arbiter issues nothing to a bank in a cycle in which that bank holds an operation in W, for requests, replays and entry commands alike.
+     - `+test=conflicts` (one bank every third cycle), formal/pipeline.m, RTL assertion on bank read and write
+   * - DR-2
+     - 14 of 16 entries open, filter full: two back-to-back misses both count the one spare entry and the second overwrites its victim without invalidation. Four requests in R to W count one free snoop slot while snoop credits are withheld, so three snoop flits are lost.
+     - high
+     - A separate pool of recall entries, taken at the end of U; a miss that finds none is a wait pass. Admission while any request entry is free. Issue reserves one slot in each egress queue, counting the operations in L, U and W.
+     - `+test=recall` (full filter missing at full rate with snoop credits withheld, table filled by waiters on one line), formal/pipeline.m, RTL assertion on egress overflow
+   * - DR-3
+     - X misses into a full set and picks line V as victim in U in cycle 4. Y for V is in C in cycle 4, sees no recall yet, later misses and is granted V while the old holder's invalidation is unanswered.
+     - high
+     - Victim choice skips every line with an open entry and the line in C of the same bank. The recall entry is written at the end of U, so C matches it from the next cycle. A request can then never reach U with its line matching an open recall, which the RTL asserts.
+     - `+test=recall` (request for the victim line three cycles after the allocating miss), formal/pipeline.m
+   * - DR-4
+     - T on line X ends on its acknowledgement in cycle k. Y for X is in C in cycle k, matches T in the registered table and is chained behind it, and nothing ever wakes Y.
+     - high
+     - An entry that ends in the cycle of the match counts as closed.
+     - `+test=conflicts` (lock hand-off with the next request in C in the acknowledgement cycle), formal/pipeline.m deadlock check
+   * - DR-5
+     - Line L shared by cores 8 and 20, core 40 asks for it unique. The invalidations and the completion leave together, and core 40 can write while core 20 still reads its stale copy. Tag ownership moving has the same fault.
+     - high
+     - A pass that sends a snoop sends no completion. The completion is sent from the transaction entry after the last snoop response.
+     - formal/protocol.m single-writer and tag-owner invariants; the bench's agents check in every run that no completion precedes the last response
+   * - DR-6
+     - A way holding line Y shared by cores 3 and 9 takes a double-bit error. Writing it invalid lets a later read-unique of Y miss and be granted exclusive with no snoop. A stuck bit made every replay see the same correctable error.
+     - high
+     - An uncorrectable way is poisoned, never hits and is never a victim. Every miss in a set with a poisoned way completes with an error and grants nothing. A pass with both kinds poisons first and replays. One replay only; a correctable error on the replay is handled as uncorrectable.
+     - `+test=ecc` (double error in the hit way and in another live way, both kinds in one pass, repeated single error)
+   * - DR-7
+     - A one-event handshake from `mesh_clk` to `hclk` takes about 20 mesh cycles, but the pipeline can raise an error in every cycle, so a second error, two in one cycle or any error during a fabric reset was lost and `err_irq` could stay low.
+     - high
+     - Error flags, counters and the first-error record are kept in the mesh domain. `err_irq` comes from the sticky flags through a two-flop synchronizer. Registers are read and cleared over a handshake whose fabric end is also reset by a synchronized mesh reset.
+     - `+test=errors` (errors in consecutive cycles and in one cycle, errors during a fabric reset), `+test=mesh_reset` (mesh reset in the middle of a register read)
+   * - DR-8
+     - A 99 um bank region leaves 16 um a channel, and 20 um channels overflow each bank by 8 um. The 1,104 SRAM inputs need 50 ps of hold at every corner, about five buffers each, which the size estimate left out.
+     - medium
+     - 18 um channels and a 44 um centre column in the trial outline. SRAM clock pins hang on the register tree with a small early offset, so that hold is met mostly by skew. The size estimate counts hold and repair buffers and taps.
+     - channel utilization and congestion map of the first placement, hold buffer count after the clock tree at the fast corner (runs/)
+   * - DR-9
+     - A 2.0 ns output budget on `scan_out` against the 1.176 ns `mesh_clk` leaves -0.86 ns in `func`.
+     - medium
+     - Scan budgets hold in `shift` only. In `func`, `scan_out` is gated to 0 by `scan_mode`, so it has no functional path.
+     - `signoff run --early` in both modes (CI)
+   * - DR-10
+     - Accepted in cycle 0, the flit registered at the end of W (cycle 5) is first presented in cycle 6, not 5. Any added stage breaks the six-cycle limit.
+     - medium
+     - The counting convention is stated in the interface document. The egress is bypassed when empty and holding a credit, and U stays one cycle.
+     - `+test=latency` (`FIGURE first_flit_latency_cycles`, held to at most 6 by the goal)
