@@ -65,3 +65,108 @@ Findings on the plan
      - medium
      - The counting convention is stated in the interface document. The egress is bypassed when empty and holding a credit, and U stays one cycle.
      - `+test=latency` (`FIGURE first_flit_latency_cycles`, held to at most 6 by the goal)
+
+Findings on the specification
+-----------------------------
+
+The specification changed the plan's pipeline in a few places (single issue per cycle across both banks, issue of every request from its table entry, the recall entry visible to C from W). It was reviewed again in the same way, by a reviewer who had only the requirements and the specification. The findings and their fixes, all now in the specification:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-11
+     - Core 5 holds L1 exclusive with tags shared and asks `TAG_RD_OWNED`. The invalidation goes to the holders except core 5, which is nobody, so the entry waits for zero responses forever.
+     - high
+     - A pass whose target mask is empty sends no snoop and completes in the same pass.
+     - `+test=conflicts`, formal/protocol.m
+   * - DR-12
+     - Core 4 owns the tags of shared L2 and upgrades. The new entry had tags none, so core 9 can later be granted owned tags while core 4 still owns them.
+     - high
+     - A data request never changes the requester's own tags: the grant and the new entry carry t(R).
+     - formal/protocol.m tag-owner invariant, `+test=random`
+   * - DR-13
+     - With 16 entries refilled at full rate, issue by lowest entry number never reaches entry 15.
+     - high
+     - Ready entries issue in round-robin order from the entry after the last one issued; send-state entries likewise.
+     - `+test=random`, formal/pipeline.m deadlock check
+   * - DR-14
+     - Two cores keep re-requesting the eight lines of a full set, so a ninth line's wait pass finds every way busy at every replay.
+     - high
+     - A wait pass that found every way busy holds its bank and set at C until it has passed U with a victim.
+     - `+test=recall`
+   * - DR-15
+     - A clear of a poisoned way re-encoded an uncorrectable neighbour in the same SRAM row as a valid, wrong entry.
+     - high
+     - A clear is a writing pass like a request pass, so uncorrectable ways are poisoned, never re-encoded.
+     - `+test=ecc`
+   * - DR-16
+     - Clearing a poisoned way lets a later miss allocate the lost line with no snoop while old holders keep it.
+     - medium
+     - Software flushes the set's L2 copies before a clear, and the superset rule is not promised across a clear (interface document, Registers).
+     - none: a usage rule
+   * - DR-17
+     - Correctable errors in two SRAMs of a bank, or a hit in one SRAM with an uncorrectable way in another, need more than one 128-bit row written, and the injected row was undefined.
+     - medium
+     - Every writing pass writes all four SRAMs of the bank. The injection position addresses the 512-bit set.
+     - `+test=ecc`
+   * - DR-18
+     - A credit owed for a flit that leaves during the initial burst of 8 had no cycle of its own.
+     - medium
+     - Each receiver keeps a count of credits owed and returns one a cycle while it is above zero.
+     - `+test=backpressure`, `+test=mesh_reset`
+   * - DR-19
+     - One request per cycle fails with any queued flit, any deferred completion, the same set two cycles apart, or late acknowledgements.
+     - medium
+     - The plan states the conditions under which the rate holds, and the workload keeps to them.
+     - `+test=workload`
+   * - DR-20
+     - A fabric reset during a mesh register access left the old acknowledge up, so the next access completed at once with stale data.
+     - medium
+     - After a fabric reset a new mesh access waits until the old handshake has returned to idle.
+     - `+test=fabric_reset`
+   * - DR-21
+     - A mesh reset left `INJECT.ARM` and `STATUS.ENTRY_BUSY` set forever, and a mesh access in wait states had no defined end.
+     - medium
+     - A mesh reset clears both, and ends the access with an ERROR response.
+     - `+test=mesh_reset`
+   * - DR-22
+     - Credit pulses, overrun and the full-queue test had no stated cycle.
+     - low
+     - A pulse is usable from the next cycle; overrun counts the credit spent in the same cycle; the queue test uses the occupancy at the start of the cycle.
+     - `+test=backpressure`
+   * - DR-23
+     - A rejected request's line could be taken as the line in C for victim choice, and an untaken head as in C.
+     - low
+     - Neither counts as the line in C.
+     - `+test=random`
+   * - DR-24
+     - The cycle of each error flag, the way recorded, the overflow bit, and a clear meeting an event in one cycle were undefined.
+     - low
+     - All are stated in the interface document, Registers.
+     - `+test=errors`
+   * - DR-25
+     - The lifetime of the replayed mark was undefined.
+     - low
+     - It lasts until the entry ends.
+     - `+test=ecc`
+   * - DR-26
+     - Writes to read-only registers, `ENTRY_CMD` with both bits set or while busy, and the counting of `REQ_COUNT` were undefined.
+     - low
+     - Stated in the register table.
+     - `+test=registers`
+   * - DR-27
+     - Crossing events (entry command, injection, mesh register access) cannot be predicted to the cycle.
+     - low
+     - Their delay is given as a window, and the bench issues them while the pipeline is idle.
+     - `+test=registers`, `+test=ecc`
+   * - DR-28
+     - A clear of a way that is uncorrectable but not yet marked poisoned was undefined.
+     - low
+     - A clear zeroes the way if it is poisoned after correction or uncorrectable in this pass.
+     - `+test=ecc`

@@ -59,9 +59,9 @@ Flit transfer and credits
 
 A flit is transferred in every `mesh_clk` cycle in which its valid is high. There is no ready signal, so a sender may only send while it holds a credit. One credit is one slot in the receiver's queue. Each cycle in which a credit output is high returns exactly one credit.
 
-The slice receives on two channels. The request queue and the snoop-response queue each have 8 slots. After the mesh domain leaves reset and its directory initialization is done (see Resets), the slice returns 8 credits on `req_credit` and 8 on `srsp_credit`, one per cycle in 8 consecutive cycles. From then on it returns one credit in the cycle after each flit leaves a queue. A sender must not send more flits than it holds credits. A flit that arrives with no free slot is dropped and counted as a protocol error (`ERR_FLAGS.OVERRUN`).
+The slice receives on two channels. The request queue and the snoop-response queue each have 8 slots. Each receiver keeps a count of credits owed. When the mesh domain leaves reset and its directory initialization is done (see Resets), the count is 8. It grows by one at the end of each cycle in which a flit leaves the queue, and a credit pulse is presented in every cycle in which the count (as registered at the start of the cycle) is above zero, which takes one from it. So the slice returns 8 credits in the first 8 cycles after initialization, and after that one credit in the cycle after each flit leaves a queue while nothing else is owed. A sender must not send more flits than it holds credits. A flit that arrives while its queue holds 8 flits at the start of the cycle is dropped and logged as `ERR_FLAGS.OVERRUN`.
 
-The slice sends on two channels and starts with no credits after reset. It sends a snoop only while it holds a snoop credit and a completion only while it holds a completion credit. Each counter holds at most 15 credits. A credit pulse that would take a counter past 15 is ignored and logged as `ERR_FLAGS.OVERRUN`.
+The slice sends on two channels and starts with no credits after reset. It sends a snoop only while it holds a snoop credit and a completion only while it holds a completion credit. A credit pulse in cycle t can be spent from cycle t+1. Each counter holds at most 15 credits. A pulse that would make the count, after the credit spent in the same cycle, exceed 15 is ignored and logged as `ERR_FLAGS.OVERRUN`.
 
 Flit protection
 ^^^^^^^^^^^^^^^
@@ -190,19 +190,19 @@ A way hits when its data state is exclusive or shared and its tag equals LA[45:1
 Request outcomes
 ^^^^^^^^^^^^^^^^
 
-R is the requesting core, O the exclusive owner, T the tag owner, and g(c) = c / 4 the group of core c. "Completion" without a note means that the completion is sent in the same pass, and "after responses" that a snoop is sent in the pass and the completion follows the last response (see Timing). A grant is the requester's new state. A miss with no invalid way in the set takes a victim first (see Replacement). A line that is not present and a line whose entry no longer names R are treated alike where the table says "R not a holder".
+R is the requesting core, O the exclusive owner, T the tag owner, and g(c) = c / 4 the group of core c. t(R) is the tag state that the entry gives R before the pass: owned if the tags are owned and T = R, shared if the tags are shared and R is a holder, and none otherwise. A data request never changes the requester's own tags. "Completion" without a note means that the completion is sent in the same pass, and "after responses" that a snoop is sent in the pass and the completion follows the last response (see Timing). A grant is the requester's new state. A miss with no invalid way in the set takes a victim first (see Replacement). A line that is not present and a line whose entry no longer names R are treated alike where the table says "R not a holder".
 
 =============== ===================================== ========================== ================================================= ===========================
 request         entry found                           snoop                      new entry                                         completion grants (data, tags)
 =============== ===================================== ========================== ================================================= ===========================
 `RD_SHARED`     miss                                  none                       exclusive, owner R, tags none                     exclusive, none
-`RD_SHARED`     exclusive, O = R                      none                       unchanged                                         exclusive, none
+`RD_SHARED`     exclusive, O = R                      none                       unchanged                                         exclusive, t(R)
 `RD_SHARED`     exclusive, O not R                    `DOWN_DATA` to O           shared, bits g(O) and g(R), tag fields unchanged  shared, none, after responses
-`RD_SHARED`     shared                                none                       bit g(R) added                                    shared, none
+`RD_SHARED`     shared                                none                       bit g(R) added                                    shared, t(R)
 `RD_UNIQUE`     miss                                  none                       exclusive, owner R, tags none                     exclusive, none
-`RD_UNIQUE`     exclusive, O = R                      none                       unchanged                                         exclusive, none
+`RD_UNIQUE`     exclusive, O = R                      none                       unchanged                                         exclusive, t(R)
 `RD_UNIQUE`     exclusive, O not R                    inv to O                   exclusive, owner R, tags none                     exclusive, none, after responses
-`RD_UNIQUE`     shared                                inv to holders except R    exclusive, owner R, tags none                     exclusive, none, after responses
+`RD_UNIQUE`     shared                                inv to holders except R    exclusive, owner R, tags t(R), T = R if owned     exclusive, t(R), after responses
 `UPGRADE`       any                                   as `RD_UNIQUE`             as `RD_UNIQUE`                                    as `RD_UNIQUE`
 `TAG_RD_SHARED` R not a holder                        none                       unchanged                                         error
 `TAG_RD_SHARED` R holder, tags none or shared         none                       tags shared                                       d(R), shared
@@ -220,9 +220,9 @@ request         entry found                           snoop                     
 `EVICT`         any other                             none                       unchanged                                         completion, no grant
 =============== ===================================== ========================== ================================================= ===========================
 
-d(R) is exclusive if the entry is exclusive and shared if it is shared. "inv" is `INV_DATA` when the tag state is none and `INV_BOTH` otherwise. In a shared entry the holders are the whole groups, so an invalidation of a shared entry always has at least one target. A miss of `TAG_RD_SHARED`, `TAG_RD_OWNED`, `TAG_RELEASE` or `EVICT` allocates nothing and writes nothing new.
+d(R) is exclusive if the entry is exclusive and shared if it is shared. "inv" is `INV_DATA` when the tag state is none and `INV_BOTH` otherwise. In a shared entry the holders are the whole groups, so an invalidation of a shared entry always has at least one target. A pass whose target mask is empty (for example `TAG_RD_OWNED` from the exclusive owner while the tags are shared) sends no snoop and is completed in the same pass, with the new entry and grant of its row. A miss of `TAG_RD_SHARED`, `TAG_RD_OWNED`, `TAG_RELEASE` or `EVICT` allocates nothing and changes no way.
 
-When a request hits a way whose entry the table leaves unchanged, the row is still written back with the same value.
+Every pass of a request writes its whole set back (all four SRAMs of the bank), with the ways that the pass did not change written as read, corrected where a correctable error was found. Only a wait pass and an entry read write nothing.
 
 Poisoned ways and errors
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -232,14 +232,14 @@ Every miss (of any request kind) in a set that holds a poisoned way completes wi
 ECC is checked on all eight ways in every pass.
 
 - A correctable error in any way: the pass writes the corrected row (and poisons any uncorrectable way), changes no state, sends nothing, logs the error and replays the request once.
-- On that replay, a correctable error is handled as uncorrectable.
-- An uncorrectable way is written as poisoned: data state 3, the other payload bits as read, and fresh check bits. The error is logged. The request is then served in the same pass with that way poisoned.
+- On that replay, and on any later pass of the same request, a correctable error is handled as uncorrectable (it sets `UE`, not `CE`). The mark that the request has been replayed is kept until its entry ends.
+- An uncorrectable way is written as poisoned: data state 3, the other payload bits as read (uncorrected), and fresh check bits. The error is logged. The request is then served in the same pass with that way poisoned.
 - A pass with both kinds poisons first and then replays, as for a correctable error.
 
 Rejected requests
 ^^^^^^^^^^^^^^^^^
 
-A request flit with a parity error, a reserved opcode or a line that belongs to another slice is rejected. It takes a transaction entry, does no lookup and matches no line, and its entry sends a completion with `error` set, the flit's opcode, core and tag, and no grant. The reason is logged (`ERR_FLAGS`).
+A request flit with a parity error, a reserved opcode or a line that belongs to another slice is rejected. It takes a transaction entry, does no lookup, matches no line and is never the line in C for victim choice. Its entry sends a completion with `error` set, the flit's opcode, core and tag, and no grant, and then ends. Every reason that applies is logged (`ERR_FLAGS`).
 
 A snoop-response flit with a parity error, a reserved kind, or an id that is not waiting for that kind of flit is dropped and logged as `ERR_FLAGS.UNEXPECTED`.
 
@@ -248,7 +248,7 @@ Replacement
 
 A miss that allocates (`RD_SHARED`, `RD_UNIQUE`, `UPGRADE`) takes the lowest-numbered invalid way. If no way is invalid, the set is full and a victim way is chosen among the ways that are not poisoned, whose line has no open transaction (a request entry in any state, or a recall entry), and which are not the line of a request in the conflict stage for the same bank in that cycle. Exclusive ways are preferred to shared ways. Within the preferred class, the first eligible way at or after the bank's replacement pointer (counting upwards and wrapping from 7 to 0) is taken, and the pointer then moves to the way after it. The pointer of each bank is 0 after reset and moves only when a victim is taken.
 
-The victim's line and holders move to a free recall entry, which sends `INV_BOTH` to every holder of the victim (the requester is not removed) and blocks the victim's line until every response has arrived. The request is then served in the victim's way as a miss. If every way is busy, or no recall entry is free, the pass writes nothing and sends nothing, and the request waits until any transaction or recall ends and is then replayed.
+The victim's line and holders move to a free recall entry, which sends `INV_BOTH` to every holder of the victim (the requester is not removed) and blocks the victim's line until every response has arrived. The request is then served in the victim's way as a miss. If every way is busy, or no recall entry is free, the pass writes nothing and sends nothing, and the request waits until any transaction or recall ends and is then replayed. When every way was busy and its bank holds no set yet, the pass also holds its set: the conflict stage then takes no request for that bank and set until the holding request has passed U with a victim or ended. This bounds the wait, because only the transactions already open on the set must end.
 
 Ordering
 --------
@@ -274,7 +274,7 @@ Mesh data ring
 Registers
 ---------
 
-The register block is an AHB-Lite slave on `hclk`, with 32-bit registers at word addresses. Only 32-bit transfers (`hsize` = 2, `haddr[1:0]` = 0) are accepted. Any other size or alignment, and an address with no register, ends with a two-cycle ERROR response and has no effect. A transfer is taken when `hsel`, `hready` and `htrans[1]` are high. Registers marked mesh live in the mesh domain and are reached over a handshake, so an access to them inserts wait states (`hreadyout` low) for about 4 `hclk` cycles. While the mesh domain is in reset or initializing, an access to a mesh register ends with an ERROR response.
+The register block is an AHB-Lite slave on `hclk`, with 32-bit registers at word addresses. Only 32-bit transfers (`hsize` = 2, `haddr[1:0]` = 0) are accepted. Any other size or alignment, and an address with no register, ends with a two-cycle ERROR response and has no effect. A write to a read-only register is ignored with an OKAY response, and `ENTRY_CMD` reads 0. A transfer is taken when `hsel`, `hready` and `htrans[1]` are high. Registers marked mesh live in the mesh domain and are reached over a handshake, so an access to them inserts wait states (`hreadyout` low) for about 4 `hclk` cycles. While the mesh domain is in reset or initializing, an access to a mesh register ends with an ERROR response.
 
 ======= ============== ====== ========= ===============================================================
 address name           domain access    fields
@@ -284,27 +284,29 @@ address name           domain access    fields
 0x08    `ERR_FLAGS`    mesh   RW1C      [0] `CE` corrected ECC error, [1] `UE` uncorrectable ECC error (way poisoned), [2] `REQ_PARITY`, [3] `REQ_OPCODE`, [4] `REQ_SLICE` misrouted request, [5] `UNEXPECTED` response, [6] `OVERRUN` queue or credit overrun, [7] `POISON_MISS` a miss completed with error in a poisoned set
 0x0C    `ERR_COUNT`    mesh   RO, W clr [15:0] passes with a corrected error, [31:16] passes with an uncorrectable error, each saturating at 0xFFFF. Any write clears both
 0x10    `ERR_FIRST`    mesh   RO, W clr [0] valid, [1] overflow (a later error arrived while valid), [4:2] flag number of the first error, [5] bank, [13:6] set, [16:14] way (ECC errors, else 0). Any write clears it
-0x14    `REQ_COUNT`    mesh   RO, W clr requests accepted since reset or the last write
-0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm; reads 1 until the injection is done), [1] bank, [2] two bits, [9:3] bit position p within the 128-bit row
+0x14    `REQ_COUNT`    mesh   RO, W clr requests taken at C (rejected ones included) since reset or the last write, wrapping at 32 bits
+0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm; reads 1 until the injection is done), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128)
 0x1C    `ENTRY_ADDR`   fabric RW        [0] bank, [8:1] set, [11:9] way
-0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned. `STATUS.ENTRY_BUSY` is 1 until done
+0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned (read wins if both are set; ignored while `STATUS.ENTRY_BUSY` is 1). `STATUS.ENTRY_BUSY` is 1 until done
 0x24    `ENTRY_LO`     fabric RO        bits 31:0 of the entry as read (before correction)
 0x28    `ENTRY_HI`     fabric RO        bits 63:32 of the entry as read
 0x2C    `ID`           fabric RO        [5:0] `slice_id` as sampled in the fabric domain, [31:16] 0x5346
 ======= ============== ====== ========= ===============================================================
 
-Error flags, counters and the first-error record are set in the mesh domain, because the pipeline can raise an error in every cycle and several in one cycle. `ERR_FIRST` records the lowest-numbered flag among the errors of the first cycle in which any error occurs while it is not valid. `err_irq` is high while `CTRL.IRQ_EN` is 1 and any bit of `ERR_FLAGS` is set, seen through a two-flop synchronizer, so it rises a few `hclk` cycles after the error.
+Error flags, counters and the first-error record are set in the mesh domain, because the pipeline can raise an error in every cycle and several in one cycle. `REQ_PARITY`, `REQ_OPCODE` and `REQ_SLICE` are raised in the request's C cycle, `UNEXPECTED` when the flit is taken from the snoop-response queue, `OVERRUN` in the cycle of the dropped flit or credit, and `CE`, `UE` and `POISON_MISS` in the pass's W cycle. `ERR_FIRST` records the lowest-numbered flag among the errors of the first cycle in which any error occurs while it is not valid, and for an ECC error the lowest-numbered way with that error. Its overflow bit is set by any error in a later cycle while it is valid. A register write takes effect before the events of the same cycle, so a flag set in the cycle of its clear stays set and a counter cleared in the cycle of an increment reads 1. `err_irq` is high while `CTRL.IRQ_EN` is 1 and any bit of `ERR_FLAGS` is set, seen through a two-flop synchronizer, so it rises a few `hclk` cycles after the error.
 
-Error injection: writing `INJECT` with `ARM` set arms an injection into the next directory write of the chosen bank. That write flips row bit p, and also bit (p + 1) mod 128 when two bits is set. The check bits are computed before the flip, so one flip is a correctable error and two flips in one way are an uncorrectable one at the next read. `ARM` reads 1 until the write has taken place. Writing `INJECT` while armed changes nothing.
+Error injection: writing `INJECT` with `ARM` set arms an injection into the next directory write of the chosen bank (a writing pass of a request or a clear). That write flips set bit p, and also bit p + 1 of the same SRAM row (wrapping within its 128 bits) when two bits is set. The check bits are computed before the flip, so one flip is a correctable error and two flips in one way are an uncorrectable one at the next read. `ARM` reads 1 until the write has taken place. Writing `INJECT` while armed changes nothing.
 
-Entry access: `ENTRY_CMD` read places the addressed way's 64 bits in `ENTRY_LO` and `ENTRY_HI`. Clear writes an all-zero entry in the addressed way if its data state is poisoned after correction, and leaves the row otherwise. Both pass through the bank's lookup pipeline like a request (taking the bank before any request in the same cycle), send no flit, and hold off request issue in that bank only as a request would. Clear is the only way to remove a poisoned way.
+Entry access: `ENTRY_CMD` read places the addressed way's 64 bits in `ENTRY_LO` and `ENTRY_HI`, writes nothing and logs nothing. Clear is a writing pass: it corrects, poisons and logs like a request pass, writes an all-zero entry in the addressed way if that way is poisoned (data state 3 after correction, or uncorrectable in this pass), and leaves `ENTRY_LO` and `ENTRY_HI` as they were. Both pass through the bank's lookup pipeline like a request (taking the bank before any request in the same cycle), send no flit, and hold off request issue in that bank only as a request would. Clear is the only way to remove a poisoned way. The holders of the lost line are unknown, so software must flush the L2 copies of every line of that set before a clear, and the superset rule is not promised for such a line across a clear.
+
+Cross-domain timing: a mesh register access, an entry command and an injection reach the mesh domain two to three `mesh_clk` cycles after the fabric side raises its request, and their answers reach the fabric domain two to three `hclk` cycles after the mesh side acknowledges. Nothing else about their cycle is promised, so a testbench should issue entry commands and injections while no request is in the pipeline, and should not access mesh registers in the cycles around the end of initialization.
 
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid`, `srsp_valid`, `snp_credit` and `cmp_credit`, and answers any access to a mesh register with ERROR. `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values, but an armed injection or a pending entry command is dropped. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid`, `srsp_valid`, `snp_credit` and `cmp_credit`, and answers any access to a mesh register with ERROR. `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, so `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides.
 
-`hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, an access in flight is abandoned, and a transfer in the first `hclk` cycle after `hresetn` rises is taken normally (a mesh register is then read once the mesh domain answers). The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place.
+`hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, and an access in flight is abandoned (an abandoned write to a mesh register may or may not take effect). A transfer in the first `hclk` cycle after `hresetn` rises is taken normally. A mesh register access then waits, in wait states, until the handshake of the abandoned access has returned to idle, and is then served. The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place, and arming again while the mesh side is still armed is ignored.
 
 The ring stages have no reset.
 

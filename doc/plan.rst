@@ -29,7 +29,7 @@ Directory organization
 
 Bank b holds the sets with LA[6] = b. In each bank, SRAM m (m = 0 to 3) holds ways 2m and 2m+1 of every set of the bank, in row LA[14:7]: way 2m in row bits 63:0 and way 2m+1 in bits 127:64. This set-and-way-to-macro map is part of the hand-off and is the only place where a set and a way meet a macro instance (`u_lookup<b>/u_sram<m>/u_macro`).
 
-The SRAMs have no write mask, so every directory write is a read-modify-write of one 128-bit row. A bank reads at the end of its R stage and writes at the end of W, three cycles later.
+The SRAMs have no write mask, so every directory write is a read-modify-write of the two-way rows. A pass reads all four SRAMs of its bank at the end of R and, unless it writes nothing, writes all four at the end of W, three cycles later.
 
 Pipeline
 --------
@@ -53,18 +53,18 @@ Latency is counted in `mesh_clk` cycles from the cycle in which the request flit
 Admission (C)
 ^^^^^^^^^^^^^
 
-In each cycle the head of the request queue is taken if a request entry is free (as registered at the start of the cycle). It is given the lowest-numbered free entry and leaves the queue, and its credit is returned in the next cycle. A rejected request (parity, opcode, slice) is written in the send state, with an error completion. Otherwise its line (LA[45:6]) is compared with every open request entry and every open recall entry. An entry that ends in this cycle counts as closed. If a match is found, the new entry waits behind the youngest matching entry (the tail of that line) and becomes the new tail. Otherwise it is written ready and is the tail of its line.
+In each cycle the head of the request queue is taken if a request entry is free (as registered at the start of the cycle) and its bank and set are not held (see Update). It is given the lowest-numbered free entry and leaves the queue, and its credit is owed from the end of the cycle. A head that is not taken is not "in C" for any other rule. A rejected request (parity, opcode, slice) is written in the send state, with an error completion. Otherwise its line (LA[45:6]) is compared with every open request entry and every open recall entry. An entry that ends in this cycle counts as closed. If a match is found, the new entry waits behind the youngest matching entry (the tail of that line) and becomes the new tail. Otherwise it is written ready and is the tail of its line.
 
 Issue (R)
 ^^^^^^^^^
 
-At most one operation is issued in a cycle, to one bank. The candidates are a pending entry command from the register block, then the ready request entries in order of entry number, lowest first. The first candidate that meets all of these is issued:
+At most one operation is issued in a cycle, to one bank. The candidates are a pending entry command from the register block, then the ready request entries in round-robin order: starting from the entry after the one last issued (entry 0 after reset), counting upwards and wrapping. The first candidate that meets all of these is issued:
 
 - its bank holds no operation in W in this cycle (the SRAM cannot read and write on one edge);
 - no operation of its bank with the same set is in L, U or W (set interlock, there is no data bypass);
 - for a request entry only, a snoop slot and a completion slot are free.
 
-Free slots of a queue are its depth (4) less the flits queued at the start of the cycle, less the request operations in L, U and W (each holds one reservation in each queue), less one in the completion queue if a deferred completion is sent in this cycle. W returns the reservation that it does not use by simply not queuing a flit. With requests alternating between the banks, the write of one bank always falls in a cycle in which the other bank issues, so the slice issues one request per cycle.
+Free slots of a queue are its depth (4) less the flits queued at the start of the cycle, less the request operations in L, U and W (each holds one reservation in each queue), less one in the completion queue if a deferred completion is sent in this cycle. W returns the reservation that it does not use by simply not queuing a flit. With requests alternating between the banks, the write of one bank always falls in a cycle in which the other bank issues, so the slice issues one request per cycle. That rate holds while these conditions hold: the mesh returns a credit for every flit in time to keep both egress queues empty, no pass sends a snoop (each deferred completion takes one issue slot), two requests of one bank issued two cycles apart are for different sets, and every completion is acknowledged within `TXN_ENTRIES` - 7 cycles of its presentation, so that fewer than `TXN_ENTRIES` transactions are open.
 
 Lookup (L)
 ^^^^^^^^^^
@@ -79,14 +79,16 @@ U checks all eight ways. It decides the pass outcome in this order:
 1. any correctable error: correct the row, poison uncorrectable ways, replay;
 2. else, with the uncorrectable ways taken as poisoned: the request's outcome from the interface document's table, on a hit way, or on a miss: error if the set holds a poisoned way, nothing for a non-allocating miss, the lowest invalid way, or a victim.
 
-A victim is chosen as the interface document gives. The busy test uses the table as registered at the start of U and the line in C of the same bank in that cycle. The recall entry is written at the end of U, the lowest-numbered free one, so it is visible to C from the next cycle. A pass that needs a victim and finds every way busy or no recall entry free is a wait pass.
+A victim is chosen as the interface document gives. The busy test uses the table as registered at the start of U and the line of the request taken in C for the same bank in that cycle (a rejected request has no line). The recall entry is written at the end of U, the lowest-numbered free one, so it is visible to C from the next cycle. A pass that needs a victim and finds every way busy or no recall entry free is a wait pass.
 
-An entry command in U: a read returns the addressed way's raw 64 bits to the register block. A clear writes the corrected row with the addressed way zeroed, if that way is poisoned after correction, and otherwise writes nothing. An entry command logs no error.
+Each bank has one set hold. A wait pass that found every way busy, in a bank whose hold is free, takes the hold for its set at the end of U. C takes no request for a held bank and set. The hold is released at the end of the U cycle of the holding entry's next pass that is not a wait pass, or when that entry ends.
+
+An entry command in U: a read returns the addressed way's raw 64 bits to the register block, writes nothing and logs nothing. A clear is a writing pass like a request pass (correct, poison, log), which also zeroes the addressed way if that way is poisoned after correction or uncorrectable in this pass.
 
 Write (W)
 ^^^^^^^^^
 
-W encodes the new entries, merges the row and writes it, except in a wait pass and for an entry read (which write nothing). An armed injection for this bank flips its bit or bits in the written row, after encoding. The pass then queues at most one snoop and at most one completion:
+W encodes the new entries, merges the set and writes all four SRAMs of the bank, except in a wait pass and for an entry read (which write nothing). Ways that the pass does not change are written as read, or corrected where U found a correctable error. An armed injection for this bank flips its bit or bits in the written row, after encoding. The pass then queues at most one snoop and at most one completion:
 
 ================================ ============================ ===========================================
 pass                             flits queued at W            request entry after W
@@ -95,7 +97,7 @@ completion, needs an ack         completion                   waits for the ack
 completion, no ack               completion                   ends (freed)
 snoop                            snoop                        counts responses (mask population)
 victim taken                     completion and recall snoop  as for its own completion
-replay (correctable error)       none                         ready, marked as replayed once
+replay (correctable error)       none                         ready, marked as replayed (the mark lasts until the entry ends)
 wait pass                        none                         waits for any end, see below
 ================================ ============================ ===========================================
 
@@ -106,7 +108,7 @@ Table events
 
 One snoop-response flit is taken from the head of its queue in each cycle. A snoop response decrements the count of its entry. When a request entry's count reaches zero, the entry moves to the send state. When a recall entry's count reaches zero, the recall ends. An acknowledgement ends its request entry.
 
-In each cycle the lowest-numbered entry in the send state sends its completion if the completion queue has a free slot (as defined above, before the issue of the same cycle). A completion needing an ack then waits for it. Otherwise the entry ends.
+In each cycle one entry in the send state sends its completion, if the completion queue has a free slot (as defined above, before the issue of the same cycle). The entry is chosen in round-robin order from the entry after the one that sent last (entry 0 after reset). A completion needing an ack then waits for it. Otherwise the entry ends.
 
 When an entry or recall ends, the entry waiting behind it (at most one) is made ready, and every entry waiting for any end is made ready. Both take effect at the end of the cycle.
 
