@@ -65,9 +65,8 @@ package sf_pkg;
     RESULT_WAIT
   } pass_result_t;
 
-  // one operation in L, U or W
+  // fields of the operation in L, U or W
   typedef struct packed {
-    logic        valid;
     logic        request;
     logic        clear;
     logic        bank;
@@ -80,25 +79,20 @@ package sf_pkg;
     logic        replayed;
   } stage_op_t;
 
-  // code position of entry bit 0 to 62 (payload bits skip the powers of two)
+  // code position of entry bit 0 to 62, payload bits skip the powers of two
   function automatic logic [5:0] ecc_position(input int bit_index);
-    int count;
-    logic [5:0] result;
-    count = 0;
-    result = '0;
+    int position;
     if (bit_index >= PAYLOAD_BITS) begin
-      result = 6'd1 << (bit_index - PAYLOAD_BITS);
+      position = 1 << (bit_index - PAYLOAD_BITS);
     end else begin
-      for (int position = 3; position < 64; position++) begin
-        if ((position & (position - 1)) != 0) begin
-          if (count == bit_index) begin
-            result = position[5:0];
-          end
-          count++;
+      position = bit_index + 3;
+      for (int check = 2; check < 6; check++) begin
+        if (position >= (1 << check)) begin
+          position++;
         end
       end
     end
-    return result;
+    return position[5:0];
   endfunction
 
   function automatic logic [63:0] ecc_encode(input logic [56:0] payload);
