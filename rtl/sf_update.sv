@@ -1,0 +1,549 @@
+module sf_update
+  import sf_pkg::*;
+#(
+  parameter logic BANK = 1'b0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic [5:0]       slice_id,
+
+  input  logic             op_u_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  stage_op_t        op_u,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [7:0][63:0] way_l,
+  input  logic [7:0][5:0]  syndrome_l,
+  input  logic [7:0]       parity_l,
+  input  logic [7:0]       hit_l,
+  input  logic [7:0]       way_busy,
+  input  logic             recall_available,
+  input  logic [1:0]       recall_index,
+  output logic             recall_alloc,
+  output logic [39:0]      recall_line,
+
+  input  logic             op_w_valid,
+  // verilator lint_off UNUSEDSIGNAL
+  input  stage_op_t        op_w,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [11:0]      w_txn_tag,
+  output logic             write_enable,
+  output logic [7:0]       write_set,
+  output logic [511:0]     write_row,
+  output logic             snp_valid,
+  output logic [127:0]     snp_payload,
+  output logic             cmp_valid,
+  output logic [63:0]      cmp_payload,
+  output pass_result_t     pass_result,
+  output logic [6:0]       result_count,
+  output logic [1:0]       result_data,
+  output logic [1:0]       result_tags,
+  output logic             recall_count_valid,
+  output logic [1:0]       recall_count_index,
+  output logic             err_ce,
+  output logic             err_ue,
+  output logic             err_poison_miss,
+  output logic [2:0]       err_way,
+  output logic             entry_cmd_done,
+  output logic [63:0]      entry_read_data,
+
+  input  logic             inject_armed,
+  input  logic             inject_bank,
+  input  logic             inject_two,
+  input  logic [6:0]       inject_position,
+  output logic             inject_done
+);
+
+  function automatic logic [7:0] lowest_way(input logic [7:0] candidates);
+    logic [7:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      result[w] = candidates[w] & ~found;
+      found = found | candidates[w];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] way_index(input logic [7:0] select);
+    logic [2:0] index;
+    index = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (select[w]) begin
+        index = index | 3'(w);
+      end
+    end
+    return index;
+  endfunction
+
+  logic             here_u;
+  logic             read_command;
+  logic             clear_command;
+
+  logic [7:0]       correctable;
+  logic [7:0]       uncorrectable;
+  logic [7:0]       correct;
+  logic [7:0]       poison;
+  logic [7:0]       poisoned;
+  logic [7:0]       hit;
+  logic [7:0]       hit_select;
+  logic [7:0][63:0] fixed_way;
+  logic             any_hit;
+  logic             has_poison;
+  logic             replay;
+
+  logic [56:0]      entry;
+  logic [1:0]       data_state;
+  logic             exclusive;
+  logic [5:0]       owner;
+  logic [15:0]      groups;
+  logic [1:0]       tag_state;
+  logic [5:0]       tag_owner;
+  logic [5:0]       requester;
+  logic             holder;
+  logic [1:0]       requester_data;
+  logic             tags_owned;
+  logic             tag_owner_is_requester;
+
+  logic [56:0]      new_entry;
+  logic             allocate;
+  logic             failed;
+  logic             snoop;
+  logic [2:0]       snoop_kind;
+  logic             target_single;
+  logic [5:0]       target_core;
+  logic [1:0]       grant_data;
+  logic [1:0]       grant_tags;
+
+  logic [7:0]       invalid;
+  logic [7:0]       eligible;
+  logic [7:0]       preferred;
+  logic [7:0]       victim_select;
+  logic [56:0]      victim_entry;
+  logic [2:0]       pointer;
+  logic             need_victim;
+  logic             victim_taken;
+  logic             wait_pass;
+  logic [2:0]       target_way;
+  logic             clear_write;
+
+  logic [511:0]     row_w;
+  logic             write_w;
+  logic             replace_w;
+  logic [2:0]       replace_way_w;
+  logic [56:0]      new_entry_w;
+  logic             snoop_w;
+  logic [2:0]       snoop_kind_w;
+  logic             recall_w;
+  logic [1:0]       recall_index_w;
+  logic [30:0]      snoop_tag_w;
+  logic             target_single_w;
+  logic [5:0]       target_core_w;
+  logic [15:0]      target_groups_w;
+  logic             target_remove_w;
+  logic             completion_w;
+  logic [1:0]       grant_data_w;
+  logic [1:0]       grant_tags_w;
+  logic             failed_w;
+  pass_result_t     result_w;
+  logic             ce_w;
+  logic             ue_w;
+  logic             poison_miss_w;
+  logic [2:0]       err_way_w;
+  logic             control_clk;
+
+  assign here_u        = op_u_valid & (op_u.bank == BANK);
+  assign read_command  = ~op_u.request & ~op_u.clear;
+  assign clear_command = ~op_u.request & op_u.clear;
+
+  // ECC classes; on a replay a correctable error is taken as uncorrectable
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      correctable[w]   = parity_l[w];
+      uncorrectable[w] = ~parity_l[w] & (syndrome_l[w] != 6'd0);
+      correct[w]       = correctable[w] & ~op_u.replayed & ~read_command;
+      poison[w]        = (uncorrectable[w] | (correctable[w] & op_u.replayed)) & ~read_command;
+      if (poison[w]) begin
+        fixed_way[w] = ecc_poison(way_l[w], syndrome_l[w], parity_l[w]);
+      end else if (correct[w]) begin
+        fixed_way[w] = ecc_correct(way_l[w], syndrome_l[w]);
+      end else begin
+        fixed_way[w] = way_l[w];
+      end
+      poisoned[w] = poison[w] | (~correctable[w] & ~uncorrectable[w] &
+                                 (way_l[w][ENTRY_STATE_LSB +: 2] == DS_POISONED));
+      hit[w]      = hit_l[w] & ~correctable[w] & ~uncorrectable[w];
+      invalid[w]  = (way_l[w][ENTRY_STATE_LSB +: 2] == DS_INVALID);
+    end
+  end
+
+  assign replay     = op_u.request & (|correct);
+  assign any_hit    = |hit;
+  assign has_poison = |poisoned;
+  assign hit_select = lowest_way(hit);
+
+  // hit entry
+  always_comb begin
+    entry = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (hit_select[w]) begin
+        entry = entry | way_l[w][56:0];
+      end
+    end
+  end
+
+  assign data_state             = entry[ENTRY_STATE_LSB +: 2];
+  assign exclusive              = (data_state == DS_EXCLUSIVE);
+  assign owner                  = entry[ENTRY_SHARERS_LSB +: 6];
+  assign groups                 = entry[ENTRY_SHARERS_LSB +: 16];
+  assign tag_state              = entry[ENTRY_TAG_STATE_LSB +: 2];
+  assign tag_owner              = entry[ENTRY_TAG_OWNER_LSB +: 6];
+  assign requester              = op_u.core;
+  assign holder                 = exclusive ? (owner == requester) : groups[requester[5:2]];
+  assign requester_data         = exclusive ? DS_EXCLUSIVE : DS_SHARED;
+  assign tags_owned             = (tag_state == TS_OWNED);
+  assign tag_owner_is_requester = (tag_owner == requester);
+
+  // request outcome
+  always_comb begin
+    new_entry     = entry;
+    allocate      = 1'b0;
+    failed        = 1'b0;
+    snoop         = 1'b0;
+    snoop_kind    = SNP_INV_DATA;
+    target_single = 1'b1;
+    target_core   = owner;
+    grant_data    = DS_INVALID;
+    grant_tags    = TS_NONE;
+
+    if (any_hit) begin
+      case (op_u.opcode)
+        OP_RD_SHARED: begin
+          grant_data = DS_SHARED;
+          if (exclusive && owner == requester) begin
+            grant_data = DS_EXCLUSIVE;
+          end else if (exclusive) begin
+            snoop = 1'b1;
+            snoop_kind = SNP_DOWN_DATA;
+            new_entry[ENTRY_STATE_LSB +: 2] = DS_SHARED;
+            new_entry[ENTRY_SHARERS_LSB +: 16] = (16'd1 << owner[5:2]) | (16'd1 << requester[5:2]);
+          end else begin
+            new_entry[ENTRY_SHARERS_LSB +: 16] = groups | (16'd1 << requester[5:2]);
+          end
+        end
+        OP_RD_UNIQUE, OP_UPGRADE: begin
+          grant_data = DS_EXCLUSIVE;
+          if (!(exclusive && owner == requester)) begin
+            snoop = 1'b1;
+            snoop_kind = (tag_state == TS_NONE) ? SNP_INV_DATA : SNP_INV_BOTH;
+            target_single = exclusive;
+            new_entry[56:ENTRY_STATE_LSB] = '0;
+            new_entry[ENTRY_STATE_LSB +: 2] = DS_EXCLUSIVE;
+            new_entry[ENTRY_SHARERS_LSB +: 6] = requester;
+          end
+        end
+        OP_TAG_RD_SHARED: begin
+          if (!holder) begin
+            failed = 1'b1;
+          end else if (tags_owned && tag_owner_is_requester) begin
+            grant_data = requester_data;
+            grant_tags = TS_OWNED;
+          end else begin
+            grant_data = requester_data;
+            grant_tags = TS_SHARED;
+            new_entry[ENTRY_TAG_STATE_LSB +: 2] = TS_SHARED;
+            if (tags_owned) begin
+              snoop = 1'b1;
+              snoop_kind = SNP_DOWN_TAG;
+              target_core = tag_owner;
+              new_entry[ENTRY_TAG_OWNER_LSB +: 6] = '0;
+            end
+          end
+        end
+        OP_TAG_RD_OWNED: begin
+          if (!holder) begin
+            failed = 1'b1;
+          end else begin
+            grant_data = requester_data;
+            grant_tags = TS_OWNED;
+            new_entry[ENTRY_TAG_STATE_LSB +: 2] = TS_OWNED;
+            new_entry[ENTRY_TAG_OWNER_LSB +: 6] = requester;
+            if (tags_owned && !tag_owner_is_requester) begin
+              snoop = 1'b1;
+              snoop_kind = SNP_INV_TAG;
+              target_core = tag_owner;
+            end else if (tag_state != TS_NONE && !tags_owned && !exclusive) begin
+              snoop = 1'b1;
+              snoop_kind = SNP_INV_TAG;
+              target_single = 1'b0;
+            end
+          end
+        end
+        OP_TAG_RELEASE: begin
+          if (tags_owned && tag_owner_is_requester) begin
+            new_entry[56:ENTRY_TAG_STATE_LSB] = '0;
+          end
+        end
+        default: begin
+          if (exclusive && owner == requester) begin
+            new_entry = '0;
+          end else if (!exclusive && tags_owned && tag_owner_is_requester) begin
+            new_entry[56:ENTRY_TAG_STATE_LSB] = '0;
+          end
+        end
+      endcase
+    end else begin
+      new_entry = '0;
+      new_entry[ENTRY_TAG_LSB +: 31] = op_u.tag;
+      new_entry[ENTRY_STATE_LSB +: 2] = DS_EXCLUSIVE;
+      new_entry[ENTRY_SHARERS_LSB +: 6] = requester;
+      if (has_poison) begin
+        failed = 1'b1;
+      end else if (op_u.opcode == OP_RD_SHARED || op_u.opcode == OP_RD_UNIQUE || op_u.opcode == OP_UPGRADE) begin
+        allocate = 1'b1;
+        grant_data = DS_EXCLUSIVE;
+      end else if (op_u.opcode == OP_TAG_RD_SHARED || op_u.opcode == OP_TAG_RD_OWNED) begin
+        failed = 1'b1;
+      end
+    end
+  end
+
+  // victim, exclusive ways first, then the first at or after the pointer
+  always_comb begin
+    logic [7:0] from_pointer;
+    eligible     = ~way_busy;
+    for (int w = 0; w < 8; w++) begin
+      preferred[w] = eligible[w] & (way_l[w][ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE);
+    end
+    if (preferred == 8'd0) begin
+      preferred = eligible;
+    end
+    from_pointer = preferred & (8'hff << pointer);
+    victim_select = lowest_way((from_pointer != 8'd0) ? from_pointer : preferred);
+    victim_entry = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (victim_select[w]) begin
+        victim_entry = victim_entry | way_l[w][56:0];
+      end
+    end
+  end
+
+  assign need_victim  = allocate & ~replay & ~(|invalid);
+  assign victim_taken = need_victim & (|eligible) & recall_available;
+  assign wait_pass    = need_victim & ~victim_taken;
+  assign target_way   = any_hit ? way_index(hit_select) :
+                        ((|invalid) ? way_index(lowest_way(invalid)) : way_index(victim_select));
+
+  // entry clear acts only on a way that is poisoned after correction
+  assign clear_write = clear_command & (fixed_way[op_u.way][ENTRY_STATE_LSB +: 2] == DS_POISONED);
+
+  assign recall_alloc = here_u & op_u.request & victim_taken;
+  assign recall_line  = {victim_entry[ENTRY_TAG_LSB +: 31], op_u.set, BANK};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pointer <= '0;
+    end else if (recall_alloc) begin
+      pointer <= way_index(victim_select) + 3'd1;
+    end
+  end
+
+  // W registers
+  for (genvar m = 0; m < 4; m++) begin : g_row
+    logic        row_clk;
+    logic [127:0] row_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (here_u | reset),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (reset) begin
+        row_q <= '0;
+      end else begin
+        row_q <= {fixed_way[2 * m + 1], fixed_way[2 * m]};
+      end
+    end
+
+    assign row_w[128 * m +: 128] = row_q;
+  end
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (here_u | reset),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      write_w         <= 1'b0;
+      replace_w       <= 1'b0;
+      replace_way_w   <= '0;
+      new_entry_w     <= '0;
+      snoop_w         <= 1'b0;
+      snoop_kind_w    <= '0;
+      recall_w        <= 1'b0;
+      recall_index_w  <= '0;
+      snoop_tag_w     <= '0;
+      target_single_w <= 1'b0;
+      target_core_w   <= '0;
+      target_groups_w <= '0;
+      target_remove_w <= 1'b0;
+      completion_w    <= 1'b0;
+      grant_data_w    <= '0;
+      grant_tags_w    <= '0;
+      failed_w        <= 1'b0;
+      result_w        <= RESULT_END;
+      ce_w            <= 1'b0;
+      ue_w            <= 1'b0;
+      poison_miss_w   <= 1'b0;
+      err_way_w       <= '0;
+    end else if (op_u.request) begin
+      write_w         <= ~wait_pass;
+      replace_w       <= ~replay & ~wait_pass & (any_hit | allocate);
+      replace_way_w   <= target_way;
+      new_entry_w     <= new_entry;
+      snoop_w         <= ~replay & ((any_hit & snoop) | victim_taken);
+      snoop_kind_w    <= victim_taken ? SNP_INV_BOTH : snoop_kind;
+      recall_w        <= victim_taken;
+      recall_index_w  <= recall_index;
+      snoop_tag_w     <= victim_taken ? victim_entry[ENTRY_TAG_LSB +: 31] : op_u.tag;
+      target_single_w <= victim_taken ? (victim_entry[ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE) : target_single;
+      target_core_w   <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 6] : target_core;
+      target_groups_w <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 16] : groups;
+      target_remove_w <= ~victim_taken;
+      completion_w    <= ~replay & ~wait_pass & ~(any_hit & snoop);
+      grant_data_w    <= grant_data;
+      grant_tags_w    <= grant_tags;
+      failed_w        <= failed;
+      if (replay) begin
+        result_w <= RESULT_REPLAY;
+      end else if (wait_pass) begin
+        result_w <= RESULT_WAIT;
+      end else if (any_hit && snoop) begin
+        result_w <= RESULT_SNOOP;
+      end else if (grant_data != DS_INVALID || grant_tags != TS_NONE) begin
+        result_w <= RESULT_ACK;
+      end else begin
+        result_w <= RESULT_END;
+      end
+      ce_w            <= replay;
+      ue_w            <= |poison;
+      poison_miss_w   <= ~replay & ~any_hit & has_poison;
+      err_way_w       <= way_index(lowest_way(correctable | uncorrectable));
+    end else begin
+      write_w         <= clear_write;
+      replace_w       <= clear_write;
+      replace_way_w   <= op_u.way;
+      new_entry_w     <= '0;
+      snoop_w         <= 1'b0;
+      recall_w        <= 1'b0;
+      completion_w    <= 1'b0;
+      ce_w            <= 1'b0;
+      ue_w            <= 1'b0;
+      poison_miss_w   <= 1'b0;
+    end
+  end
+
+  // W: merge, injection and write
+  logic             here_w;
+  logic [63:0]      new_word;
+  logic [127:0]     inject_flip;
+  logic             inject_here;
+  logic [63:0]      targets;
+  logic [39:0]      snoop_line;
+
+  assign here_w   = op_w_valid & (op_w.bank == BANK);
+  assign new_word = ecc_encode(new_entry_w);
+
+  // an armed injection lands in the first SRAM of the bank, after encoding
+  assign inject_here = inject_armed & (inject_bank == BANK);
+  always_comb begin
+    inject_flip = '0;
+    inject_flip[inject_position] = 1'b1;
+    if (inject_two) begin
+      inject_flip[inject_position + 7'd1] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    write_row = row_w;
+    if (replace_w) begin
+      write_row[64 * replace_way_w +: 64] = new_word;
+    end
+    if (inject_here) begin
+      write_row[127:0] = write_row[127:0] ^ inject_flip;
+    end
+  end
+
+  assign write_enable = here_w & write_w;
+  assign write_set    = op_w.set;
+  assign inject_done  = write_enable & inject_here;
+
+  // snoop flit
+  assign snoop_line = {snoop_tag_w, op_w.set, BANK};
+  always_comb begin
+    if (target_single_w) begin
+      targets = core_mask(target_core_w);
+    end else begin
+      targets = expand_groups(target_groups_w);
+      if (target_remove_w) begin
+        targets = targets & ~core_mask(op_w.core);
+      end
+    end
+  end
+
+  assign snp_valid = here_w & snoop_w;
+  always_comb begin
+    snp_payload = '0;
+    snp_payload[3:0]    = {1'b0, snoop_kind_w};
+    snp_payload[9:4]    = slice_id;
+    snp_payload[14:10]  = recall_w ? 5'(RECALL_ID_BASE + recall_index_w) : op_w.id;
+    snp_payload[61:16]  = {snoop_line, line_low_bits(snoop_line, slice_id)};
+    snp_payload[127:64] = targets;
+  end
+
+  // completion flit
+  assign cmp_valid = here_w & completion_w;
+  always_comb begin
+    cmp_payload = '0;
+    cmp_payload[3:0]   = op_w.opcode;
+    cmp_payload[9:4]   = op_w.core;
+    cmp_payload[15:10] = slice_id;
+    cmp_payload[27:16] = w_txn_tag;
+    cmp_payload[32:28] = op_w.id;
+    cmp_payload[34:33] = grant_data_w;
+    cmp_payload[36:35] = grant_tags_w;
+    cmp_payload[37]    = failed_w;
+    cmp_payload[38]    = (grant_data_w != DS_INVALID) | (grant_tags_w != TS_NONE);
+  end
+
+  // table update
+  assign pass_result        = result_w;
+  assign result_data        = grant_data_w;
+  assign result_tags        = grant_tags_w;
+  assign recall_count_valid = here_w & recall_w;
+  assign recall_count_index = recall_index_w;
+  always_comb begin
+    if (target_single_w) begin
+      result_count = 7'd1;
+    end else begin
+      result_count = {count_ones16(target_groups_w), 2'b00} -
+                     7'(target_remove_w & target_groups_w[op_w.core[5:2]]);
+    end
+  end
+
+  // log and register block
+  assign err_ce          = here_w & ce_w;
+  assign err_ue          = here_w & ue_w;
+  assign err_poison_miss = here_w & poison_miss_w;
+  assign err_way         = err_way_w;
+  assign entry_cmd_done  = here_w & ~op_w.request;
+  assign entry_read_data = row_w[64 * op_w.way +: 64];
+
+endmodule
