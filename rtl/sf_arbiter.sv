@@ -47,6 +47,7 @@ module sf_arbiter
   logic                   command_go;
   logic [TXN_ENTRIES-1:0] candidates;
   logic [TXN_ENTRIES-1:0] grant;
+  logic [TXN_ENTRIES-1:0] issue_start;
   logic                   op_r_valid;
   stage_op_t              op_r;
   logic                   op_l_clk;
@@ -75,16 +76,34 @@ module sf_arbiter
   // a deferred completion sent this cycle takes a completion slot first
   assign request_room = snoop_room & (send_pending ? (completion_used <= 4'd2) : completion_room);
 
-  // entry command first, then the lowest ready entry
+  // entry command first, then the ready entries in turn from the one after the last issued
   assign command_go = entry_cmd_valid & ~blocked(entry_cmd_bank, entry_cmd_set);
 
   always_comb begin
+    logic [TXN_ENTRIES-1:0] upper;
     logic found;
-    found = command_go | ~request_room;
     for (int e = 0; e < TXN_ENTRIES; e++) begin
-      candidates[e] = entry_ready[e] & ~blocked(entry_line[e][0], entry_line[e][8:1]);
-      grant[e] = candidates[e] & ~found;
-      found = found | candidates[e];
+      candidates[e] = entry_ready[e] & ~blocked(entry_line[e][0], entry_line[e][8:1]) &
+                      ~command_go & request_room;
+    end
+    upper = candidates & issue_start;
+    if (upper == '0) begin
+      upper = candidates;
+    end
+    found = 1'b0;
+    for (int e = 0; e < TXN_ENTRIES; e++) begin
+      grant[e] = upper[e] & ~found;
+      found = found | upper[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_start <= '1;
+    end else if (issue_valid) begin
+      for (int e = 0; e < TXN_ENTRIES; e++) begin
+        issue_start[e] <= (e > issue_id);
+      end
     end
   end
 

@@ -41,6 +41,9 @@ module sf_txn_table
   input  logic                         u_bank,
   input  logic [7:0]                   u_set,
   input  logic [30:0]                  u_tag,
+  input  logic [4:0]                   u_id,
+  input  logic                         u_wait,
+  input  logic                         u_all_busy,
   input  logic [7:0][30:0]             u_way_tag,
   output logic [7:0]                   u_way_busy,
   output logic                         recall_available,
@@ -87,6 +90,13 @@ module sf_txn_table
   logic [39:0]                  recall_line [RECALL_ENTRIES];
 
   logic                         any_end_q;
+  logic [TXN_ENTRIES-1:0]       send_start;
+
+  // one held set per bank
+  logic [1:0]                   hold_valid;
+  logic [1:0][7:0]              hold_set;
+  logic [1:0][4:0]              hold_id;
+  logic                         head_held;
 
   logic [TXN_ENTRIES-1:0]       open;
   logic [TXN_ENTRIES-1:0]       tracked;
@@ -115,6 +125,25 @@ module sf_txn_table
   logic [39:0]                  head_line;
   logic                         recall_on_u_line;
 
+  // round robin, from the first entry at or after the start mask
+  function automatic logic [TXN_ENTRIES-1:0] next_request(input logic [TXN_ENTRIES-1:0] candidates,
+                                                          input logic [TXN_ENTRIES-1:0] start);
+    logic [TXN_ENTRIES-1:0] upper;
+    upper = candidates & start;
+    return lowest_request((upper != '0) ? upper : candidates);
+  endfunction
+
+  function automatic logic [TXN_ENTRIES-1:0] entries_above(input logic [TXN_ENTRIES-1:0] select);
+    logic [TXN_ENTRIES-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int index = 0; index < TXN_ENTRIES; index++) begin
+      result[index] = seen;
+      seen = seen | select[index];
+    end
+    return result;
+  endfunction
+
   function automatic logic [TXN_ENTRIES-1:0] lowest_request(input logic [TXN_ENTRIES-1:0] candidates);
     logic [TXN_ENTRIES-1:0] result;
     logic found;
@@ -139,8 +168,9 @@ module sf_txn_table
   end
 
   // admission
+  assign head_held     = hold_valid[head_line[0]] & (hold_set[head_line[0]] == head_line[8:1]);
   assign alloc_select  = lowest_request(free);
-  assign req_pop       = req_head_valid & (|free);
+  assign req_pop       = req_head_valid & (|free) & ~head_held;
   assign head_rejected = req_head_parity_error | req_head_bad_opcode | req_head_misrouted;
   assign head_tracked  = req_pop & ~head_rejected;
 
@@ -174,7 +204,7 @@ module sf_txn_table
     end
   end
 
-  assign send_select  = lowest_request(send_state);
+  assign send_select  = next_request(send_state, send_start);
   assign send_pending = |send_state;
   assign sending      = send_select & {TXN_ENTRIES{completion_room}};
   assign t_cmp_valid  = send_pending & completion_room;
@@ -446,6 +476,34 @@ module sf_txn_table
       any_end_q <= 1'b0;
     end else begin
       any_end_q <= any_end;
+    end
+  end
+
+  // the next send starts after the entry that sent last
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      send_start <= '1;
+    end else if (t_cmp_valid) begin
+      send_start <= entries_above(send_select);
+    end
+  end
+
+  // set hold, taken by a wait pass that found every way busy and dropped by its next other pass
+  for (genvar b = 0; b < 2; b++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        hold_valid[b] <= 1'b0;
+        hold_set[b]   <= '0;
+        hold_id[b]    <= '0;
+      end else if (u_request && u_bank == 1'(b)) begin
+        if (!hold_valid[b] && u_all_busy) begin
+          hold_valid[b] <= 1'b1;
+          hold_set[b]   <= u_set;
+          hold_id[b]    <= u_id;
+        end else if (hold_valid[b] && hold_id[b] == u_id && !u_wait) begin
+          hold_valid[b] <= 1'b0;
+        end
+      end
     end
   end
 

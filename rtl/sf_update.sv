@@ -21,6 +21,8 @@ module sf_update
   input  logic [1:0]       recall_index,
   output logic             recall_alloc,
   output logic [39:0]      recall_line,
+  output logic             wait_pass,
+  output logic             all_ways_busy,
 
   input  logic             op_w_valid,
   // verilator lint_off UNUSEDSIGNAL
@@ -50,7 +52,7 @@ module sf_update
   input  logic             inject_armed,
   input  logic             inject_bank,
   input  logic             inject_two,
-  input  logic [6:0]       inject_position,
+  input  logic [8:0]       inject_position,
   output logic             inject_done
 );
 
@@ -105,6 +107,7 @@ module sf_update
   logic [1:0]       requester_data;
   logic             tags_owned;
   logic             tag_owner_is_requester;
+  logic [1:0]       requester_tags;
 
   logic [56:0]      new_entry;
   logic             allocate;
@@ -124,7 +127,6 @@ module sf_update
   logic [2:0]       pointer;
   logic             need_victim;
   logic             victim_taken;
-  logic             wait_pass;
   logic [2:0]       target_way;
   logic             clear_write;
 
@@ -205,6 +207,17 @@ module sf_update
   assign tags_owned             = (tag_state == TS_OWNED);
   assign tag_owner_is_requester = (tag_owner == requester);
 
+  // tags the entry gives the requester, which a data request keeps
+  always_comb begin
+    if (tags_owned && tag_owner_is_requester) begin
+      requester_tags = TS_OWNED;
+    end else if (tag_state == TS_SHARED && holder) begin
+      requester_tags = TS_SHARED;
+    end else begin
+      requester_tags = TS_NONE;
+    end
+  end
+
   // request outcome
   always_comb begin
     new_entry     = entry;
@@ -223,17 +236,22 @@ module sf_update
           grant_data = DS_SHARED;
           if (exclusive && owner == requester) begin
             grant_data = DS_EXCLUSIVE;
+            grant_tags = requester_tags;
           end else if (exclusive) begin
             snoop = 1'b1;
             snoop_kind = SNP_DOWN_DATA;
             new_entry[ENTRY_STATE_LSB +: 2] = DS_SHARED;
             new_entry[ENTRY_SHARERS_LSB +: 16] = (16'd1 << owner[5:2]) | (16'd1 << requester[5:2]);
           end else begin
+            grant_tags = requester_tags;
             new_entry[ENTRY_SHARERS_LSB +: 16] = groups | (16'd1 << requester[5:2]);
           end
         end
         OP_RD_UNIQUE, OP_UPGRADE: begin
           grant_data = DS_EXCLUSIVE;
+          if (!exclusive || owner == requester) begin
+            grant_tags = requester_tags;
+          end
           if (!(exclusive && owner == requester)) begin
             snoop = 1'b1;
             snoop_kind = (tag_state == TS_NONE) ? SNP_INV_DATA : SNP_INV_BOTH;
@@ -241,6 +259,12 @@ module sf_update
             new_entry[56:ENTRY_STATE_LSB] = '0;
             new_entry[ENTRY_STATE_LSB +: 2] = DS_EXCLUSIVE;
             new_entry[ENTRY_SHARERS_LSB +: 6] = requester;
+            if (!exclusive) begin
+              new_entry[ENTRY_TAG_STATE_LSB +: 2] = requester_tags;
+              if (requester_tags == TS_OWNED) begin
+                new_entry[ENTRY_TAG_OWNER_LSB +: 6] = requester;
+              end
+            end
           end
         end
         OP_TAG_RD_SHARED: begin
@@ -331,11 +355,12 @@ module sf_update
 
   assign need_victim  = allocate & ~replay & ~(|invalid);
   assign victim_taken = need_victim & (|eligible) & recall_available;
-  assign wait_pass    = need_victim & ~victim_taken;
+  assign wait_pass     = need_victim & ~victim_taken;
+  assign all_ways_busy = need_victim & ~(|eligible);
   assign target_way   = any_hit ? way_index(hit_select) :
                         ((|invalid) ? way_index(lowest_way(invalid)) : way_index(victim_select));
 
-  // entry clear acts only on a way that is poisoned after correction
+  // a clear zeroes its way only if the way is poisoned after this pass
   assign clear_write = clear_command & (fixed_way[op_u.way][ENTRY_STATE_LSB +: 2] == DS_POISONED);
 
   assign recall_alloc = here_u & op_u.request & victim_taken;
@@ -432,28 +457,29 @@ module sf_update
       end else begin
         result_w <= RESULT_END;
       end
-      ce_w            <= replay;
+      ce_w            <= |correct;
       ue_w            <= |poison;
       poison_miss_w   <= ~replay & ~any_hit & has_poison;
-      err_way_w       <= way_index(lowest_way(correctable | uncorrectable));
+      err_way_w       <= way_index(lowest_way((|correct) ? correct : poison));
     end else begin
-      write_w         <= clear_write;
+      write_w         <= op_u.clear;
       replace_w       <= clear_write;
       replace_way_w   <= op_u.way;
       new_entry_w     <= '0;
       snoop_w         <= 1'b0;
       recall_w        <= 1'b0;
       completion_w    <= 1'b0;
-      ce_w            <= 1'b0;
-      ue_w            <= 1'b0;
+      ce_w            <= |correct;
+      ue_w            <= |poison;
       poison_miss_w   <= 1'b0;
+      err_way_w       <= way_index(lowest_way((|correct) ? correct : poison));
     end
   end
 
   // W: merge, injection and write
   logic             here_w;
   logic [63:0]      new_word;
-  logic [127:0]     inject_flip;
+  logic [511:0]     inject_flip;
   logic             inject_here;
   logic [63:0]      targets;
   logic [39:0]      snoop_line;
@@ -461,13 +487,13 @@ module sf_update
   assign here_w   = op_w_valid & (op_w.bank == BANK);
   assign new_word = ecc_encode(new_entry_w);
 
-  // an armed injection lands in the first SRAM of the bank, after encoding
+  // an armed injection flips set bit p, and the next bit of the same SRAM row, after encoding
   assign inject_here = inject_armed & (inject_bank == BANK);
   always_comb begin
     inject_flip = '0;
     inject_flip[inject_position] = 1'b1;
     if (inject_two) begin
-      inject_flip[inject_position + 7'd1] = 1'b1;
+      inject_flip[{inject_position[8:7], inject_position[6:0] + 7'd1}] = 1'b1;
     end
   end
 
@@ -477,7 +503,7 @@ module sf_update
       write_row[64 * replace_way_w +: 64] = new_word;
     end
     if (inject_here) begin
-      write_row[127:0] = write_row[127:0] ^ inject_flip;
+      write_row = write_row ^ inject_flip;
     end
   end
 
