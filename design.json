@@ -11,6 +11,8 @@
     "rtl/sf_ingress.sv",
     "rtl/sf_egress.sv",
     "rtl/sf_regs.sv",
+    "rtl/sf_regs_fabric.sv",
+    "rtl/sf_regs_mesh.sv",
     "rtl/sf_txn_table.sv",
     "rtl/sf_arbiter.sv",
     "rtl/sf_lookup.sv",
