@@ -38,7 +38,7 @@ module sf_regs (
   output logic        inject_armed,
   output logic        inject_bank,
   output logic        inject_two,
-  output logic [6:0]  inject_position,
+  output logic [8:0]  inject_position,
   input  logic        inject_done
 );
 
@@ -68,7 +68,7 @@ module sf_regs (
   logic        fabric_inject_request;
   logic        fabric_inject_bank;
   logic        fabric_inject_two;
-  logic [6:0]  fabric_inject_position;
+  logic [8:0]  fabric_inject_position;
 
   // mesh side of the crossings
   logic        mesh_reg_acknowledge;

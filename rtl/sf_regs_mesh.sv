@@ -21,7 +21,7 @@ module sf_regs_mesh (
   input  logic        inject_request,
   input  logic        fabric_inject_bank,
   input  logic        fabric_inject_two,
-  input  logic [6:0]  fabric_inject_position,
+  input  logic [8:0]  fabric_inject_position,
   output logic        inject_acknowledge,
 
   output logic        mesh_ready,
@@ -45,7 +45,7 @@ module sf_regs_mesh (
   output logic        inject_armed,
   output logic        inject_bank,
   output logic        inject_two,
-  output logic [6:0]  inject_position,
+  output logic [8:0]  inject_position,
   input  logic        inject_done
 );
 
@@ -318,7 +318,7 @@ module sf_regs_mesh (
   logic       inject_acknowledge_q;
   logic       inject_bank_q;
   logic       inject_two_q;
-  logic [6:0] inject_position_q;
+  logic [8:0] inject_position_q;
 
   assign inject_capture = inject_request & !inject_acknowledge_q & !inject_armed_q;
 
@@ -328,7 +328,7 @@ module sf_regs_mesh (
       inject_acknowledge_q <= 1'b0;
       inject_bank_q <= 1'b0;
       inject_two_q <= 1'b0;
-      inject_position_q <= 7'd0;
+      inject_position_q <= 9'd0;
     end else if (inject_capture) begin
       inject_armed_q <= 1'b1;
       inject_bank_q <= fabric_inject_bank;
