@@ -4,7 +4,7 @@ module scan_gate (
   output logic scan_out
 );
 
-  // a kit cell, so the scan script can find it and move chain_data to the chain tail
+  // kept as a kit cell for the scan script, which moves chain_data to the chain tail
   AND2x2_ASAP7_75t_R u_and (
     .A (chain_data),
     .B (scan_mode),

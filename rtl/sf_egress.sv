@@ -134,7 +134,7 @@ module sf_egress (
   assign snp_queued = snp_count_q;
 
   // completion queue
-  // W and the table can both deliver a completion in one cycle. W's is the older and is queued first.
+  // W and the table can both deliver a completion in one cycle, and the one from W is older
   logic [63:0] cmp_entry_data [DEPTH];
   logic [2:0]  cmp_count_q;
   logic [1:0]  cmp_head_q;
@@ -260,7 +260,7 @@ module sf_egress (
 
   assign overrun = overrun_q;
 
-  // the issue stage reserves a slot for every flit, so a queue never overflows
+  // issue reserves a slot for every flit, and a queue must never overflow
   assert property (@(posedge clk) reset || snp_count_next <= 3'(DEPTH));
   assert property (@(posedge clk) reset || cmp_count_next <= 3'(DEPTH));
 

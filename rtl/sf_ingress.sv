@@ -176,8 +176,8 @@ module sf_ingress (
   assign req_head_misrouted = head_q.misrouted;
 
   // snoop responses
-  // The table takes the head in every cycle in which it is valid, so the queue never holds more
-  // than one flit and is built as one register. The eight credits of the interface are still returned.
+  // the table takes the head in every cycle in which it is valid, and one register serves as the
+  // whole queue while all eight credits are still advertised
   logic [7:0] srsp_byte_error;
   logic       srsp_valid_q;
   logic [1:0] srsp_kind_q;

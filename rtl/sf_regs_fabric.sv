@@ -243,8 +243,8 @@ module sf_regs_fabric (
     end
   end
 
-  // The handshake flops belong to the crossings and are reset by the mesh reset alone. A fabric
-  // reset then never drops a request that the mesh domain may already have seen.
+  // the handshake flops are reset by the mesh reset alone, to avoid a fabric reset dropping a
+  // request that the mesh domain may already have seen
   always_ff @(posedge hclk) begin
     if (crossing_reset) begin
       reg_request_q <= 1'b0;
@@ -302,8 +302,7 @@ module sf_regs_fabric (
   assign inject_position = inject_target_q[10:2];
 
   // read data
-  // A read in the data phase of a write must see that write, so the fabric registers are read
-  // from their next values.
+  // reads use the next register values because a read in the data phase of a write must see it
   logic        inject_armed_next;
   logic        entry_busy_next;
   logic [31:0] read_value;

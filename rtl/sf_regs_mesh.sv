@@ -65,7 +65,7 @@ module sf_regs_mesh (
   } first_error_t;
 
   // register access handshake
-  // The held fabric data is copied once the synchronized request is seen and used from the copy.
+  // held data from the fabric is copied when the synchronized request rises and used from the copy
   logic       reg_capture;
   logic       reg_pending_q;
   logic       reg_acknowledge_q;
@@ -131,7 +131,7 @@ module sf_regs_mesh (
   end
 
   // error registers
-  // A write lands before the events of its own cycle, so an event is never lost to a clear.
+  // a write takes effect before the events of its own cycle
   logic [7:0]   flags_q;
   logic [15:0]  corrected_count_q;
   logic [15:0]  uncorrected_count_q;

@@ -6,7 +6,7 @@ module sf_ring_stage (
   output logic [63:0]  side_out
 );
 
-  // no reset, the ring keeps moving while the slice is held in reset
+  // the ring has no reset and keeps moving while the slice is held in reset
   always_ff @(posedge clk) begin
     data_out <= data_in;
     side_out <= side_in;
