@@ -1,7 +1,6 @@
 package sf_pkg;
 
-  // transaction ids
-  localparam int ID_WIDTH       = 5;
+  // recall ids follow the request ids
   localparam int RECALL_ID_BASE = 24;
 
   // request opcodes
@@ -41,7 +40,6 @@ package sf_pkg;
   localparam int ENTRY_SHARERS_LSB   = 33;
   localparam int ENTRY_TAG_STATE_LSB = 49;
   localparam int ENTRY_TAG_OWNER_LSB = 51;
-  localparam int ENTRY_CHECK_LSB     = 57;
   localparam int PAYLOAD_BITS        = 57;
 
   // request entry states

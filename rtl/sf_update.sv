@@ -309,12 +309,15 @@ module sf_update
             new_entry[56:ENTRY_TAG_STATE_LSB] = '0;
           end
         end
-        default: begin
+        OP_EVICT: begin
           if (exclusive && owner == requester) begin
             new_entry = '0;
           end else if (!exclusive && tags_owned && tag_owner_is_requester) begin
             new_entry[56:ENTRY_TAG_STATE_LSB] = '0;
           end
+        end
+        // reserved opcodes are rejected at C and never reach U
+        default: begin
         end
       endcase
     end else begin
