@@ -247,18 +247,8 @@ module sf_egress (
   assign cmp_flit = cmp_flit_q;
   assign cmp_queued = cmp_count_q;
 
-  // credit overrun
-  logic overrun_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      overrun_q <= 1'b0;
-    end else begin
-      overrun_q <= snp_credit_dropped | cmp_credit_dropped;
-    end
-  end
-
-  assign overrun = overrun_q;
+  // credit overrun, in the cycle of the ignored pulse
+  assign overrun = (snp_credit_dropped | cmp_credit_dropped) & !reset;
 
   // issue reserves a slot for every flit, and a queue must never overflow
   assert property (@(posedge clk) reset || snp_count_next <= 3'(DEPTH));

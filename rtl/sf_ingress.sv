@@ -240,18 +240,8 @@ module sf_ingress (
   assign req_credit = req_credit_q;
   assign srsp_credit = srsp_credit_q;
 
-  // overrun
-  logic overrun_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      overrun_q <= 1'b0;
-    end else begin
-      overrun_q <= req_valid & full;
-    end
-  end
-
-  assign overrun = overrun_q;
+  // overrun, in the cycle of the dropped flit like the other error events
+  assign overrun = req_valid & full & !reset;
 
   assert property (@(posedge clk) reset || !req_pop || head_valid_q);
 
