@@ -28,12 +28,14 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "sf_tb",
-    "files": ["tb/sf_tb.sv"],
+    "files": ["model/sf_model_pkg.sv", "model/sf_model.sv", "model/sf_model_regs.sv", "tb/sf_core_agents.sv", "tb/sf_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ps/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=conflicts", "+test=recall", "+test=ecc", "+test=errors",
+                 "+test=mesh_reset", "+test=fabric_reset", "+test=backpressure", "+test=registers",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/plan.rst",
   "model": "model/sf_model.sv",
