@@ -25,3 +25,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped and stitched into 16 chains by the flow after synthesis"
+
+[[fault]]
+patch = "tests/cases/xcheck/unreset_credit_count.patch"
+command = "scripts/xcheck.sh"
+says = "XCHECK FAIL"
