@@ -1,0 +1,104 @@
+FLOW_HOME ?= /opt/orfs/flow
+PNR_DIR := $(CURDIR)/build/pnr
+PNR_CONFIG := $(CURDIR)/flow/config.mk
+PNR_VARIANT ?= base
+PNR_RESULTS := $(PNR_DIR)/results/asap7/snoop_filter/$(PNR_VARIANT)
+PNR_LOGS := $(PNR_DIR)/logs/asap7/snoop_filter/$(PNR_VARIANT)
+PNR_REPORTS := $(PNR_DIR)/reports/asap7/snoop_filter/$(PNR_VARIANT)
+PNR_STAMPS := $(PNR_DIR)/stamps/$(PNR_VARIANT)
+PNR_PLATFORM := $(PNR_DIR)/platform/asap7
+
+# the platform sets DONT_USE_CELLS itself, so the block's list goes on the command line
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_DIR) PNR_DIR=$(PNR_DIR) FLOW_VARIANT=$(PNR_VARIANT) \
+	DESIGN_JSON=$(abspath $(PNR_DESIGN_JSON)) NUM_CORES=4 DONT_USE_CELLS="$(PNR_DONT_USE)" $(PNR_OVERRIDES)
+
+PNR_DESIGN_JSON ?= design.json
+PNR_RTL = $(shell python3 flow/design_files.py $(PNR_DESIGN_JSON) 2>/dev/null)
+PNR_SYNTH_INPUTS = $(PNR_CONFIG) flow/synth.mk flow/design_files.py $(PNR_RTL)
+PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.func.sdc flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
+PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
+
+.PHONY: setup synth floorplan place ci-place check-floorplan check-floorplan-bad pnr-clean FORCE
+
+# a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
+define pnr_stamp
+$(PNR_STAMPS)/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(PNR_RTL) $(PNR_DONT_USE) $(PNR_OVERRIDES)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# kit copy
+setup: $(PNR_PLATFORM)/config.mk
+
+$(PNR_PLATFORM)/config.mk:
+	rm -rf $(PNR_PLATFORM)
+	mkdir -p $(dir $(PNR_PLATFORM))
+	cp -a $(FLOW_HOME)/platforms/asap7 $(PNR_PLATFORM)
+	find $(PNR_PLATFORM) -name '*fakeram7_256x256*' -print -delete
+	! grep -rIl fakeram7_256x256 $(PNR_PLATFORM)
+
+# synthesis
+$(eval $(call pnr_stamp,synth,$(PNR_SYNTH_INPUTS)))
+
+synth: $(PNR_RESULTS)/1_synth.odb
+
+$(PNR_RESULTS)/1_synth.odb: $(PNR_STAMPS)/synth.sum | $(PNR_PLATFORM)/config.mk
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# floorplan, macros, taps, power grid, pins and scan flops
+$(eval $(call pnr_stamp,floorplan,$(PNR_FLOORPLAN_INPUTS) $(PNR_RESULTS)/1_2_yosys.v))
+
+floorplan: $(PNR_RESULTS)/2_floorplan.odb
+
+$(PNR_STAMPS)/floorplan.sum: $(PNR_RESULTS)/1_synth.odb
+
+$(PNR_RESULTS)/2_floorplan.odb: $(PNR_STAMPS)/floorplan.sum
+	cp constraints/snoop_filter.func.sdc $(PNR_RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+	touch $@
+
+# global placement with scan stitching, repair and legalization
+$(eval $(call pnr_stamp,place,$(PNR_PLACE_INPUTS) $(PNR_RESULTS)/2_floorplan.odb))
+
+place: $(PNR_RESULTS)/3_place.odb
+
+$(PNR_STAMPS)/place.sum: $(PNR_RESULTS)/2_floorplan.odb
+
+$(PNR_RESULTS)/3_place.odb: $(PNR_STAMPS)/place.sum
+	$(ORFS) do-place
+	touch $@
+
+pnr-clean:
+	rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DIR)/objects/asap7/snoop_filter/$(PNR_VARIANT) $(PNR_STAMPS)
+
+# checks of the placed block
+PNR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
+
+check-floorplan: $(PNR_RESULTS)/3_place.odb
+	$(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_RESULTS=$(PNR_RESULTS)
+
+# the check must fail on a database and netlist with known faults, and name each of them
+PNR_BAD := $(PNR_DIR)/bad_floorplan
+check-floorplan-bad: $(PNR_RESULTS)/3_place.odb
+	rm -rf $(PNR_BAD) && mkdir -p $(PNR_BAD)
+	ln -s $(PNR_RESULTS)/2_floorplan.odb $(PNR_BAD)/2_floorplan.odb
+	cp tests/cases/floorplan/withdrawn.v $(PNR_BAD)/
+	$(call PNR_RUN,tests/cases/floorplan/bad_floorplan.tcl,bad_floorplan) CHECK_RESULTS=$(PNR_RESULTS) CHECK_BAD=$(PNR_BAD)/3_place.odb
+	! $(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan_bad) CHECK_RESULTS=$(PNR_BAD) \
+		CHECK_SETTINGS="flow/config.mk flow/floorplan.mk flow/place.mk tests/cases/floorplan/settings.mk" > $(PNR_BAD)/check.log 2>&1
+	grep '^MISS' $(PNR_BAD)/check.log
+	while read -r expected; do grep -qF -- "$$expected" $(PNR_BAD)/check.log || { echo "not caught: $$expected"; exit 1; }; done < tests/cases/floorplan/expected.txt
+
+PNR_SIGNOFF ?= signoff/snoop_filter.toml
+
+# CI: the flow through placement, then the flow's own checks in both modes and the early sign-off
+ci-place: $(PNR_RESULTS)/3_place.odb
+	$(call PNR_RUN,flow/ci_checks.tcl,ci_func) CI_MODE=func CI_DATABASE=3_place.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc
+	$(call PNR_RUN,flow/ci_checks.tcl,ci_shift) CI_MODE=shift CI_DATABASE=3_place.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.shift.sdc
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+	signoff run $(PNR_SIGNOFF) --early $(PNR_RESULTS)/3_place.odb

@@ -1,0 +1,7 @@
+set flow_dir [file dirname [info script]]
+
+# ring stages beside their pins
+source $flow_dir/ring_columns.tcl
+
+# scan chains by location
+source $flow_dir/scan_stitch.tcl
