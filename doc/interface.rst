@@ -306,7 +306,7 @@ Resets
 
 `mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid`, `srsp_valid`, `snp_credit` and `cmp_credit`, and answers any access to a mesh register with ERROR. `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, so `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides.
 
-`hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, and an access in flight is abandoned (an abandoned write to a mesh register may or may not take effect). A transfer in the first `hclk` cycle after `hresetn` rises is taken normally. A mesh register access then waits, in wait states, until the handshake of the abandoned access has returned to idle, and is then served. The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place, and arming again while the mesh side is still armed is ignored.
+`hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, except `INJECT.ARM`, which shows whether an injection is armed on the mesh side and so stays 1 until an injection armed before the reset has taken place. An access in flight is abandoned (an abandoned write to a mesh register may or may not take effect). A transfer in the first `hclk` cycle after `hresetn` rises is taken normally. A mesh register access then waits, in wait states, until the handshake of the abandoned access has returned to idle, and is then served. The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place, and arming again while the mesh side is still armed is ignored.
 
 The ring stages have no reset.
 
