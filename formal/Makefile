@@ -4,7 +4,7 @@ THREADS := 2
 TIME_LIMIT := 300
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
-MODELS := protocol
+MODELS := protocol pipeline
 
 .PHONY: all clean
 .DELETE_ON_ERROR:
