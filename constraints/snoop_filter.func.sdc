@@ -61,15 +61,8 @@ set_max_delay 1176 -ignore_clock_latency -from $mesh_async
 set_false_path -hold -from $mesh_async
 
 # scan inputs, south edge
-set scan_mesh_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay {*}$mesh -max 2000 $scan_mesh_in
-set_input_delay {*}$mesh -min 0 $scan_mesh_in
-set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
-# scan_en is low in this mode, so no flop captures SI, and the shift budget of 2.0 ns is kept with a second mesh cycle
-set_multicycle_path 2 -setup -from $scan_mesh_in
-# hold stays on the launch edge for the two-cycle scan input paths
-set_multicycle_path 1 -hold -from $scan_mesh_in
+# scan_in is held low outside the tester like scan_en, so the chain heads see a constant in this mode
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # clock domain crossings
 # every crossing passes a two-flop synchronizer or a handshake, so its delay is bounded to one mesh period instead of timed
