@@ -21,7 +21,7 @@ PNR_SYNTH_INPUTS = $(PNR_CONFIG) flow/synth.mk flow/design_files.py $(PNR_RTL)
 PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.func.sdc flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place ci-place check-floorplan check-floorplan-bad pnr-clean FORCE
+.PHONY: setup synth floorplan place ci-place ci-floorplan check-floorplan-bad pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 define pnr_stamp
@@ -79,7 +79,7 @@ pnr-clean:
 # checks of the placed block
 PNR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-check-floorplan: $(PNR_RESULTS)/3_place.odb
+ci-floorplan: $(PNR_RESULTS)/3_place.odb
 	$(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_RESULTS=$(PNR_RESULTS)
 
 # the check must fail on a database and netlist with known faults, and name each of them
@@ -94,11 +94,10 @@ check-floorplan-bad: $(PNR_RESULTS)/3_place.odb
 	grep '^MISS' $(PNR_BAD)/check.log
 	while read -r expected; do grep -qF -- "$$expected" $(PNR_BAD)/check.log || { echo "not caught: $$expected"; exit 1; }; done < tests/cases/floorplan/expected.txt
 
-PNR_SIGNOFF ?= signoff/snoop_filter.toml
+# the database that the early sign-off reads
+PLACED_ODB := $(PNR_RESULTS)/3_place.odb
 
-# CI: the flow through placement, then the flow's own checks in both modes and the early sign-off
+# CI: the flow through placement, then the flow's own checks in both modes
 ci-place: $(PNR_RESULTS)/3_place.odb
 	$(call PNR_RUN,flow/ci_checks.tcl,ci_func) CI_MODE=func CI_DATABASE=3_place.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc
 	$(call PNR_RUN,flow/ci_checks.tcl,ci_shift) CI_MODE=shift CI_DATABASE=3_place.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.shift.sdc
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
-	signoff run $(PNR_SIGNOFF) --early $(PNR_RESULTS)/3_place.odb

@@ -2,11 +2,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# flops reached from a net through buffers and inverters only, in the given direction
+# flops reached from a net through buffers and inverters only, in the given direction, and the cells passed
 proc ring_flops {net direction} {
   set found {}
+  set passed {}
   set nets [list $net]
-  for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       if {$direction eq "forward"} {
@@ -21,6 +22,7 @@ proc ring_flops {net direction} {
         if {[$master isSequential]} {
           lappend found $inst
         } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          lappend passed $inst
           foreach other [$inst getITerms] {
             if {$other eq $pin || [[$other getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
             if {[$other getNet] ne "NULL"} { lappend next [$other getNet] }
@@ -30,18 +32,27 @@ proc ring_flops {net direction} {
     }
     set nets $next
   }
-  return $found
+  return [list $found $passed]
 }
 
 # Global placement has no reason to pull the ring stages apart, since pin to stage 1 to stage 2 to pin is as long
 # anywhere along the way. Stage 1 goes to the west column beside its ring_in pin and stage 2 to the east column
-# beside its ring_out pin, two flops a row, and legalization then finds them free sites there.
+# beside its ring_out pin, two flops a row, with the port buffers and inverters between pin and flop. Otherwise
+# those stay where the flops were and every ring bit crosses the block three times.
 set die [$block getDieArea]
 set placed 0
 foreach bterm [$block getBTerms] {
   switch -glob [$bterm getName] {
-    ring_in_*  { set flops [ring_flops [$bterm getNet] forward];  set x [expr {[$die xMin] + 6 * $dbu}] }
-    ring_out_* { set flops [ring_flops [$bterm getNet] backward]; set x [expr {[$die xMax] - 9 * $dbu}] }
+    ring_in_*  {
+      lassign [ring_flops [$bterm getNet] forward] flops passed
+      set x [expr {[$die xMin] + 6 * $dbu}]
+      set x_passed [expr {[$die xMin] + 2 * $dbu}]
+    }
+    ring_out_* {
+      lassign [ring_flops [$bterm getNet] backward] flops passed
+      set x [expr {[$die xMax] - 9 * $dbu}]
+      set x_passed [expr {[$die xMax] - 4 * $dbu}]
+    }
     default continue
   }
   if {[llength $flops] != 1} { error "ring_columns: [$bterm getName] reaches [llength $flops] flops, expected one" }
@@ -49,6 +60,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set x_offset [expr {($placed / 2) % 2 ? 2 * $dbu : 0}]
   [lindex $flops 0] setLocation [expr {$x + $x_offset}] $y
+  foreach cell $passed { $cell setLocation $x_passed $y }
   incr placed
 }
 if {$placed != 2 * 576} { error "ring_columns: moved $placed ring flops, expected [expr {2 * 576}]" }
