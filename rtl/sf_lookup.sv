@@ -17,6 +17,7 @@ module sf_lookup
   input  logic             lookup_valid,
   input  logic [30:0]      lookup_tag,
 
+  output logic [7:0][30:0] read_tag,
   output logic [7:0][63:0] way_l,
   output logic [7:0][5:0]  syndrome_l,
   output logic [7:0]       parity_l,
@@ -73,6 +74,12 @@ module sf_lookup
   );
 
   assign read_way = read_row;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      read_tag[w] = read_way[w][ENTRY_TAG_LSB +: 31];
+    end
+  end
 
   // L registers, one clock gate per SRAM pair of ways
   for (genvar m = 0; m < 4; m++) begin : g_channel

@@ -37,6 +37,11 @@ module sf_txn_table
   output logic                         t_cmp_valid,
   output logic [63:0]                  t_cmp_payload,
 
+  input  logic                         l_valid,
+  input  logic                         l_bank,
+  input  logic [7:0]                   l_set,
+  input  logic [7:0][30:0]             l_way_tag,
+
   input  logic                         u_request,
   input  logic                         u_bank,
   input  logic [7:0]                   u_set,
@@ -44,8 +49,8 @@ module sf_txn_table
   input  logic [4:0]                   u_id,
   input  logic                         u_wait,
   input  logic                         u_all_busy,
-  input  logic [7:0][30:0]             u_way_tag,
-  output logic [7:0]                   u_way_busy,
+  input  logic [1:0][7:0][30:0]        u_way_tag,
+  output logic [1:0][7:0]              u_way_busy,
   output logic                         recall_available,
   output logic [1:0]                   recall_index,
   input  logic                         u_recall_alloc,
@@ -507,18 +512,56 @@ module sf_txn_table
     end
   end
 
-  // ways of the set in U whose line is open, or is the line taken at C this cycle
+  // The busy test is split to keep the wide compare out of U. The entries open at the start of L
+  // are matched in L against the ways being read, and U masks each match with the entry still open.
+  logic                           busy_clk;
+  logic [TXN_ENTRIES-1:0][7:0]    busy_match_q;
+  logic [7:0]                     head_match_q;
+  logic [TXN_ENTRIES-1:0][7:0]    busy_match_next;
+  logic [7:0]                     head_match_next;
+
   always_comb begin
     logic [TXN_ENTRIES-1:0] same_set;
     logic                   head_same_set;
     for (int e = 0; e < TXN_ENTRIES; e++) begin
-      same_set[e] = tracked[e] & (line[e][8:0] == {u_set, u_bank});
+      same_set[e] = tracked[e] & (line[e][8:0] == {l_set, l_bank});
+      for (int w = 0; w < 8; w++) begin
+        busy_match_next[e][w] = same_set[e] & (line[e][39:9] == l_way_tag[w]);
+      end
     end
-    head_same_set = head_tracked & (head_line[8:0] == {u_set, u_bank});
+    head_same_set = head_tracked & (head_line[8:0] == {l_set, l_bank});
     for (int w = 0; w < 8; w++) begin
-      u_way_busy[w] = head_same_set & (head_line[39:9] == u_way_tag[w]);
-      for (int e = 0; e < TXN_ENTRIES; e++) begin
-        u_way_busy[w] = u_way_busy[w] | (same_set[e] & (line[e][39:9] == u_way_tag[w]));
+      head_match_next[w] = head_same_set & (head_line[39:9] == l_way_tag[w]);
+    end
+  end
+
+  clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (l_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (busy_clk)
+  );
+
+  always_ff @(posedge busy_clk) begin
+    if (reset) begin
+      busy_match_q <= '0;
+      head_match_q <= '0;
+    end else begin
+      busy_match_q <= busy_match_next;
+      head_match_q <= head_match_next;
+    end
+  end
+
+  // request taken at C in U, against each bank
+  always_comb begin
+    logic [1:0] head_same_set;
+    for (int b = 0; b < 2; b++) begin
+      head_same_set[b] = head_tracked & (head_line[8:0] == {u_set, 1'(b)});
+      for (int w = 0; w < 8; w++) begin
+        u_way_busy[b][w] = head_match_q[w] | (head_same_set[b] & (head_line[39:9] == u_way_tag[b][w]));
+        for (int e = 0; e < TXN_ENTRIES; e++) begin
+          u_way_busy[b][w] = u_way_busy[b][w] | (busy_match_q[e][w] & tracked[e]);
+        end
       end
     end
   end

@@ -110,10 +110,11 @@ module snoop_filter
   stage_op_t        op_u;
   stage_op_t        op_w;
 
-  logic [7:0]       way_busy;
+  logic [1:0][7:0]  way_busy;
+  logic [7:0][30:0] l_way_tag;
   logic             recall_available;
   logic [1:0]       recall_index;
-  logic [7:0][30:0] u_way_tag;
+  logic [1:0][7:0][30:0] u_way_tag;
   logic [11:0]      w_txn_tag;
 
   logic             req_accepted;
@@ -135,6 +136,7 @@ module snoop_filter
   logic [8:0]       inject_position;
 
   // per bank
+  logic [1:0][7:0][30:0] read_tag;
   logic [1:0][7:0][63:0] way_l;
   logic [1:0][7:0][5:0]  syndrome_l;
   logic [1:0][7:0]       parity_l;
@@ -287,6 +289,10 @@ module snoop_filter
     .send_pending           (send_pending),
     .t_cmp_valid            (t_cmp_valid),
     .t_cmp_payload          (t_cmp_payload),
+    .l_valid                (op_l_valid),
+    .l_bank                 (op_l.bank),
+    .l_set                  (op_l.set),
+    .l_way_tag              (l_way_tag),
     .u_request              (op_u_valid & op_u.request),
     .u_bank                 (op_u.bank),
     .u_set                  (op_u.set),
@@ -318,7 +324,9 @@ module snoop_filter
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      u_way_tag[w] = way_l[op_u.bank][w][30:0];
+      l_way_tag[w]    = read_tag[op_l.bank][w];
+      u_way_tag[0][w] = way_l[0][w][30:0];
+      u_way_tag[1][w] = way_l[1][w][30:0];
     end
   end
 
@@ -371,6 +379,7 @@ module snoop_filter
     .write_row    (write_row[0]),
     .lookup_valid (op_l_valid & ~op_l.bank),
     .lookup_tag   (op_l.tag),
+    .read_tag     (read_tag[0]),
     .way_l        (way_l[0]),
     .syndrome_l   (syndrome_l[0]),
     .parity_l     (parity_l[0]),
@@ -390,6 +399,7 @@ module snoop_filter
     .write_row    (write_row[1]),
     .lookup_valid (op_l_valid & op_l.bank),
     .lookup_tag   (op_l.tag),
+    .read_tag     (read_tag[1]),
     .way_l        (way_l[1]),
     .syndrome_l   (syndrome_l[1]),
     .parity_l     (parity_l[1]),
@@ -409,7 +419,7 @@ module snoop_filter
     .syndrome_l         (syndrome_l[0]),
     .parity_l           (parity_l[0]),
     .hit_l              (hit_l[0]),
-    .way_busy           (way_busy),
+    .way_busy           (way_busy[0]),
     .recall_available   (recall_available),
     .recall_index       (recall_index),
     .recall_alloc       (recall_alloc[0]),
@@ -458,7 +468,7 @@ module snoop_filter
     .syndrome_l         (syndrome_l[1]),
     .parity_l           (parity_l[1]),
     .hit_l              (hit_l[1]),
-    .way_busy           (way_busy),
+    .way_busy           (way_busy[1]),
     .recall_available   (recall_available),
     .recall_index       (recall_index),
     .recall_alloc       (recall_alloc[1]),
