@@ -12,7 +12,9 @@ run record                        stage reached    WNS      TNS        hold   ov
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 1   `01_first_placement.rst`_     placed           -448.9   -145,368   16.3   1.14     n/a   19,384
 2   `02_ring_regions.rst`_        detailed place   n/a      n/a        n/a    1.14     n/a   n/a
+3   `03_ring_columns.rst`_        placed           -2.1     -2.1       -2.7   n/a      n/a   19,544
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_ring_regions.rst: 02_ring_regions.rst
+.. _03_ring_columns.rst: 03_ring_columns.rst
