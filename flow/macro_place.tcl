@@ -48,7 +48,7 @@ if {$placed != 8} {
 }
 
 # placement halos
-# rows are cut 2 um around every macro by the tap cell step; the halo keeps the global placer out of the same band
+# the tap cell step cuts the rows 2 um around every macro, and the halo keeps the global placer out of the same band
 set halo [expr {round(2.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

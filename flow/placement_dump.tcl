@@ -5,7 +5,7 @@ set dump [open $::env(IMAGE_DUMP) w]
 set die [$block getDieArea]
 puts $dump "die [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]"
 
-# cells by the top instance they came from; taps, end caps and port buffers stay grey
+# cells by the top instance they came from, with taps, end caps and unnamed logic left grey
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set master [$inst getMaster]
