@@ -12,6 +12,8 @@ module sf_arbiter
   input  logic [TXN_ENTRIES-1:0][3:0]  entry_opcode,
   input  logic [TXN_ENTRIES-1:0][5:0]  entry_core,
   input  logic [TXN_ENTRIES-1:0]       entry_replayed,
+  input  logic [TXN_ENTRIES-1:0]       entry_alloc,
+  input  logic [8:0]                   alloc_line,
   output logic                         issue_valid,
   output logic [4:0]                   issue_id,
 
@@ -54,16 +56,39 @@ module sf_arbiter
   logic                   op_u_clk;
   logic                   op_w_clk;
 
+  logic [1:0]             write_hold;
+  logic [TXN_ENTRIES-1:0] set_hold_l;
+  logic [TXN_ENTRIES-1:0] set_hold_u;
+
   // the bank write in W and the sets in L and U hold off a read
   function automatic logic blocked(input logic bank, input logic [7:0] set);
-    logic write_hold;
-    logic set_hold_l;
-    logic set_hold_u;
-    write_hold = op_w_valid & (op_w.bank == bank);
-    set_hold_l = op_l_valid & (op_l.bank == bank) & (op_l.set == set);
-    set_hold_u = op_u_valid & (op_u.bank == bank) & (op_u.set == set);
-    return write_hold | set_hold_l | set_hold_u;
+    logic set_hold_l_match;
+    logic set_hold_u_match;
+    set_hold_l_match = op_l_valid & (op_l.bank == bank) & (op_l.set == set);
+    set_hold_u_match = op_u_valid & (op_u.bank == bank) & (op_u.set == set);
+    return write_hold[bank] | set_hold_l_match | set_hold_u_match;
   endfunction
+
+  // The U and W holds of the entries are registered from the L and U compares a cycle ahead, so
+  // that no U or W field fans out into issue. An entry allocated in L takes the compare with its new line.
+  always_comb begin
+    for (int e = 0; e < TXN_ENTRIES; e++) begin
+      set_hold_l[e] = op_l_valid & (op_l.bank == entry_line[e][0]) & (op_l.set == entry_line[e][8:1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_hold <= '0;
+      set_hold_u <= '0;
+    end else begin
+      write_hold[0] <= op_u_valid & ~op_u.bank;
+      write_hold[1] <= op_u_valid & op_u.bank;
+      for (int e = 0; e < TXN_ENTRIES; e++) begin
+        set_hold_u[e] <= entry_alloc[e] ? (op_l_valid & ({op_l.set, op_l.bank} == alloc_line)) : set_hold_l[e];
+      end
+    end
+  end
 
   // egress slots, one held by each request in L, U and W
   assign reservations    = 2'(op_l_valid & op_l.request) + 2'(op_u_valid & op_u.request) +
@@ -83,7 +108,7 @@ module sf_arbiter
     logic [TXN_ENTRIES-1:0] upper;
     logic found;
     for (int e = 0; e < TXN_ENTRIES; e++) begin
-      candidates[e] = entry_ready[e] & ~blocked(entry_line[e][0], entry_line[e][8:1]) &
+      candidates[e] = entry_ready[e] & ~write_hold[entry_line[e][0]] & ~set_hold_l[e] & ~set_hold_u[e] &
                       ~command_go & request_room;
     end
     upper = candidates & issue_start;

@@ -29,6 +29,7 @@ module sf_txn_table
   output logic [TXN_ENTRIES-1:0][3:0]  entry_opcode,
   output logic [TXN_ENTRIES-1:0][5:0]  entry_core,
   output logic [TXN_ENTRIES-1:0]       entry_replayed,
+  output logic [TXN_ENTRIES-1:0]       entry_alloc,
   input  logic                         issue_valid,
   input  logic [4:0]                   issue_id,
 
@@ -409,6 +410,7 @@ module sf_txn_table
     assign entry_opcode[e]   = opcode[e];
     assign entry_core[e]     = core[e];
     assign entry_replayed[e] = replayed[e];
+    assign entry_alloc[e]    = allocate;
   end
 
   // recall entries

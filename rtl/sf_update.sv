@@ -8,9 +8,9 @@ module sf_update
   input  logic             scan_en,
   input  logic [5:0]       slice_id,
 
-  input  logic             op_u_valid,
+  input  logic             op_l_valid,
   // verilator lint_off UNUSEDSIGNAL
-  input  stage_op_t        op_u,
+  input  stage_op_t        op_l,
   // verilator lint_on UNUSEDSIGNAL
   input  logic [7:0][63:0] way_l,
   input  logic [7:0][5:0]  syndrome_l,
@@ -80,8 +80,15 @@ module sf_update
   endfunction
 
   logic             here_u;
+  // verilator lint_off UNUSEDSIGNAL
+  stage_op_t        op_u;
+  // verilator lint_on UNUSEDSIGNAL
   logic             read_command;
   logic             clear_command;
+  logic             allocating;
+  logic             tag_read;
+  logic [15:0]      requester_group;
+  logic             op_u_clk;
 
   logic [7:0]       correctable;
   logic [7:0]       uncorrectable;
@@ -155,9 +162,40 @@ module sf_update
   logic [2:0]       err_way_w;
   logic             control_clk;
 
-  assign here_u        = op_u_valid & (op_u.bank == BANK);
-  assign read_command  = ~op_u.request & ~op_u.clear;
-  assign clear_command = ~op_u.request & op_u.clear;
+  // own copy of the operation in U, decoded in L, so that no U control fans out across the banks
+  clock_gate u_op_u_gate (
+    .clk         (clk),
+    .enable      ((op_l_valid & (op_l.bank == BANK)) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (op_u_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      here_u <= 1'b0;
+    end else begin
+      here_u <= op_l_valid & (op_l.bank == BANK);
+    end
+  end
+
+  always_ff @(posedge op_u_clk) begin
+    if (reset) begin
+      op_u            <= '0;
+      read_command    <= 1'b0;
+      clear_command   <= 1'b0;
+      allocating      <= 1'b0;
+      tag_read        <= 1'b0;
+      requester_group <= '0;
+    end else begin
+      op_u            <= op_l;
+      read_command    <= ~op_l.request & ~op_l.clear;
+      clear_command   <= ~op_l.request & op_l.clear;
+      allocating      <= (op_l.opcode == OP_RD_SHARED) | (op_l.opcode == OP_RD_UNIQUE) |
+                         (op_l.opcode == OP_UPGRADE);
+      tag_read        <= (op_l.opcode == OP_TAG_RD_SHARED) | (op_l.opcode == OP_TAG_RD_OWNED);
+      requester_group <= 16'd1 << op_l.core[5:2];
+    end
+  end
 
   // ECC classes; on a replay a correctable error is taken as uncorrectable
   always_comb begin
@@ -202,7 +240,7 @@ module sf_update
   assign tag_state              = entry[ENTRY_TAG_STATE_LSB +: 2];
   assign tag_owner              = entry[ENTRY_TAG_OWNER_LSB +: 6];
   assign requester              = op_u.core;
-  assign holder                 = exclusive ? (owner == requester) : groups[requester[5:2]];
+  assign holder                 = exclusive ? (owner == requester) : |(groups & requester_group);
   assign requester_data         = exclusive ? DS_EXCLUSIVE : DS_SHARED;
   assign tags_owned             = (tag_state == TS_OWNED);
   assign tag_owner_is_requester = (tag_owner == requester);
@@ -241,10 +279,10 @@ module sf_update
             snoop = 1'b1;
             snoop_kind = SNP_DOWN_DATA;
             new_entry[ENTRY_STATE_LSB +: 2] = DS_SHARED;
-            new_entry[ENTRY_SHARERS_LSB +: 16] = (16'd1 << owner[5:2]) | (16'd1 << requester[5:2]);
+            new_entry[ENTRY_SHARERS_LSB +: 16] = (16'd1 << owner[5:2]) | requester_group;
           end else begin
             grant_tags = requester_tags;
-            new_entry[ENTRY_SHARERS_LSB +: 16] = groups | (16'd1 << requester[5:2]);
+            new_entry[ENTRY_SHARERS_LSB +: 16] = groups | requester_group;
           end
         end
         OP_RD_UNIQUE, OP_UPGRADE: begin
@@ -327,10 +365,10 @@ module sf_update
       new_entry[ENTRY_SHARERS_LSB +: 6] = requester;
       if (has_poison) begin
         failed = 1'b1;
-      end else if (op_u.opcode == OP_RD_SHARED || op_u.opcode == OP_RD_UNIQUE || op_u.opcode == OP_UPGRADE) begin
+      end else if (allocating) begin
         allocate = 1'b1;
         grant_data = DS_EXCLUSIVE;
-      end else if (op_u.opcode == OP_TAG_RD_SHARED || op_u.opcode == OP_TAG_RD_OWNED) begin
+      end else if (tag_read) begin
         failed = 1'b1;
       end
     end
@@ -358,8 +396,8 @@ module sf_update
 
   assign need_victim  = allocate & ~replay & ~(|invalid);
   assign victim_taken = need_victim & (|eligible) & recall_available;
-  assign wait_pass     = need_victim & ~victim_taken;
-  assign all_ways_busy = need_victim & ~(|eligible);
+  assign wait_pass     = here_u & need_victim & ~victim_taken;
+  assign all_ways_busy = here_u & need_victim & ~(|eligible);
   assign target_way   = any_hit ? way_index(hit_select) :
                         ((|invalid) ? way_index(lowest_way(invalid)) : way_index(victim_select));
 
@@ -367,7 +405,7 @@ module sf_update
   assign clear_write = clear_command & (fixed_way[op_u.way][ENTRY_STATE_LSB +: 2] == DS_POISONED);
 
   assign recall_alloc = here_u & op_u.request & victim_taken;
-  assign recall_line  = {victim_entry[ENTRY_TAG_LSB +: 31], op_u.set, BANK};
+  assign recall_line  = {40{here_u}} & {victim_entry[ENTRY_TAG_LSB +: 31], op_u.set, BANK};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -94,6 +94,7 @@ module snoop_filter
   logic [TXN_ENTRIES-1:0][3:0]  entry_opcode;
   logic [TXN_ENTRIES-1:0][5:0]  entry_core;
   logic [TXN_ENTRIES-1:0]       entry_replayed;
+  logic [TXN_ENTRIES-1:0]       entry_alloc;
   logic             issue_valid;
   logic [4:0]       issue_id;
   logic             completion_room;
@@ -104,10 +105,10 @@ module snoop_filter
   logic             op_l_valid;
   logic             op_u_valid;
   logic             op_w_valid;
-  // verilator lint_off UNUSEDSIGNAL
   stage_op_t        op_l;
-  // verilator lint_on UNUSEDSIGNAL
+  // verilator lint_off UNUSEDSIGNAL
   stage_op_t        op_u;
+  // verilator lint_on UNUSEDSIGNAL
   stage_op_t        op_w;
 
   logic [1:0][7:0]  way_busy;
@@ -283,6 +284,7 @@ module snoop_filter
     .entry_opcode           (entry_opcode),
     .entry_core             (entry_core),
     .entry_replayed         (entry_replayed),
+    .entry_alloc            (entry_alloc),
     .issue_valid            (issue_valid),
     .issue_id               (issue_id),
     .completion_room        (completion_room),
@@ -298,14 +300,14 @@ module snoop_filter
     .u_set                  (op_u.set),
     .u_tag                  (op_u.tag),
     .u_id                   (op_u.id),
-    .u_wait                 (wait_pass[op_u.bank]),
-    .u_all_busy             (all_ways_busy[op_u.bank]),
+    .u_wait                 (|wait_pass),
+    .u_all_busy             (|all_ways_busy),
     .u_way_tag              (u_way_tag),
     .u_way_busy             (way_busy),
     .recall_available       (recall_available),
     .recall_index           (recall_index),
     .u_recall_alloc         (|recall_alloc),
-    .u_recall_line          (recall_line[op_u.bank]),
+    .u_recall_line          (recall_line[0] | recall_line[1]),
     .w_request              (op_w_valid & op_w.request),
     .w_id                   (op_w.id),
     .w_result               (pass_result[op_w.bank]),
@@ -342,6 +344,8 @@ module snoop_filter
     .entry_opcode     (entry_opcode),
     .entry_core       (entry_core),
     .entry_replayed   (entry_replayed),
+    .entry_alloc      (entry_alloc),
+    .alloc_line       (req_head_line[14:6]),
     .issue_valid      (issue_valid),
     .issue_id         (issue_id),
     .entry_cmd_valid  (entry_cmd_valid),
@@ -413,8 +417,8 @@ module snoop_filter
     .reset              (reset),
     .scan_en            (scan_en),
     .slice_id           (slice_id),
-    .op_u_valid         (op_u_valid),
-    .op_u               (op_u),
+    .op_l_valid         (op_l_valid),
+    .op_l               (op_l),
     .way_l              (way_l[0]),
     .syndrome_l         (syndrome_l[0]),
     .parity_l           (parity_l[0]),
@@ -462,8 +466,8 @@ module snoop_filter
     .reset              (reset),
     .scan_en            (scan_en),
     .slice_id           (slice_id),
-    .op_u_valid         (op_u_valid),
-    .op_u               (op_u),
+    .op_l_valid         (op_l_valid),
+    .op_l               (op_l),
     .way_l              (way_l[1]),
     .syndrome_l         (syndrome_l[1]),
     .parity_l           (parity_l[1]),
