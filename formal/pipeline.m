@@ -112,6 +112,7 @@ var
   -- caches as seen by the checks
   holds: array [line_t] of array [core_t] of boolean;
   asked: array [line_t] of array [core_t] of boolean;
+  quiet: boolean;
 
 function set_of(l: line_t): set_t;
 begin
@@ -381,11 +382,15 @@ var
   s: set_t;
   write_set: set_t;
   w_entry: txn_t;
+  waiting: 0..TXN_ENTRIES;
+  waiting_woken: boolean;
 begin
   for i: id_t do
     ending[i] := false;
   end;
   to_send := TXN_ENTRIES;
+  waiting := TXN_ENTRIES;
+  waiting_woken := false;
   c_line := 0;
 
   -- table events: at most one response or acknowledgement
@@ -499,7 +504,8 @@ begin
       txn[w_entry].state := READY;
       txn[w_entry].replayed := true;
     case OUT_WAIT:
-      txn[w_entry].state := (stage_w.saw_end | any_end) ? READY : WAIT_ANY;
+      waiting := w_entry;
+      waiting_woken := stage_w.saw_end | any_end;
     end;
   end;
 
@@ -547,6 +553,11 @@ begin
     end;
   end;
 
+  -- a wait pass leaving W misses the wake-ups of this cycle
+  if waiting != TXN_ENTRIES then
+    txn[waiting].state := waiting_woken ? READY : WAIT_ANY;
+  end;
+
   -- new entry written
   if c_valid then
     alias t: txn[new_entry] do
@@ -584,7 +595,7 @@ end;
 -- one request a core, and lines 1 to 3 have one requester each, to stay under five minutes
 ruleset c: core_t; l: line_t do
   rule "RD_UNIQUE arrives"
-    !head_valid & !exists k: line_t do asked[k][c] end
+    !quiet & !head_valid & !exists k: line_t do asked[k][c] end
     & !(c = 0 & l = 2) & !(c = 1 & (l = 1 | l = 3))
     & !holds[l][c]
   ==>
@@ -594,6 +605,21 @@ ruleset c: core_t; l: line_t do
     head_line := l;
     asked[l][c] := true;
   end;
+end;
+
+-- with requests stopped, a state where nothing moves but the table is not empty is reported as a deadlock
+rule "requests stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
+rule "requests resume"
+  quiet & !head_valid & (forall e: txn_t do !txn_open(e) end) & (forall r: recall_t do !recall[r].open end)
+==>
+begin
+  quiet := false;
 end;
 
 rule "snoop credit returned"
@@ -666,6 +692,7 @@ begin
       asked[l][c] := false;
     end;
   end;
+  quiet := false;
 end;
 
 -- properties
@@ -695,6 +722,3 @@ invariant "directory is a superset of the owners"
          | (exists r: recall_t do recall[r].open & recall[r].line = l & recall[r].target = c & recall[r].snoop_out end))
     end
   end;
-
-liveness "every accepted request ends"
-  (forall e: txn_t do !txn_open(e) end) & (forall r: recall_t do !recall[r].open end) & !head_valid;

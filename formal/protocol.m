@@ -105,6 +105,7 @@ var
     count: 0..CMP_DEPTH;
     msg: array [0..CMP_DEPTH-1] of completion_msg_t;
   end;
+  quiet: boolean;
 
 -- channel helpers
 
@@ -514,7 +515,7 @@ end;
 
 ruleset c: core_t; l: line_t; kind: request_kind_t do
   rule "cache sends request"
-    may_request(c, l, kind)
+    !quiet & may_request(c, l, kind)
   ==>
   begin
     cache[c][l].pending := true;
@@ -527,6 +528,25 @@ ruleset c: core_t; l: line_t; kind: request_kind_t do
     end;
     send_request(c, kind, l);
   end;
+end;
+
+-- with requests stopped, a state where nothing moves but a transaction is open is reported as a deadlock
+rule "requests stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
+rule "requests resume"
+  quiet
+  & forall c: core_t do
+      req_chan[c].count = 0 & snp_chan[c].count = 0 & rsp_chan[c].count = 0 & cmp_chan[c].count = 0
+    end
+  & forall l: line_t do ctl[l].count = 0 & !ctl[l].recall_open end
+==>
+begin
+  quiet := false;
 end;
 
 ruleset c: core_t do
@@ -688,6 +708,7 @@ begin
     cmp_chan[c].count := 0;
     undefine cmp_chan[c].msg;
   end;
+  quiet := false;
 end;
 
 -- properties
@@ -752,10 +773,3 @@ invariant "tag owner is known"
          | (find_way(l) != WAYS & dir[find_way(l)].tags = T_OWNED & dir[find_way(l)].tag_owner = c))
     end
   end;
-
-liveness "every request completes"
-  forall c: core_t do
-    req_chan[c].count = 0 & snp_chan[c].count = 0 & rsp_chan[c].count = 0 & cmp_chan[c].count = 0
-    & forall l: line_t do !cache[c][l].pending end
-  end
-  & forall l: line_t do ctl[l].count = 0 & !ctl[l].recall_open end;
