@@ -1,5 +1,3 @@
--- one bank, lines 0 to 2 in set 0 and line 3 in set 1
-
 const
   CORES: 2;
   LINES: 4;
@@ -114,6 +112,7 @@ var
   asked: array [line_t] of array [core_t] of boolean;
   quiet: boolean;
 
+-- lines 0 to 2 share set 0 so that a third line needs a victim
 function set_of(l: line_t): set_t;
 begin
   return (l = LINES-1) ? 1 : 0;

@@ -288,7 +288,7 @@ begin
   end;
 end;
 
--- victim way for line l, WAYS when every way is busy
+-- victim way, or WAYS when every way is busy
 function choose_victim(): 0..WAYS;
 var best: 0..WAYS; w: way_t;
 begin
@@ -487,7 +487,7 @@ begin
   if exists k: line_t do cache[c][k].pending end then
     return false;
   end;
-  -- line 1 only forces recalls, and core 1 makes no tag requests, to stay near two minutes
+  -- line 1 only forces recalls, and core 1 makes no tag requests, to keep the run short
   if l = 1 & (c != 2 | (kind != RD_UNIQUE & kind != EVICT)) then
     return false;
   end;
