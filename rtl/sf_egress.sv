@@ -8,7 +8,7 @@ module sf_egress (
   input  logic         w_cmp_valid,
   input  logic [63:0]  w_cmp_payload,
   input  logic         t_cmp_valid,
-  input  logic [63:0]  t_cmp_payload,
+  input  logic [71:0]  t_cmp_flit,
 
   output logic [2:0]   snp_queued,
   output logic [2:0]   cmp_queued,
@@ -135,7 +135,8 @@ module sf_egress (
 
   // completion queue
   // W and the table can both deliver a completion in one cycle, and the one from W is older
-  logic [63:0] cmp_entry_data [DEPTH];
+  // the queue holds whole flits, because the table's flit brings its own parity
+  logic [71:0] cmp_entry_data [DEPTH];
   logic [2:0]  cmp_count_q;
   logic [1:0]  cmp_head_q;
   logic [1:0]  cmp_tail_q;
@@ -149,7 +150,8 @@ module sf_egress (
   logic        t_cmp_enqueue;
   logic [1:0]  t_cmp_slot;
   logic [2:0]  cmp_count_next;
-  logic [63:0] cmp_payload;
+  logic [71:0] w_cmp_flit;
+  logic [71:0] cmp_next_flit;
   logic        cmp_credit_dropped;
 
   assign cmp_queue_busy = cmp_count_q != 3'd0;
@@ -162,13 +164,15 @@ module sf_egress (
   assign cmp_count_next = cmp_count_q + 3'(w_cmp_enqueue) + 3'(t_cmp_enqueue) - 3'(cmp_dequeue);
   assign cmp_credit_dropped = cmp_credit & (cmp_credits_q == CREDIT_MAX) & !cmp_send;
 
+  assign w_cmp_flit = {cmp_parity(w_cmp_payload), w_cmp_payload};
+
   always_comb begin
     if (cmp_queue_busy) begin
-      cmp_payload = cmp_entry_data[cmp_head_q];
+      cmp_next_flit = cmp_entry_data[cmp_head_q];
     end else if (w_cmp_valid) begin
-      cmp_payload = w_cmp_payload;
+      cmp_next_flit = w_cmp_flit;
     end else begin
-      cmp_payload = t_cmp_payload;
+      cmp_next_flit = t_cmp_flit;
     end
   end
 
@@ -190,7 +194,7 @@ module sf_egress (
     logic        entry_clk;
     logic        entry_from_w;
     logic        entry_from_t;
-    logic [63:0] entry_q;
+    logic [71:0] entry_q;
 
     assign entry_from_w = w_cmp_enqueue & (cmp_tail_q == 2'(entry));
     assign entry_from_t = t_cmp_enqueue & (t_cmp_slot == 2'(entry));
@@ -206,9 +210,9 @@ module sf_egress (
       if (reset) begin
         entry_q <= '0;
       end else if (entry_from_w) begin
-        entry_q <= w_cmp_payload;
+        entry_q <= w_cmp_flit;
       end else begin
-        entry_q <= t_cmp_payload;
+        entry_q <= t_cmp_flit;
       end
     end
 
@@ -231,7 +235,7 @@ module sf_egress (
     if (reset) begin
       cmp_flit_q <= '0;
     end else begin
-      cmp_flit_q <= {cmp_parity(cmp_payload), cmp_payload};
+      cmp_flit_q <= cmp_next_flit;
     end
   end
 

@@ -36,7 +36,7 @@ module sf_txn_table
   input  logic                         completion_room,
   output logic                         send_pending,
   output logic                         t_cmp_valid,
-  output logic [63:0]                  t_cmp_payload,
+  output logic [71:0]                  t_cmp_flit,
 
   input  logic                         l_valid,
   input  logic                         l_bank,
@@ -88,6 +88,7 @@ module sf_txn_table
   logic [3:0]                   opcode    [TXN_ENTRIES];
   logic [5:0]                   core      [TXN_ENTRIES];
   logic [11:0]                  txn_tag   [TXN_ENTRIES];
+  logic [3:0]                   parity    [TXN_ENTRIES];
 
   // recall entries
   logic [RECALL_ENTRIES-1:0]    recall_valid;
@@ -129,6 +130,7 @@ module sf_txn_table
   logic                         chained;
   logic [4:0]                   pred_id;
   logic [39:0]                  head_line;
+  logic [3:0]                   head_parity;
   logic                         recall_on_u_line;
 
   // round robin, from the first entry at or after the start mask
@@ -215,22 +217,33 @@ module sf_txn_table
   assign sending      = send_select & {TXN_ENTRIES{completion_room}};
   assign t_cmp_valid  = send_pending & completion_room;
 
+  // The completion's byte parity is kept with the entry, so that no parity tree follows the send
+  // choice. Bytes 0 to 3 are fixed at admission, byte 4 holds the id's top bit and the grant.
   always_comb begin
-    t_cmp_payload = '0;
+    t_cmp_flit = '0;
     for (int e = 0; e < TXN_ENTRIES; e++) begin
       if (send_select[e]) begin
-        t_cmp_payload[3:0]   = opcode[e];
-        t_cmp_payload[9:4]   = core[e];
-        t_cmp_payload[27:16] = txn_tag[e];
-        t_cmp_payload[32:28] = 5'(e);
-        t_cmp_payload[34:33] = grant_data[e];
-        t_cmp_payload[36:35] = grant_tags[e];
-        t_cmp_payload[37]    = failed[e];
-        t_cmp_payload[38]    = ~failed[e];
+        t_cmp_flit[3:0]   = opcode[e];
+        t_cmp_flit[9:4]   = core[e];
+        t_cmp_flit[27:16] = txn_tag[e];
+        t_cmp_flit[32:28] = 5'(e);
+        t_cmp_flit[34:33] = grant_data[e];
+        t_cmp_flit[36:35] = grant_tags[e];
+        t_cmp_flit[37]    = failed[e];
+        t_cmp_flit[38]    = ~failed[e];
+        t_cmp_flit[66:64] = parity[e][2:0];
+        t_cmp_flit[67]    = parity[e][3] ^ (^4'(e));
+        t_cmp_flit[68]    = ~((^grant_data[e]) ^ (^grant_tags[e]) ^ 1'((e >> 4) & 1));
       end
     end
-    t_cmp_payload[15:10] = slice_id;
+    t_cmp_flit[15:10] = slice_id;
   end
+
+  // parity of bytes 0 to 3 of the completion, less its id
+  assign head_parity[0] = ^{req_head_core[3:0], req_head_opcode};
+  assign head_parity[1] = ^{slice_id, req_head_core[5:4]};
+  assign head_parity[2] = ^req_head_tag[7:0];
+  assign head_parity[3] = ^req_head_tag[11:8];
 
   // transactions and recalls ending in this cycle
   always_comb begin
@@ -279,6 +292,7 @@ module sf_txn_table
     logic [3:0]  opcode_q;
     logic [5:0]  core_q;
     logic [11:0] txn_tag_q;
+    logic [3:0]  parity_q;
     txn_state_t  state_next;
 
     assign allocate = alloc_select[e] & req_pop;
@@ -392,11 +406,13 @@ module sf_txn_table
         opcode_q  <= '0;
         core_q    <= '0;
         txn_tag_q <= '0;
+        parity_q  <= '0;
       end else begin
         line_q    <= head_line;
         opcode_q  <= req_head_opcode;
         core_q    <= req_head_core;
         txn_tag_q <= req_head_tag;
+        parity_q  <= head_parity;
       end
     end
 
@@ -404,6 +420,7 @@ module sf_txn_table
     assign opcode[e]  = opcode_q;
     assign core[e]    = core_q;
     assign txn_tag[e] = txn_tag_q;
+    assign parity[e]  = parity_q;
 
     assign entry_ready[e]    = (state[e] == TXN_READY);
     assign entry_line[e]     = line[e];

@@ -87,7 +87,7 @@ module snoop_filter
   logic             w_cmp_valid;
   logic [63:0]      w_cmp_payload;
   logic             t_cmp_valid;
-  logic [63:0]      t_cmp_payload;
+  logic [71:0]      t_cmp_flit;
 
   logic [TXN_ENTRIES-1:0]       entry_ready;
   logic [TXN_ENTRIES-1:0][39:0] entry_line;
@@ -245,7 +245,7 @@ module snoop_filter
     .w_cmp_valid   (w_cmp_valid),
     .w_cmp_payload (w_cmp_payload),
     .t_cmp_valid   (t_cmp_valid),
-    .t_cmp_payload (t_cmp_payload),
+    .t_cmp_flit    (t_cmp_flit),
     .snp_queued    (snp_queued),
     .cmp_queued    (cmp_queued),
     .snp_valid     (snp_valid),
@@ -290,7 +290,7 @@ module snoop_filter
     .completion_room        (completion_room),
     .send_pending           (send_pending),
     .t_cmp_valid            (t_cmp_valid),
-    .t_cmp_payload          (t_cmp_payload),
+    .t_cmp_flit             (t_cmp_flit),
     .l_valid                (op_l_valid),
     .l_bank                 (op_l.bank),
     .l_set                  (op_l.set),
