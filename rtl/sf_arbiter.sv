@@ -169,21 +169,21 @@ module sf_arbiter
   // stage registers
   clock_gate u_op_l_gate (
     .clk         (clk),
-    .enable      (op_r_valid | reset),
+    .enable      (op_r_valid),
     .test_enable (scan_en),
     .gated_clk   (op_l_clk)
   );
 
   clock_gate u_op_u_gate (
     .clk         (clk),
-    .enable      (op_l_valid | reset),
+    .enable      (op_l_valid),
     .test_enable (scan_en),
     .gated_clk   (op_u_clk)
   );
 
   clock_gate u_op_w_gate (
     .clk         (clk),
-    .enable      (op_u_valid | reset),
+    .enable      (op_u_valid),
     .test_enable (scan_en),
     .gated_clk   (op_w_clk)
   );
@@ -200,28 +200,17 @@ module sf_arbiter
     end
   end
 
+  // operation fields are qualified by the stage valid bits and need no reset
   always_ff @(posedge op_l_clk) begin
-    if (reset) begin
-      op_l <= '0;
-    end else begin
-      op_l <= op_r;
-    end
+    op_l <= op_r;
   end
 
   always_ff @(posedge op_u_clk) begin
-    if (reset) begin
-      op_u <= '0;
-    end else begin
-      op_u <= op_l;
-    end
+    op_u <= op_l;
   end
 
   always_ff @(posedge op_w_clk) begin
-    if (reset) begin
-      op_w <= '0;
-    end else begin
-      op_w <= op_u;
-    end
+    op_w <= op_u;
   end
 
   // egress never overflows

@@ -85,17 +85,13 @@ module sf_egress (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_write | reset),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (reset) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= w_snp_payload;
-      end
+      entry_q <= w_snp_payload;
     end
 
     assign snp_entry_data[entry] = entry_q;
@@ -201,15 +197,13 @@ module sf_egress (
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_from_w | entry_from_t | reset),
+      .enable      (entry_from_w | entry_from_t),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (reset) begin
-        entry_q <= '0;
-      end else if (entry_from_w) begin
+      if (entry_from_w) begin
         entry_q <= w_cmp_flit;
       end else begin
         entry_q <= t_cmp_flit;

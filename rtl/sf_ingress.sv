@@ -127,17 +127,13 @@ module sf_ingress (
 
   clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load | reset),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    if (reset) begin
-      head_q <= '0;
-    end else begin
-      head_q <= head_next;
-    end
+    head_q <= head_next;
   end
 
   // body entries
@@ -150,17 +146,13 @@ module sf_ingress (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (entry_write | reset),
+      .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (reset) begin
-        entry_q <= '0;
-      end else begin
-        entry_q <= incoming;
-      end
+      entry_q <= incoming;
     end
 
     assign body_data[entry] = entry_q;
@@ -194,17 +186,16 @@ module sf_ingress (
   always_ff @(posedge clk) begin
     if (reset) begin
       srsp_valid_q <= 1'b0;
-      srsp_kind_q <= 2'd0;
-      srsp_core_q <= 6'd0;
-      srsp_id_q <= 5'd0;
-      srsp_parity_error_q <= 1'b0;
     end else begin
       srsp_valid_q <= srsp_valid;
-      srsp_kind_q <= srsp_flit[1:0];
-      srsp_core_q <= srsp_flit[7:2];
-      srsp_id_q <= srsp_flit[12:8];
-      srsp_parity_error_q <= |srsp_byte_error;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    srsp_kind_q <= srsp_flit[1:0];
+    srsp_core_q <= srsp_flit[7:2];
+    srsp_id_q <= srsp_flit[12:8];
+    srsp_parity_error_q <= |srsp_byte_error;
   end
 
   assign srsp_head_valid = srsp_valid_q;

@@ -87,7 +87,7 @@ module sf_lookup
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (lookup_valid | reset),
+      .enable      (lookup_valid),
       .test_enable (scan_en),
       .gated_clk   (channel_clk)
     );
@@ -103,18 +103,11 @@ module sf_lookup
       assign state = read_way[W][ENTRY_STATE_LSB +: 2];
 
       always_ff @(posedge channel_clk) begin
-        if (reset) begin
-          way_q      <= '0;
-          syndrome_q <= '0;
-          parity_q   <= 1'b0;
-          hit_q      <= 1'b0;
-        end else begin
-          way_q      <= read_way[W];
-          syndrome_q <= ecc_syndrome(read_way[W]);
-          parity_q   <= ^read_way[W];
-          hit_q      <= (state == DS_EXCLUSIVE || state == DS_SHARED) &&
-                        (read_way[W][ENTRY_TAG_LSB +: 31] == lookup_tag);
-        end
+        way_q      <= read_way[W];
+        syndrome_q <= ecc_syndrome(read_way[W]);
+        parity_q   <= ^read_way[W];
+        hit_q      <= (state == DS_EXCLUSIVE || state == DS_SHARED) &&
+                      (read_way[W][ENTRY_TAG_LSB +: 31] == lookup_tag);
       end
 
       assign way_l[W]      = way_q;

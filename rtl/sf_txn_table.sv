@@ -395,25 +395,17 @@ module sf_txn_table
     // request fields, written once at admission
     clock_gate u_fields_gate (
       .clk         (clk),
-      .enable      (allocate | reset),
+      .enable      (allocate),
       .test_enable (scan_en),
       .gated_clk   (fields_clk)
     );
 
     always_ff @(posedge fields_clk) begin
-      if (reset) begin
-        line_q    <= '0;
-        opcode_q  <= '0;
-        core_q    <= '0;
-        txn_tag_q <= '0;
-        parity_q  <= '0;
-      end else begin
-        line_q    <= head_line;
-        opcode_q  <= req_head_opcode;
-        core_q    <= req_head_core;
-        txn_tag_q <= req_head_tag;
-        parity_q  <= head_parity;
-      end
+      line_q    <= head_line;
+      opcode_q  <= req_head_opcode;
+      core_q    <= req_head_core;
+      txn_tag_q <= req_head_tag;
+      parity_q  <= head_parity;
     end
 
     assign line[e]    = line_q;
@@ -479,17 +471,13 @@ module sf_txn_table
 
     clock_gate u_line_gate (
       .clk         (clk),
-      .enable      (allocate | reset),
+      .enable      (allocate),
       .test_enable (scan_en),
       .gated_clk   (line_clk)
     );
 
     always_ff @(posedge line_clk) begin
-      if (reset) begin
-        line_q <= '0;
-      end else begin
-        line_q <= u_recall_line;
-      end
+      line_q <= u_recall_line;
     end
 
     assign recall_line[r] = line_q;

@@ -165,7 +165,7 @@ module sf_update
   // own copy of the operation in U, decoded in L, so that no U control fans out across the banks
   clock_gate u_op_u_gate (
     .clk         (clk),
-    .enable      ((op_l_valid & (op_l.bank == BANK)) | reset),
+    .enable      (op_l_valid & (op_l.bank == BANK)),
     .test_enable (scan_en),
     .gated_clk   (op_u_clk)
   );
@@ -179,22 +179,13 @@ module sf_update
   end
 
   always_ff @(posedge op_u_clk) begin
-    if (reset) begin
-      op_u            <= '0;
-      read_command    <= 1'b0;
-      clear_command   <= 1'b0;
-      allocating      <= 1'b0;
-      tag_read        <= 1'b0;
-      requester_group <= '0;
-    end else begin
-      op_u            <= op_l;
-      read_command    <= ~op_l.request & ~op_l.clear;
-      clear_command   <= ~op_l.request & op_l.clear;
-      allocating      <= (op_l.opcode == OP_RD_SHARED) | (op_l.opcode == OP_RD_UNIQUE) |
-                         (op_l.opcode == OP_UPGRADE);
-      tag_read        <= (op_l.opcode == OP_TAG_RD_SHARED) | (op_l.opcode == OP_TAG_RD_OWNED);
-      requester_group <= 16'd1 << op_l.core[5:2];
-    end
+    op_u            <= op_l;
+    read_command    <= ~op_l.request & ~op_l.clear;
+    clear_command   <= ~op_l.request & op_l.clear;
+    allocating      <= (op_l.opcode == OP_RD_SHARED) | (op_l.opcode == OP_RD_UNIQUE) |
+                       (op_l.opcode == OP_UPGRADE);
+    tag_read        <= (op_l.opcode == OP_TAG_RD_SHARED) | (op_l.opcode == OP_TAG_RD_OWNED);
+    requester_group <= 16'd1 << op_l.core[5:2];
   end
 
   // ECC classes; on a replay a correctable error is taken as uncorrectable
@@ -422,17 +413,13 @@ module sf_update
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (here_u | reset),
+      .enable      (here_u),
       .test_enable (scan_en),
       .gated_clk   (row_clk)
     );
 
     always_ff @(posedge row_clk) begin
-      if (reset) begin
-        row_q <= '0;
-      end else begin
-        row_q <= {fixed_way[2 * m + 1], fixed_way[2 * m]};
-      end
+      row_q <= {fixed_way[2 * m + 1], fixed_way[2 * m]};
     end
 
     assign row_w[128 * m +: 128] = row_q;
@@ -445,48 +432,24 @@ module sf_update
     .gated_clk   (control_clk)
   );
 
+  // pass controls
   always_ff @(posedge control_clk) begin
     if (reset) begin
       write_w         <= 1'b0;
       replace_w       <= 1'b0;
-      replace_way_w   <= '0;
-      new_entry_w     <= '0;
       snoop_w         <= 1'b0;
-      snoop_kind_w    <= '0;
       recall_w        <= 1'b0;
-      recall_index_w  <= '0;
-      snoop_tag_w     <= '0;
-      target_single_w <= 1'b0;
-      target_core_w   <= '0;
-      target_groups_w <= '0;
-      target_remove_w <= 1'b0;
       completion_w    <= 1'b0;
-      grant_data_w    <= '0;
-      grant_tags_w    <= '0;
-      failed_w        <= 1'b0;
       result_w        <= RESULT_END;
       ce_w            <= 1'b0;
       ue_w            <= 1'b0;
       poison_miss_w   <= 1'b0;
-      err_way_w       <= '0;
     end else if (op_u.request) begin
       write_w         <= ~wait_pass;
       replace_w       <= ~replay & ~wait_pass & (any_hit | allocate);
-      replace_way_w   <= target_way;
-      new_entry_w     <= new_entry;
       snoop_w         <= ~replay & ((any_hit & snoop) | victim_taken);
-      snoop_kind_w    <= victim_taken ? SNP_INV_BOTH : snoop_kind;
       recall_w        <= victim_taken;
-      recall_index_w  <= recall_index;
-      snoop_tag_w     <= victim_taken ? victim_entry[ENTRY_TAG_LSB +: 31] : op_u.tag;
-      target_single_w <= victim_taken ? (victim_entry[ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE) : target_single;
-      target_core_w   <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 6] : target_core;
-      target_groups_w <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 16] : groups;
-      target_remove_w <= ~victim_taken;
       completion_w    <= ~replay & ~wait_pass & ~(any_hit & snoop);
-      grant_data_w    <= grant_data;
-      grant_tags_w    <= grant_tags;
-      failed_w        <= failed;
       if (replay) begin
         result_w <= RESULT_REPLAY;
       end else if (wait_pass) begin
@@ -501,19 +464,37 @@ module sf_update
       ce_w            <= |correct;
       ue_w            <= |poison;
       poison_miss_w   <= ~replay & ~any_hit & has_poison;
-      err_way_w       <= way_index(lowest_way((|correct) ? correct : poison));
     end else begin
       write_w         <= op_u.clear;
       replace_w       <= clear_write;
-      replace_way_w   <= op_u.way;
-      new_entry_w     <= '0;
       snoop_w         <= 1'b0;
       recall_w        <= 1'b0;
       completion_w    <= 1'b0;
       ce_w            <= |correct;
       ue_w            <= |poison;
       poison_miss_w   <= 1'b0;
-      err_way_w       <= way_index(lowest_way((|correct) ? correct : poison));
+    end
+  end
+
+  // pass data, read only under the controls above
+  always_ff @(posedge control_clk) begin
+    err_way_w <= way_index(lowest_way((|correct) ? correct : poison));
+    if (op_u.request) begin
+      replace_way_w   <= target_way;
+      new_entry_w     <= new_entry;
+      snoop_kind_w    <= victim_taken ? SNP_INV_BOTH : snoop_kind;
+      recall_index_w  <= recall_index;
+      snoop_tag_w     <= victim_taken ? victim_entry[ENTRY_TAG_LSB +: 31] : op_u.tag;
+      target_single_w <= victim_taken ? (victim_entry[ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE) : target_single;
+      target_core_w   <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 6] : target_core;
+      target_groups_w <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 16] : groups;
+      target_remove_w <= ~victim_taken;
+      grant_data_w    <= grant_data;
+      grant_tags_w    <= grant_tags;
+      failed_w        <= failed;
+    end else begin
+      replace_way_w   <= op_u.way;
+      new_entry_w     <= '0;
     end
   end
 
