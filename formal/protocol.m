@@ -329,6 +329,7 @@ var
   w: 0..WAYS;
   hit: boolean;
   holder: boolean;
+  own_tags: tags_t;
   d_r: data_t;
   snoop: boolean;
   snoop_kind: snoop_kind_t;
@@ -339,6 +340,14 @@ begin
   w := find_way(l);
   hit := w != WAYS;
   holder := hit & is_holder(dir[w], r);
+
+  -- a data request never changes the requester's own tags
+  own_tags := T_NONE;
+  if holder & dir[w].tags = T_OWNED & dir[w].tag_owner = r then
+    own_tags := T_OWNED;
+  elsif holder & dir[w].tags = T_SHARED then
+    own_tags := T_SHARED;
+  end;
   snoop := false;
   ctl[l].grant_error := false;
   ctl[l].grant_data := D_INVALID;
@@ -383,6 +392,7 @@ begin
   elsif kind = RD_SHARED then
     if dir[w].data = D_EXCLUSIVE & dir[w].owner = r then
       ctl[l].grant_data := D_EXCLUSIVE;
+      ctl[l].grant_tags := own_tags;
     elsif dir[w].data = D_EXCLUSIVE then
       snoop := true;
       snoop_kind := DOWN_DATA;
@@ -397,11 +407,13 @@ begin
     else
       dir[w].groups[group_of(r)] := true;
       ctl[l].grant_data := D_SHARED;
+      ctl[l].grant_tags := own_tags;
     end;
 
   elsif kind = RD_UNIQUE | kind = UPGRADE then
     if dir[w].data = D_EXCLUSIVE & dir[w].owner = r then
       ctl[l].grant_data := D_EXCLUSIVE;
+      ctl[l].grant_tags := own_tags;
     else
       snoop := true;
       snoop_kind := (dir[w].tags = T_NONE) ? INV_DATA : INV_BOTH;
@@ -409,7 +421,14 @@ begin
         ctl[l].targets[c] := is_holder(dir[w], c) & c != r;
       end;
       make_exclusive(w, l, r);
+      if own_tags = T_OWNED then
+        dir[w].tags := T_OWNED;
+        dir[w].tag_owner := r;
+      elsif own_tags = T_SHARED then
+        dir[w].tags := T_SHARED;
+      end;
       ctl[l].grant_data := D_EXCLUSIVE;
+      ctl[l].grant_tags := own_tags;
     end;
 
   elsif kind = TAG_RD_SHARED | kind = TAG_RD_OWNED then
@@ -716,8 +735,7 @@ end;
 -- the requester of an open transaction keeps its old state until its completion arrives
 function snooped(l: line_t; c: core_t): boolean;
 begin
-  return ctl[l].targets[c] | ctl[l].recall_targets[c]
-    | (ctl[l].count > 0 & ctl[l].state != TXN_READY & ctl[l].state != TXN_WAIT_ANY & ctl[l].queue[0].core = c);
+  return ctl[l].targets[c] | ctl[l].recall_targets[c];
 end;
 
 function entry_holds(l: line_t; c: core_t): boolean;
