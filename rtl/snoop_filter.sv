@@ -1,7 +1,7 @@
 module snoop_filter
   import sf_pkg::*;
 #(
-  parameter int TXN_ENTRIES    = 16,
+  parameter int TXN_ENTRIES    = 12,
   parameter int RECALL_ENTRIES = 4
 ) (
   input  logic         mesh_clk,
