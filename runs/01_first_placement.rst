@@ -17,7 +17,7 @@ utilization after repair 51%
 WNS at SS                -448.9
 TNS at SS                -145,368
 worst hold               16.3
-routability congestion   1.14
+routability congestion   1.14 (global placement)
 ======================== ==========
 
 The worst paths run from the issue stage (``u_arbiter.op_u``) into the recall entries of the transaction

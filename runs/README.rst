@@ -3,18 +3,20 @@ Runs
 
 Every run starts from the integrated RTL and goes through ``make ci-place``. Timing is read on the placed
 database in func mode, with placement parasitics, ideal clocks, 5% OCV and the clock uncertainty, in ps.
-WNS and TNS are setup at SS and hold is the worst of both corners. Overflow is the routability estimate of
-global placement (weighted congestion, 1.0 is full). No run has been routed, so DRC is not counted yet.
-Area is the standard-cell and SRAM area after placement repair.
+WNS and TNS are setup at SS and hold is the worst of both corners. Overflow is the total of a trial global
+route on M2 to M7 with two congestion iterations, where one was made. No run has been routed in detail,
+so DRC is not counted yet. Area is the standard-cell and SRAM area after placement repair.
 
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 run record                        stage reached    WNS      TNS        hold   overflow DRC   area (um2)
 === ============================= ================ ======== ========== ====== ======== ===== ==========
-1   `01_first_placement.rst`_     placed           -448.9   -145,368   16.3   1.14     n/a   19,384
-2   `02_ring_regions.rst`_        detailed place   n/a      n/a        n/a    1.14     n/a   n/a
+1   `01_first_placement.rst`_     placed           -448.9   -145,368   16.3   n/a      n/a   19,384
+2   `02_ring_regions.rst`_        detailed place   n/a      n/a        n/a    n/a      n/a   n/a
 3   `03_ring_columns.rst`_        placed           -2.1     -2.1       -2.7   n/a      n/a   19,544
+4   `04_ring_buffers.rst`_        placed           -21.4    -98.8      3.6    44,809   n/a   19,126
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_ring_regions.rst: 02_ring_regions.rst
 .. _03_ring_columns.rst: 03_ring_columns.rst
+.. _04_ring_buffers.rst: 04_ring_buffers.rst
