@@ -105,11 +105,11 @@ module sf_txn_table
   logic [1:0][4:0]              hold_id;
   logic                         head_held;
 
-  logic [TXN_ENTRIES-1:0]       open;
   logic [TXN_ENTRIES-1:0]       tracked;
   logic [TXN_ENTRIES-1:0]       free;
   logic [TXN_ENTRIES-1:0]       alloc_select;
   logic [TXN_ENTRIES-1:0]       send_state;
+  logic [TXN_ENTRIES-1:0]       ready_state;
   logic [TXN_ENTRIES-1:0]       send_select;
   logic [TXN_ENTRIES-1:0]       sending;
   logic [TXN_ENTRIES-1:0]       response_hit;
@@ -169,9 +169,7 @@ module sf_txn_table
   // occupancy
   always_comb begin
     for (int e = 0; e < TXN_ENTRIES; e++) begin
-      open[e]    = (state[e] != TXN_FREE);
-      free[e]    = (state[e] == TXN_FREE);
-      tracked[e] = open[e] & ~rejected[e];
+      free[e] = (state[e] == TXN_FREE);
     end
   end
 
@@ -203,12 +201,6 @@ module sf_txn_table
   always_comb begin
     for (int e = 0; e < TXN_ENTRIES; e++) begin
       w_hit[e] = w_request & (w_id == 5'(e));
-    end
-  end
-
-  always_comb begin
-    for (int e = 0; e < TXN_ENTRIES; e++) begin
-      send_state[e] = (state[e] == TXN_SEND);
     end
   end
 
@@ -357,37 +349,43 @@ module sf_txn_table
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        state[e]      <= TXN_FREE;
-        pred[e]       <= '0;
-        tail[e]       <= 1'b0;
-        rejected[e]   <= 1'b0;
-        failed[e]     <= 1'b0;
-        replayed[e]   <= 1'b0;
-        count[e]      <= '0;
-        grant_data[e] <= '0;
-        grant_tags[e] <= '0;
+        state[e]       <= TXN_FREE;
+        ready_state[e] <= 1'b0;
+        send_state[e]  <= 1'b0;
+        tracked[e]     <= 1'b0;
+        pred[e]        <= '0;
+        tail[e]        <= 1'b0;
+        rejected[e]    <= 1'b0;
+        failed[e]      <= 1'b0;
+        replayed[e]    <= 1'b0;
+        count[e]       <= '0;
+        grant_data[e]  <= '0;
+        grant_tags[e]  <= '0;
       end else begin
-        state[e] <= state_next;
+        state[e]       <= state_next;
+        ready_state[e] <= (state_next == TXN_READY);
+        send_state[e]  <= (state_next == TXN_SEND);
+        tracked[e]     <= (state_next != TXN_FREE) & ~(allocate ? head_rejected : rejected[e]);
         if (allocate) begin
-          pred[e]       <= pred_id;
-          tail[e]       <= ~head_rejected;
-          rejected[e]   <= head_rejected;
-          failed[e]     <= head_rejected;
-          replayed[e]   <= 1'b0;
-          grant_data[e] <= '0;
-          grant_tags[e] <= '0;
+          pred[e]        <= pred_id;
+          tail[e]        <= ~head_rejected;
+          rejected[e]    <= head_rejected;
+          failed[e]      <= head_rejected;
+          replayed[e]    <= 1'b0;
+          grant_data[e]  <= '0;
+          grant_tags[e]  <= '0;
         end else if (pred_request[e] && head_tracked) begin
-          tail[e] <= 1'b0;
+          tail[e]        <= 1'b0;
         end
         if (w_hit[e] && w_result == RESULT_SNOOP) begin
-          count[e]      <= w_count[5:0];
-          grant_data[e] <= w_data;
-          grant_tags[e] <= w_tags;
+          count[e]       <= w_count[5:0];
+          grant_data[e]  <= w_data;
+          grant_tags[e]  <= w_tags;
         end else if (response_hit[e]) begin
-          count[e] <= count[e] - 6'd1;
+          count[e]       <= count[e] - 6'd1;
         end
         if (w_hit[e] && w_result == RESULT_REPLAY) begin
-          replayed[e] <= 1'b1;
+          replayed[e]    <= 1'b1;
         end
       end
     end
@@ -414,7 +412,7 @@ module sf_txn_table
     assign txn_tag[e] = txn_tag_q;
     assign parity[e]  = parity_q;
 
-    assign entry_ready[e]    = (state[e] == TXN_READY);
+    assign entry_ready[e]    = ready_state[e];
     assign entry_line[e]     = line[e];
     assign entry_opcode[e]   = opcode[e];
     assign entry_core[e]     = core[e];

@@ -366,17 +366,22 @@ module sf_update
   end
 
   // victim, exclusive ways first, then the first at or after the pointer
+  // both classes are searched at once and the class is picked last, because the busy ways arrive late
   always_comb begin
+    logic [7:0] pointer_mask;
     logic [7:0] from_pointer;
+    logic [7:0] any_select;
+    logic [7:0] exclusive_select;
+    pointer_mask = 8'hff << pointer;
     eligible     = ~way_busy;
     for (int w = 0; w < 8; w++) begin
       preferred[w] = eligible[w] & (way_l[w][ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE);
     end
-    if (preferred == 8'd0) begin
-      preferred = eligible;
-    end
-    from_pointer = preferred & (8'hff << pointer);
-    victim_select = lowest_way((from_pointer != 8'd0) ? from_pointer : preferred);
+    from_pointer     = eligible & pointer_mask;
+    any_select       = lowest_way((from_pointer != 8'd0) ? from_pointer : eligible);
+    from_pointer     = preferred & pointer_mask;
+    exclusive_select = lowest_way((from_pointer != 8'd0) ? from_pointer : preferred);
+    victim_select    = (preferred != 8'd0) ? exclusive_select : any_select;
     victim_entry = '0;
     for (int w = 0; w < 8; w++) begin
       if (victim_select[w]) begin
@@ -477,18 +482,20 @@ module sf_update
   end
 
   // pass data, read only under the controls above
+  // A pass that needs a victim and finds none sends nothing, so the snoop fields follow need_victim
+  // rather than victim_taken and stay off the path through the busy test.
   always_ff @(posedge control_clk) begin
     err_way_w <= way_index(lowest_way((|correct) ? correct : poison));
     if (op_u.request) begin
       replace_way_w   <= target_way;
       new_entry_w     <= new_entry;
-      snoop_kind_w    <= victim_taken ? SNP_INV_BOTH : snoop_kind;
+      snoop_kind_w    <= need_victim ? SNP_INV_BOTH : snoop_kind;
       recall_index_w  <= recall_index;
-      snoop_tag_w     <= victim_taken ? victim_entry[ENTRY_TAG_LSB +: 31] : op_u.tag;
-      target_single_w <= victim_taken ? (victim_entry[ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE) : target_single;
-      target_core_w   <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 6] : target_core;
-      target_groups_w <= victim_taken ? victim_entry[ENTRY_SHARERS_LSB +: 16] : groups;
-      target_remove_w <= ~victim_taken;
+      snoop_tag_w     <= need_victim ? victim_entry[ENTRY_TAG_LSB +: 31] : op_u.tag;
+      target_single_w <= need_victim ? (victim_entry[ENTRY_STATE_LSB +: 2] == DS_EXCLUSIVE) : target_single;
+      target_core_w   <= need_victim ? victim_entry[ENTRY_SHARERS_LSB +: 6] : target_core;
+      target_groups_w <= need_victim ? victim_entry[ENTRY_SHARERS_LSB +: 16] : groups;
+      target_remove_w <= ~need_victim;
       grant_data_w    <= grant_data;
       grant_tags_w    <= grant_tags;
       failed_w        <= failed;
