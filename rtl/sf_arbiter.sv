@@ -69,8 +69,8 @@ module sf_arbiter
     return write_hold[bank] | set_hold_l_match | set_hold_u_match;
   endfunction
 
-  // The U and W holds of the entries are registered from the L and U compares a cycle ahead, so
-  // that no U or W field fans out into issue. An entry allocated in L takes the compare with its new line.
+  // the U and W holds are registered from the L and U compares a cycle ahead, to keep the U and W
+  // fields out of issue, and an entry allocated in L takes the compare with its new line
   always_comb begin
     for (int e = 0; e < TXN_ENTRIES; e++) begin
       set_hold_l[e] = op_l_valid & (op_l.bank == entry_line[e][0]) & (op_l.set == entry_line[e][8:1]);

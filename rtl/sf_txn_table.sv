@@ -209,8 +209,8 @@ module sf_txn_table
   assign sending      = send_select & {TXN_ENTRIES{completion_room}};
   assign t_cmp_valid  = send_pending & completion_room;
 
-  // The completion's byte parity is kept with the entry, so that no parity tree follows the send
-  // choice. Bytes 0 to 3 are fixed at admission, byte 4 holds the id's top bit and the grant.
+  // completion parity is kept with each entry to keep the parity tree off the send choice, with
+  // bytes 0 to 3 fixed at admission and byte 4 formed from the id's top bit and the grant
   always_comb begin
     t_cmp_flit = '0;
     for (int e = 0; e < TXN_ENTRIES; e++) begin
@@ -517,8 +517,8 @@ module sf_txn_table
     end
   end
 
-  // The busy test is split to keep the wide compare out of U. The entries open at the start of L
-  // are matched in L against the ways being read, and U masks each match with the entry still open.
+  // entries open at the start of L are matched in L against the ways being read, and U masks each
+  // match with the entry still open, which keeps the wide compare out of U
   logic                           busy_clk;
   logic [TXN_ENTRIES-1:0][7:0]    busy_match_q;
   logic [7:0]                     head_match_q;

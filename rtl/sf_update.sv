@@ -482,8 +482,8 @@ module sf_update
   end
 
   // pass data, read only under the controls above
-  // A pass that needs a victim and finds none sends nothing, so the snoop fields follow need_victim
-  // rather than victim_taken and stay off the path through the busy test.
+  // a pass that needs a victim and finds none sends nothing, which lets the snoop fields follow
+  // need_victim rather than victim_taken and stay off the path through the busy test
   always_ff @(posedge control_clk) begin
     err_way_w <= way_index(lowest_way((|correct) ? correct : poison));
     if (op_u.request) begin
