@@ -65,9 +65,10 @@ foreach lib [[ord::get_db] getLibs] {
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} { miss "[$inst getName] is a fakeram7_256x256" }
 }
-foreach netlist [glob -nocomplain $results/*.v] {
-  set handle [open $netlist]
-  if {[string first fakeram7_256x256 [read $handle]] >= 0} { miss "[file tail $netlist] names fakeram7_256x256" }
+# odb keeps master names as plain strings, so a byte search covers every database of the stage as well
+foreach written [glob -nocomplain $results/*.v $results/*.odb] {
+  set handle [open $written rb]
+  if {[string first fakeram7_256x256 [read $handle]] >= 0} { miss "[file tail $written] names fakeram7_256x256" }
   close $handle
 }
 if {[file exists $::env(PLATFORM_DIR)] && [llength [glob -nocomplain -directory $::env(PLATFORM_DIR) -types f */*fakeram7_256x256* */*/*fakeram7_256x256*]]} {
