@@ -21,7 +21,7 @@ PNR_SYNTH_INPUTS = $(PNR_CONFIG) flow/synth.mk flow/design_files.py $(PNR_RTL)
 PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.func.sdc flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place ci-place ci-floorplan check-floorplan-bad trial-route pnr-clean FORCE
+.PHONY: setup synth floorplan place ci-place ci-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 define pnr_stamp
@@ -105,3 +105,8 @@ ci-place: $(PNR_RESULTS)/3_place.odb
 # global route of the placed block, for its congestion map only
 trial-route: $(PNR_RESULTS)/3_place.odb
 	$(call PNR_RUN,flow/trial_route.tcl,trial_route)
+
+# picture of the placed block, flops coloured by unit, for the run records
+placement-image: $(PNR_RESULTS)/3_place.odb
+	$(call PNR_RUN,flow/placement_dump.tcl,placement_dump) IMAGE_DB=$(PNR_RESULTS)/3_place.odb IMAGE_DUMP=$(PNR_REPORTS)/placement.txt
+	IMAGE_DUMP=$(PNR_REPORTS)/placement.txt IMAGE_PNG=$(PNR_REPORTS)/placement.png klayout -zz -r flow/placement_image.py

@@ -5,7 +5,8 @@ Every run starts from the integrated RTL and goes through ``make ci-place``. Tim
 database in func mode, with placement parasitics, ideal clocks, 5% OCV and the clock uncertainty, in ps.
 WNS and TNS are setup at SS and hold is the worst of both corners. Overflow is the total of a trial global
 route on M2 to M7 with two congestion iterations, where one was made. No run has been routed in detail,
-so DRC is not counted yet. Area is the standard-cell and SRAM area after placement repair.
+so DRC is not counted yet. Area is the standard-cell and SRAM area after placement repair. The pictures
+come from ``make placement-image`` and the overflow from ``make trial-route``.
 
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 run record                        stage reached    WNS      TNS        hold   overflow DRC   area (um2)
