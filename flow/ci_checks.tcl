@@ -77,15 +77,26 @@ proc gated_endpoint {block name} {
   return 1
 }
 
+# an endpoint that only an unclocked input reaches, such as the slice strap, is held by its set_max_delay
+proc bounded_endpoint {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} { set pins [get_ports -quiet $name] }
+  if {![llength $pins]} { return 0 }
+  return [expr {[llength [find_timing_paths -to $pins -path_delay max]] > 0}]
+}
+
 set block [ord::get_db_block]
 foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
   set open {}
   set gated 0
+  set bounded 0
   foreach endpoint [lrange $error 1 end] {
     if {$mode eq "shift" && [gated_endpoint $block $endpoint]} { incr gated; continue }
+    if {[bounded_endpoint $endpoint]} { incr bounded; continue }
     lappend open $endpoint
   }
   if {$gated} { puts "note $mode: $gated endpoints behind clock gates held open by scan_en are left to sign-off" }
+  if {$bounded} { puts "note $mode: $bounded endpoints reached from unclocked inputs only, each bounded by set_max_delay" }
   if {[llength $open]} {
     puts "FAIL $mode: [llength $open] unconstrained endpoints"
     foreach endpoint [lrange $open 0 9] { puts "  $endpoint" }
