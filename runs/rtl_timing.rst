@@ -95,11 +95,11 @@ issue choice in R into the SRAM address pins, through the set interlock compare 
 
 The same issue paths led every run from ``_f5`` on. The next U paths start at the request queue head
 (``u_ingress.req_head_line``), whose line feeds every C compare and every entry's line field through a
-tree of three buffers, and end in the recall lines with 88 ps to spare. In L the hit registers keep
-464 ps and the busy match matrix 252 ps, and the deferred completion into ``cmp_flit`` keeps 215 ps. Because the plan clocks the SRAMs early against their channel registers
-for hold, the R paths into the SRAM address will lose part of their margin after the clock tree. The L
-set interlock could be registered a cycle ahead like the U one, with a pairwise set match of the entries
-(about 120 flops).
+tree of three buffers, and end in the recall lines with 88 ps to spare. In L the hit registers keep 464
+ps and the busy match matrix 252 ps, and the deferred completion into ``cmp_flit`` keeps 215 ps. Because
+the plan clocks the SRAMs early against their channel registers for hold, the R paths into the SRAM
+address will lose part of their margin after the clock tree. The L set interlock could be registered a
+cycle ahead like the U one, with a pairwise set match of the entries (about 120 flops).
 
 Not checked
 -----------
