@@ -509,6 +509,7 @@ module sf_update
   logic             here_w;
   logic [63:0]      new_word;
   logic [511:0]     inject_flip;
+  logic [8:0]       inject_next;
   logic             inject_here;
   logic [63:0]      targets;
   logic [39:0]      snoop_line;
@@ -518,18 +519,22 @@ module sf_update
 
   // an armed injection flips set bit p, and the next bit of the same SRAM row, after encoding
   assign inject_here = inject_armed & (inject_bank == BANK);
+  // decoded bit by bit, because a part-select written at a variable offset leaves a negative shift in the netlist
+  // that Verilator reads differently from the synthesized gates
+  assign inject_next = {inject_position[8:7], inject_position[6:0] + 7'd1};
   always_comb begin
-    inject_flip = '0;
-    inject_flip[inject_position] = 1'b1;
-    if (inject_two) begin
-      inject_flip[{inject_position[8:7], inject_position[6:0] + 7'd1}] = 1'b1;
+    for (int b = 0; b < 512; b++) begin
+      inject_flip[b] = (inject_position == 9'(b)) | (inject_two & (inject_next == 9'(b)));
     end
   end
 
   always_comb begin
-    write_row = row_w;
-    if (replace_w) begin
-      write_row[64 * replace_way_w +: 64] = new_word;
+    for (int w = 0; w < 8; w++) begin
+      if (replace_w && replace_way_w == 3'(w)) begin
+        write_row[64 * w +: 64] = new_word;
+      end else begin
+        write_row[64 * w +: 64] = row_w[64 * w +: 64];
+      end
     end
     if (inject_here) begin
       write_row = write_row ^ inject_flip;
@@ -599,6 +604,13 @@ module sf_update
   assign err_poison_miss = here_w & poison_miss_w;
   assign err_way         = err_way_w;
   assign entry_cmd_done  = here_w & ~op_w.request;
-  assign entry_read_data = row_w[64 * op_w.way +: 64];
+  always_comb begin
+    entry_read_data = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (op_w.way == 3'(w)) begin
+        entry_read_data = row_w[64 * w +: 64];
+      end
+    end
+  end
 
 endmodule
