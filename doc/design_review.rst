@@ -44,7 +44,7 @@ Findings on the plan
      - A way holding line Y shared by cores 3 and 9 takes a double-bit error. Writing it invalid lets a later read-unique of Y miss and be granted exclusive with no snoop. A stuck bit made every replay see the same correctable error.
      - high
      - An uncorrectable way is poisoned, never hits and is never a victim. Every miss in a set with a poisoned way completes with an error and grants nothing. A pass with both kinds poisons first and replays. One replay only; a correctable error on the replay is handled as uncorrectable.
-     - `+test=ecc` (double error in the hit way and in another live way, both kinds in one pass, repeated single error)
+     - `+test=ecc` (double error in the hit way and in another live way, both kinds in one pass through the injection's other-way bit, repeated single error)
    * - DR-7
      - A one-event handshake from `mesh_clk` to `hclk` takes about 20 mesh cycles, but the pipeline can raise an error in every cycle, so a second error, two in one cycle or any error during a fabric reset was lost and `err_irq` could stay low.
      - high

@@ -285,7 +285,7 @@ address name           domain access    fields
 0x0C    `ERR_COUNT`    mesh   RO, W clr [15:0] passes with a corrected error, [31:16] passes with an uncorrectable error, each saturating at 0xFFFF. Any write clears both
 0x10    `ERR_FIRST`    mesh   RO, W clr [0] valid, [1] overflow (a later error arrived while valid), [4:2] flag number of the first error, [5] bank, [13:6] set, [16:14] way (ECC errors, else 0). Any write clears it
 0x14    `REQ_COUNT`    mesh   RO, W clr requests taken at C (rejected ones included) since reset or the last write, wrapping at 32 bits
-0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm; reads 1 until the injection is done), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128)
+0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm; reads 1 until the injection is done), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128), [12] other way
 0x1C    `ENTRY_ADDR`   fabric RW        [0] bank, [8:1] set, [11:9] way
 0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned (read wins if both are set; ignored while `STATUS.ENTRY_BUSY` is 1). `STATUS.ENTRY_BUSY` is 1 until done
 0x24    `ENTRY_LO`     fabric RO        bits 31:0 of the entry as read (before correction)
@@ -295,7 +295,7 @@ address name           domain access    fields
 
 Error flags, counters and the first-error record are set in the mesh domain, because the pipeline can raise an error in every cycle and several in one cycle. `REQ_PARITY`, `REQ_OPCODE` and `REQ_SLICE` are raised in the request's C cycle, `UNEXPECTED` when the flit is taken from the snoop-response queue, `OVERRUN` in the cycle of the dropped flit or credit, and `CE`, `UE` and `POISON_MISS` in the pass's W cycle. `ERR_FIRST` records the lowest-numbered flag among the errors of the first cycle in which any error occurs while it is not valid, and for an ECC error the lowest-numbered way with that error. Its overflow bit is set by any error in a later cycle while it is valid. A register write takes effect before the events of the same cycle, so a flag set in the cycle of its clear stays set and a counter cleared in the cycle of an increment reads 1. `err_irq` is high while `CTRL.IRQ_EN` is 1 and any bit of `ERR_FLAGS` is set, seen through a two-flop synchronizer, so it rises a few `hclk` cycles after the error.
 
-Error injection: writing `INJECT` with `ARM` set arms an injection into the next directory write of the chosen bank (a writing pass of a request or a clear). That write flips set bit p, and also bit p + 1 of the same SRAM row (wrapping within its 128 bits) when two bits is set. The check bits are computed before the flip, so one flip is a correctable error and two flips in one way are an uncorrectable one at the next read. `ARM` reads 1 until the write has taken place. Writing `INJECT` while armed changes nothing.
+Error injection: writing `INJECT` with `ARM` set arms an injection into the next directory write of the chosen bank (a writing pass of a request or a clear). That write flips set bit p, also bit p + 1 of the same SRAM row (wrapping within its 128 bits) when two bits is set, and also the same bit of the row's other way (row bit p + 64, wrapping within the row) when other way is set. Two bits with other way gives an uncorrectable way and a correctable way in one pass. The check bits are computed before the flip, so one flip is a correctable error and two flips in one way are an uncorrectable one at the next read. `ARM` reads 1 until the write has taken place. Writing `INJECT` while armed changes nothing.
 
 Entry access: `ENTRY_CMD` read places the addressed way's 64 bits in `ENTRY_LO` and `ENTRY_HI`, writes nothing and logs nothing. Clear is a writing pass: it corrects, poisons and logs like a request pass, writes an all-zero entry in the addressed way if that way is poisoned (data state 3 after correction, or uncorrectable in this pass), and leaves `ENTRY_LO` and `ENTRY_HI` as they were. Both pass through the bank's lookup pipeline like a request (taking the bank before any request in the same cycle), send no flit, and hold off request issue in that bank only as a request would. Clear is the only way to remove a poisoned way. The holders of the lost line are unknown, so software must flush the L2 copies of every line of that set before a clear, and the superset rule is not promised for such a line across a clear.
 

@@ -39,6 +39,7 @@ module sf_regs (
   output logic        inject_bank,
   output logic        inject_two,
   output logic [8:0]  inject_position,
+  output logic        inject_other,
   input  logic        inject_done
 );
 
@@ -69,6 +70,7 @@ module sf_regs (
   logic        fabric_inject_bank;
   logic        fabric_inject_two;
   logic [8:0]  fabric_inject_position;
+  logic        fabric_inject_other;
 
   // mesh side of the crossings
   logic        mesh_reg_acknowledge;
@@ -125,6 +127,7 @@ module sf_regs (
     .inject_bank        (fabric_inject_bank),
     .inject_two         (fabric_inject_two),
     .inject_position    (fabric_inject_position),
+    .inject_other       (fabric_inject_other),
     .inject_acknowledge (synced_inject_acknowledge)
   );
 
@@ -149,6 +152,7 @@ module sf_regs (
     .fabric_inject_bank     (fabric_inject_bank),
     .fabric_inject_two      (fabric_inject_two),
     .fabric_inject_position (fabric_inject_position),
+    .fabric_inject_other    (fabric_inject_other),
     .inject_acknowledge     (mesh_inject_acknowledge),
     .mesh_ready             (mesh_ready),
     .err_pending            (mesh_err_pending),
@@ -169,6 +173,7 @@ module sf_regs (
     .inject_bank            (inject_bank),
     .inject_two             (inject_two),
     .inject_position        (inject_position),
+    .inject_other           (inject_other),
     .inject_done            (inject_done)
   );
 

@@ -39,6 +39,7 @@ module sf_regs_fabric (
   output logic        inject_bank,
   output logic        inject_two,
   output logic [8:0]  inject_position,
+  output logic        inject_other,
   input  logic        inject_acknowledge
 );
 
@@ -75,7 +76,7 @@ module sf_regs_fabric (
   logic        entry_clear_q;
   logic [11:0] entry_target_q;
   logic        inject_request_q;
-  logic [10:0] inject_target_q;
+  logic [11:0] inject_target_q;
 
   // address phase
   logic [5:0] word;
@@ -202,20 +203,20 @@ module sf_regs_fabric (
   assign entry_complete = entry_request_q & entry_acknowledge & !entry_clear_q;
 
   logic        irq_enable_q;
-  logic [10:0] inject_fields_q;
+  logic [11:0] inject_fields_q;
   logic [11:0] entry_address_q;
   logic        irq_enable_next;
-  logic [10:0] inject_fields_next;
+  logic [11:0] inject_fields_next;
   logic [11:0] entry_address_next;
 
   assign irq_enable_next = write_ctrl ? hwdata[0] : irq_enable_q;
-  assign inject_fields_next = (write_inject & !inject_armed) ? hwdata[11:1] : inject_fields_q;
+  assign inject_fields_next = (write_inject & !inject_armed) ? hwdata[12:1] : inject_fields_q;
   assign entry_address_next = write_entry_address ? hwdata[11:0] : entry_address_q;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       irq_enable_q <= 1'b0;
-      inject_fields_q <= 11'd0;
+      inject_fields_q <= 12'd0;
       entry_address_q <= 12'd0;
     end else begin
       irq_enable_q <= irq_enable_next;
@@ -278,10 +279,10 @@ module sf_regs_fabric (
   always_ff @(posedge hclk) begin
     if (crossing_reset) begin
       inject_request_q <= 1'b0;
-      inject_target_q <= 11'd0;
+      inject_target_q <= 12'd0;
     end else if (inject_launch) begin
       inject_request_q <= 1'b1;
-      inject_target_q <= hwdata[11:1];
+      inject_target_q <= hwdata[12:1];
     end else if (inject_acknowledge) begin
       inject_request_q <= 1'b0;
     end
@@ -300,6 +301,7 @@ module sf_regs_fabric (
   assign inject_bank = inject_target_q[0];
   assign inject_two = inject_target_q[1];
   assign inject_position = inject_target_q[10:2];
+  assign inject_other = inject_target_q[11];
 
   // read data
   // reads use the next register values because a read in the data phase of a write must see it
@@ -322,7 +324,7 @@ module sf_regs_fabric (
         read_value[3:0] = {entry_busy_next, inject_armed_next, err_pending, mesh_ready};
       end
       WORD_INJECT: begin
-        read_value[11:0] = {inject_fields_next, inject_armed_next};
+        read_value[12:0] = {inject_fields_next, inject_armed_next};
       end
       WORD_ENTRY_ADDR: begin
         read_value[11:0] = entry_address_next;

@@ -22,6 +22,7 @@ module sf_regs_mesh (
   input  logic        fabric_inject_bank,
   input  logic        fabric_inject_two,
   input  logic [8:0]  fabric_inject_position,
+  input  logic        fabric_inject_other,
   output logic        inject_acknowledge,
 
   output logic        mesh_ready,
@@ -46,6 +47,7 @@ module sf_regs_mesh (
   output logic        inject_bank,
   output logic        inject_two,
   output logic [8:0]  inject_position,
+  output logic        inject_other,
   input  logic        inject_done
 );
 
@@ -319,6 +321,7 @@ module sf_regs_mesh (
   logic       inject_bank_q;
   logic       inject_two_q;
   logic [8:0] inject_position_q;
+  logic       inject_other_q;
 
   assign inject_capture = inject_request & !inject_acknowledge_q & !inject_armed_q;
 
@@ -329,11 +332,13 @@ module sf_regs_mesh (
       inject_bank_q <= 1'b0;
       inject_two_q <= 1'b0;
       inject_position_q <= 9'd0;
+      inject_other_q <= 1'b0;
     end else if (inject_capture) begin
       inject_armed_q <= 1'b1;
       inject_bank_q <= fabric_inject_bank;
       inject_two_q <= fabric_inject_two;
       inject_position_q <= fabric_inject_position;
+      inject_other_q <= fabric_inject_other;
     end else if (inject_armed_q && inject_done) begin
       inject_armed_q <= 1'b0;
       inject_acknowledge_q <= 1'b1;
@@ -347,6 +352,7 @@ module sf_regs_mesh (
   assign inject_bank = inject_bank_q;
   assign inject_two = inject_two_q;
   assign inject_position = inject_position_q;
+  assign inject_other = inject_other_q;
 
   assert property (@(posedge clk) reset || !entry_cmd_issued || entry_cmd_valid_q);
 

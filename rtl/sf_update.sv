@@ -53,6 +53,7 @@ module sf_update
   input  logic             inject_bank,
   input  logic             inject_two,
   input  logic [8:0]       inject_position,
+  input  logic             inject_other,
   output logic             inject_done
 );
 
@@ -510,6 +511,7 @@ module sf_update
   logic [63:0]      new_word;
   logic [511:0]     inject_flip;
   logic [8:0]       inject_next;
+  logic [8:0]       inject_across;
   logic             inject_here;
   logic [63:0]      targets;
   logic [39:0]      snoop_line;
@@ -517,14 +519,15 @@ module sf_update
   assign here_w   = op_w_valid & (op_w.bank == BANK);
   assign new_word = ecc_encode(new_entry_w);
 
-  // an armed injection flips set bit p, and the next bit of the same SRAM row, after encoding
+  // an armed injection flips set bit p, the next bit of the same SRAM row, and the same bit of the row's other way, after encoding
   assign inject_here = inject_armed & (inject_bank == BANK);
   // decoded bit by bit, because a part-select written at a variable offset leaves a negative shift in the netlist
   // that Verilator reads differently from the synthesized gates
   assign inject_next = {inject_position[8:7], inject_position[6:0] + 7'd1};
+  assign inject_across = {inject_position[8:7], ~inject_position[6], inject_position[5:0]};
   always_comb begin
     for (int b = 0; b < 512; b++) begin
-      inject_flip[b] = (inject_position == 9'(b)) | (inject_two & (inject_next == 9'(b)));
+      inject_flip[b] = (inject_position == 9'(b)) | (inject_two & (inject_next == 9'(b))) | (inject_other & (inject_across == 9'(b)));
     end
   end
 

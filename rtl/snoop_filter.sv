@@ -135,6 +135,7 @@ module snoop_filter
   logic             inject_bank;
   logic             inject_two;
   logic [8:0]       inject_position;
+  logic             inject_other;
 
   // per bank
   logic [1:0][7:0][30:0] read_tag;
@@ -456,6 +457,7 @@ module snoop_filter
     .inject_bank        (inject_bank),
     .inject_two         (inject_two),
     .inject_position    (inject_position),
+    .inject_other       (inject_other),
     .inject_done        (inject_done[0])
   );
 
@@ -505,6 +507,7 @@ module snoop_filter
     .inject_bank        (inject_bank),
     .inject_two         (inject_two),
     .inject_position    (inject_position),
+    .inject_other       (inject_other),
     .inject_done        (inject_done[1])
   );
 
@@ -555,6 +558,7 @@ module snoop_filter
     .inject_bank      (inject_bank),
     .inject_two       (inject_two),
     .inject_position  (inject_position),
+    .inject_other     (inject_other),
     .inject_done      (|inject_done)
   );
 
