@@ -7,7 +7,7 @@ JOBS ?= 8
 ci: ci-function ci-place ci-early ci-floorplan
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-early: ci-place
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --early $(PLACED_ODB) --out build/signoff/ci-early
