@@ -164,6 +164,47 @@ mesh reset                mesh to fabric  `reset_sync` on `hclk` resets the fabr
 
 Clock gates are instantiated through `clock_gate` on the registers that load under an enable (queue entries, table entries, stage registers of the data path). Its test enable is `scan_en`.
 
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long side east-west, sized for 50% utilization at the start of placement. It is 280 by 140 um, with the core 1.08 um inside the die edge.
+
+=============================== ==================== ======================================================================
+region                          x, y (um)            contents
+=============================== ==================== ======================================================================
+west ring column                x 0 to 15            ring stage 1 (`u_ring_west`) beside the `ring_in` pins
+bank 0                          x 15 to 118, y 0-84  SRAMs 0 to 3 flush with the south core edge, two facing pairs around 18 um way channels
+centre column                   x 118 to 162, y 0-84 register block, synchronizers and south pins, transaction table above
+bank 1                          x 162 to 265, y 0-84 mirror image of bank 0
+east ring column                x 265 to 280         ring stage 2 (`u_ring_east`) beside the `ring_out` pins
+north band                      y 84 to 140          ingress under the `req` and `srsp` pins, conflict engine, egress under the `snp` and `cmp` pins, each bank's state update above its SRAMs
+=============================== ==================== ======================================================================
+
+The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only hit bits and the registered row cross to the north band. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the SRAM field on M6.
+
+The power grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps. M5 straps over the SRAMs reach their M4 supply pins, and the block's supply pins are its M9 straps.
+
+Sizes and margins
+-----------------
+
+============================== ================================================================================================
+quantity                       derivation
+============================== ================================================================================================
+SRAM area                      8 x 16.72 x 84.0 um = 11,237 um2
+standard-cell area             about 7,900 um2 after placement repair (6,476 um2 synthesized at 16 entries, run 4 in runs/)
+core area at 50%               (11,237 + 7,900) / 0.5 = 38,270 um2, so 276.7 by 138.3 um at 2:1, rounded to the 280 by 140 um die
+bank width                     4 x 16.72 + 2 x 18 = 102.9 um, in a 103 um region
+north band height              140 - 84 = 56 um, for the table, the queues and the two update units
+lookup read in L               35 uncertainty + 240 SRAM clock-to-output with derate + 10 wire + 100 compare + 80 hit encode + 25 setup + 30 skew = 520 ps of 1,176 ps
+latency                        A, C, R, L, U, W and the output register: first flit in cycle 6, the limit, with no spare stage
+request queue                  8 entries, so the router can send a request every cycle across its credit loop
+egress queues                  4 entries each, one per operation in L, U and W plus the output register's refill
+transaction entries            `TXN_ENTRIES` = 12 gives the placed size nearest the planned 50,000 instances, and one request per cycle holds while acknowledgements return within 5 cycles
+response counter               7 bits, because a recall can target all 64 cores
+============================== ================================================================================================
+
+The SRAMs have a typical timing view only, so their arcs are timed with a 10% derate against 5% on cells and nets, and the figures that rest on them are estimates.
+
 Verification
 ------------
 
