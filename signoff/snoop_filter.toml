@@ -30,3 +30,10 @@ reason = "scan flip-flops are swapped and stitched into 16 chains by the flow af
 patch = "tests/cases/xcheck/unreset_credit_count.patch"
 command = "scripts/xcheck.sh"
 says = "XCHECK FAIL"
+
+[[fault]]
+name = "broken_scan_chain"
+build = "openroad -exit -no_init tests/cases/scan/break_chain.tcl"
+command = "SCAN_RESULTS=build/scan-fault SCAN_OUT=build/scan-fault/sim scripts/scan_shift.sh"
+says = "SCAN FAIL"
+needs = ["build/pnr/results/asap7/snoop_filter/base/3_place.odb", "build/pnr/results/asap7/snoop_filter/base/scan_chains.txt"]
