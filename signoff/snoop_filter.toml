@@ -2,7 +2,7 @@ include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/pnr/results/asap7/snoop_filter/base/1_synth.v"
+synth = "build/pnr/results/asap7/snoop_filter/base/1_2_yosys.v"
 odb = "build/pnr/results/asap7/snoop_filter/base/6_final.odb"
 gds = "build/pnr/results/asap7/snoop_filter/base/6_final.gds"
 
