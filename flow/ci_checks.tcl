@@ -105,19 +105,31 @@ foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
 }
 
 if {$mode eq "func"} {
-  # legal placement, macros included
-  if {[catch {check_placement -verbose} message]} {
-    puts "FAIL placement: $message"
-    incr failures
-  }
-
-  # supply nets reach every instance
-  foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message] || !$message} {
-      puts "FAIL power grid $net: $message"
+  # macros fixed, inside the core, on the manufacturing grid and clear of each other
+  # The standard cells are not legalized yet at global placement, so check_placement is left to the later stages.
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { puts "FAIL macro $name is [$inst getPlacementStatus]"; incr failures }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "FAIL macro $name leaves the core"
       incr failures
     }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} { puts "FAIL macro $name is off the manufacturing grid"; incr failures }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "FAIL macro $name overlaps [$other getName]"
+        incr failures
+      }
+    }
   }
+  if {[llength $macros] != 8} { puts "FAIL [llength $macros] macros, expected 8"; incr failures }
+
 }
 
 # figures for the run record

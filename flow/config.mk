@@ -19,3 +19,5 @@ export SDC_FILE = $(PROJECT)/constraints/snoop_filter.func.sdc
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -7,21 +7,25 @@ PNR_LOGS := $(PNR_DIR)/logs/asap7/snoop_filter/$(PNR_VARIANT)
 PNR_REPORTS := $(PNR_DIR)/reports/asap7/snoop_filter/$(PNR_VARIANT)
 PNR_STAMPS := $(PNR_DIR)/stamps/$(PNR_VARIANT)
 PNR_PLATFORM := $(PNR_DIR)/platform/asap7
+PNR_THREADS ?= 4
 
 # the platform sets DONT_USE_CELLS itself, so the block's list goes on the command line
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_DIR) PNR_DIR=$(PNR_DIR) FLOW_VARIANT=$(PNR_VARIANT) \
-	DESIGN_JSON=$(abspath $(PNR_DESIGN_JSON)) NUM_CORES=4 DONT_USE_CELLS="$(PNR_DONT_USE)" $(PNR_OVERRIDES)
+	DESIGN_JSON=$(abspath $(PNR_DESIGN_JSON)) NUM_CORES=$(PNR_THREADS) DONT_USE_CELLS="$(PNR_DONT_USE)" $(PNR_OVERRIDES)
 
 PNR_DESIGN_JSON ?= design.json
 PNR_RTL = $(shell python3 flow/design_files.py $(PNR_DESIGN_JSON) 2>/dev/null)
 PNR_SYNTH_INPUTS = $(PNR_CONFIG) flow/synth.mk flow/design_files.py $(PNR_RTL)
 PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.func.sdc flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
+PNR_CTS_INPUTS = $(PNR_CONFIG) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
+PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/layer_rc.tcl
+PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place ci-place ci-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
+.PHONY: setup synth floorplan place global-place cts route final ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 define pnr_stamp
@@ -73,13 +77,59 @@ $(PNR_RESULTS)/3_place.odb: $(PNR_STAMPS)/place.sum
 	$(ORFS) do-place
 	touch $@
 
+# global placement alone, with scan stitching, for CI
+$(eval $(call pnr_stamp,global_place,$(PNR_PLACE_INPUTS) $(PNR_RESULTS)/2_floorplan.odb))
+
+global-place: $(PNR_RESULTS)/3_3_place_gp.odb
+
+$(PNR_STAMPS)/global_place.sum: $(PNR_RESULTS)/2_floorplan.odb
+
+# every pin is placed by pin_order.tcl, so the two steps before global placement would only copy the floorplan
+$(PNR_RESULTS)/3_3_place_gp.odb: $(PNR_STAMPS)/global_place.sum
+	cp $(PNR_RESULTS)/2_floorplan.odb $(PNR_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp
+	touch $@
+
+# clock tree with setup and hold repair
+$(eval $(call pnr_stamp,cts,$(PNR_CTS_INPUTS) $(PNR_RESULTS)/3_place.odb))
+
+cts: $(PNR_RESULTS)/4_cts.odb
+
+$(PNR_STAMPS)/cts.sum: $(PNR_RESULTS)/3_place.odb
+
+$(PNR_RESULTS)/4_cts.odb: $(PNR_STAMPS)/cts.sum
+	$(ORFS) do-cts
+	touch $@
+
+# global route with repair, detailed route and filler cells
+$(eval $(call pnr_stamp,route,$(PNR_ROUTE_INPUTS) $(PNR_RESULTS)/4_cts.odb))
+
+route: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_STAMPS)/route.sum: $(PNR_RESULTS)/4_cts.odb
+
+$(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sum
+	$(ORFS) do-route
+	touch $@
+
+# extraction, final report and GDS
+$(eval $(call pnr_stamp,final,$(PNR_FINAL_INPUTS) $(PNR_RESULTS)/5_route.odb))
+
+final: $(PNR_RESULTS)/6_final.gds
+
+$(PNR_STAMPS)/final.sum: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/6_final.gds: $(PNR_STAMPS)/final.sum
+	$(ORFS) do-finish do-gds
+	touch $@ $(PNR_RESULTS)/6_final.odb
+
 pnr-clean:
 	rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DIR)/objects/asap7/snoop_filter/$(PNR_VARIANT) $(PNR_STAMPS)
 
 # checks of the placed block
 PNR_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-ci-floorplan: $(PNR_RESULTS)/3_place.odb
+check-floorplan: $(PNR_RESULTS)/3_place.odb
 	$(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_RESULTS=$(PNR_RESULTS)
 
 # the check must fail on a database and netlist with known faults, and name each of them
@@ -93,14 +143,34 @@ check-floorplan-bad: $(PNR_RESULTS)/3_place.odb
 		CHECK_SETTINGS="flow/config.mk flow/floorplan.mk flow/place.mk tests/cases/floorplan/settings.mk" > $(PNR_BAD)/check.log 2>&1
 	grep '^MISS' $(PNR_BAD)/check.log
 	while read -r expected; do grep -qF -- "$$expected" $(PNR_BAD)/check.log || { echo "not caught: $$expected"; exit 1; }; done < tests/cases/floorplan/expected.txt
+	! $(call PNR_RUN,flow/ci_checks.tcl,ci_func_bad) RESULTS_DIR=$(PNR_BAD) CI_MODE=func CI_DATABASE=3_place.odb \
+		CI_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc > $(PNR_BAD)/ci_func.log 2>&1
+	grep -F 'FAIL macro' $(PNR_BAD)/ci_func.log
+
+# CI: the flow through global placement, on a variant of its own and eight threads.
+# Its checks read constraints, macros and supplies rather than slack, so the placer's timing and routability passes are left out.
+CI_VARIANT := ci
+CI_FLOW = $(MAKE) --no-print-directory PNR_VARIANT=$(CI_VARIANT) PNR_THREADS=8 \
+	PNR_OVERRIDES="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 
 # the database that the early sign-off reads
-PLACED_ODB := $(PNR_RESULTS)/3_place.odb
+PLACED_ODB := $(PNR_DIR)/results/asap7/snoop_filter/$(CI_VARIANT)/3_3_place_gp.odb
 
-# CI: the flow through placement, then the flow's own checks in both modes
-ci-place: $(PNR_RESULTS)/3_place.odb
-	$(call PNR_RUN,flow/ci_checks.tcl,ci_func) CI_MODE=func CI_DATABASE=3_place.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc
-	$(call PNR_RUN,flow/ci_checks.tcl,ci_shift) CI_MODE=shift CI_DATABASE=3_place.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.shift.sdc
+ci-place:
+	$(CI_FLOW) global-place
+	$(CI_FLOW) -j3 ci-check-func ci-check-shift ci-check-grid
+
+ci-check-func ci-check-shift: ci-check-%: $(PNR_RESULTS)/3_3_place_gp.odb
+	$(call PNR_RUN,flow/ci_checks.tcl,ci_$*) CI_MODE=$* CI_DATABASE=3_3_place_gp.odb CI_SDC=$(CURDIR)/constraints/snoop_filter.$*.sdc
+
+ci-check-grid: $(PNR_RESULTS)/3_3_place_gp.odb
+	$(call PNR_RUN,flow/ci_grid.tcl,ci_grid)
+
+ci-floorplan: ci-place
+	$(CI_FLOW) ci-check-floorplan
+
+ci-check-floorplan: $(PNR_RESULTS)/3_3_place_gp.odb
+	$(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan) CHECK_RESULTS=$(PNR_RESULTS) CHECK_PLACED=$< CHECK_GLOBAL_PLACEMENT=1
 
 # global route of the placed block, for its congestion map only
 trial-route: $(PNR_RESULTS)/3_place.odb

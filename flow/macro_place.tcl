@@ -54,3 +54,41 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
+
+# centre column
+# Cells in the centre column reach the way channels only across the inner SRAMs, where M6 is the one east-west layer
+# left. The column is closed above the register block, so the state update and the transaction table stay in the
+# north band and the crossings to the banks run there.
+set register_band 25.0
+set column_left [expr {$die_left + $bank_edge + [lindex $slot_offsets 3] + $sram_width + 2.0}]
+set column_right [expr {$die_right - $bank_edge - [lindex $slot_offsets 3] - $sram_width - 2.0}]
+set column_bottom [expr {$core_bottom + $register_band}]
+set column_top [expr {$sram_bottom + 84.0 + 2.0}]
+set left [expr {round($column_left * $dbu)}]
+set right [expr {round($column_right * $dbu)}]
+set bottom [expr {round($column_bottom * $dbu)}]
+set top [expr {round($column_top * $dbu)}]
+odb::dbBlockage_create $block $left $bottom $right $top
+
+# The rows are split at the column as well, so that no tap or end cap is placed under the blockage.
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} continue
+  lassign [$row getOrigin] x y
+  set site [$row getSite]
+  set spacing [$row getSpacing]
+  set sites [$row getSiteCount]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($left - $x) / $spacing}]
+  set east_start [expr {($right - $x + $spacing - 1) / $spacing}]
+  if {$west_sites > 0} { odb::dbRow_create $block ${name}_west $site $x $y $orient $direction $west_sites $spacing }
+  if {$east_start < $sites} {
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $east_start * $spacing}] $y $orient $direction \
+      [expr {$sites - $east_start}] $spacing
+  }
+}
+puts [format "macro_place: centre column closed from x %.2f to %.2f um, y %.2f to %.2f um" \
+  $column_left $column_right $column_bottom $column_top]

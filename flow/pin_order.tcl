@@ -44,9 +44,10 @@ proc place_edge {order_file edge layer names from to} {
 set pin_order [open $::env(RESULTS_DIR)/pin_order.txt w]
 
 # ring, west to east
-# ring_in and ring_out bits share one height, so slices abut without a jog
-place_edge $pin_order west M4 {ring_in_data ring_in_side} 2.0 82.0
-place_edge $pin_order east M4 {ring_out_data ring_out_side} 2.0 82.0
+# ring_in and ring_out bits share one height, so slices abut without a jog.
+# The ring crosses in the north band, because over the SRAMs only M6 runs east-west and the macro field needs it.
+place_edge $pin_order west M4 {ring_in_data ring_in_side} 86.0 138.0
+place_edge $pin_order east M4 {ring_out_data ring_out_side} 86.0 138.0
 
 # mesh channels, north edge
 # ingress above the request queues west of centre, egress above the snoop and completion queues east of centre

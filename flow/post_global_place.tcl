@@ -5,3 +5,6 @@ source $flow_dir/ring_columns.tcl
 
 # scan chains by location
 source $flow_dir/scan_stitch.tcl
+
+# port buffers come without supply connections
+global_connect

@@ -58,7 +58,10 @@ foreach bterm [$block getBTerms] {
   if {[llength $flops] != 1} { error "ring_columns: [$bterm getName] reaches [llength $flops] flops, expected one" }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set x_offset [expr {($placed / 2) % 2 ? 2 * $dbu : 0}]
+  # pins stand about three to a row, so neighbours along the edge take three staggered places
+  regexp {_(data|side)\[(\d+)\]$} [$bterm getName] -> kind bit
+  set order [expr {$kind eq "side" ? 512 + $bit : $bit}]
+  set x_offset [expr {($order % 3) * 2 * $dbu}]
   [lindex $flops 0] setLocation [expr {$x + $x_offset}] $y
   foreach cell $passed { $cell setLocation $x_passed $y }
   incr placed

@@ -15,9 +15,11 @@ run record                        stage reached    WNS      TNS        hold   ov
 2   `02_ring_regions.rst`_        detailed place   n/a      n/a        n/a    n/a      n/a   n/a
 3   `03_ring_columns.rst`_        placed           -2.1     -2.1       -2.7   n/a      n/a   19,544
 4   `04_ring_buffers.rst`_        placed           -21.4    -98.8      3.6    44,809   n/a   19,126
+5   `05_ring_north.rst`_          placed           -31.6    -138.9     4.5    8,362    n/a   18,798
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
 .. _02_ring_regions.rst: 02_ring_regions.rst
 .. _03_ring_columns.rst: 03_ring_columns.rst
 .. _04_ring_buffers.rst: 04_ring_buffers.rst
+.. _05_ring_north.rst: 05_ring_north.rst

@@ -104,9 +104,13 @@ foreach inst $macros {
 }
 
 # keep-outs: no standard cell in a macro or its halo
+# Global placement still lets cells overlap the macros, so on such a database only the fixed cells are judged.
+set global_placement [expr {[info exists ::env(CHECK_GLOBAL_PLACEMENT)] && $::env(CHECK_GLOBAL_PLACEMENT)}]
+if {$global_placement} { puts "note movable cells are judged against the keep-outs only after legalization" }
 set intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  if {$global_placement && ![$inst isFixed]} continue
   set cell [$inst getBBox]
   foreach macro $macros {
     set box [$macro getBBox]
@@ -118,6 +122,34 @@ foreach inst [$block getInsts] {
   }
 }
 if {!$intruders} { pass "no cell in a macro keep-out" }
+
+# placement blockages: no cell centre inside one
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] < [$area xMax] && [$area xMin] < [$box xMax] && [$box yMin] < [$area yMax] && [$area yMin] < [$box yMax]} {
+      miss "row [$row getName] runs under the placement blockage"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    if {$global_placement && ![$inst isFixed]} continue
+    set cell [$inst getBBox]
+    set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+    set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+    if {$x > [$area xMin] && $x < [$area xMax] && $y > [$area yMin] && $y < [$area yMax]} {
+      incr blocked
+      if {$blocked <= 5} { miss "[$inst getName] stands in the placement blockage at [format {%.1f %.1f} [expr {[$area xMin] / $dbu}] [expr {[$area yMin] / $dbu}]] um" }
+    }
+  }
+}
+if {![llength [$block getBlockages]]} {
+  miss "no placement blockage over the centre column"
+} elseif {!$blocked} {
+  pass "no cell in the [llength [$block getBlockages]] placement blockages"
+}
 
 # orientation: the pins face an 18 um way channel and the read data sits in the upper half
 foreach inst $macros {

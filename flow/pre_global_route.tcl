@@ -1,0 +1,4 @@
+# Over the SRAMs M6 is the one east-west layer, and its long straight tracks there carry no pins or vias. Its
+# reserve for the detailed router is cut from the platform's 0.25 to 0.15, so that the crossings between the
+# way channels and the centre column fit. The placer never reads this setting.
+set_global_routing_layer_adjustment M6 0.15
