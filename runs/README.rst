@@ -16,6 +16,7 @@ run record                        stage reached    WNS      TNS        hold   ov
 3   `03_ring_columns.rst`_        placed           -2.1     -2.1       -2.7   n/a      n/a   19,544
 4   `04_ring_buffers.rst`_        placed           -21.4    -98.8      3.6    44,809   n/a   19,126
 5   `05_ring_north.rst`_          placed           -31.6    -138.9     4.5    8,362    n/a   18,798
+6   `06_centre_column.rst`_       placed           40.3     0          5.1    800      n/a   18,763
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -23,3 +24,4 @@ run record                        stage reached    WNS      TNS        hold   ov
 .. _03_ring_columns.rst: 03_ring_columns.rst
 .. _04_ring_buffers.rst: 04_ring_buffers.rst
 .. _05_ring_north.rst: 05_ring_north.rst
+.. _06_centre_column.rst: 06_centre_column.rst
