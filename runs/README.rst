@@ -25,3 +25,33 @@ run record                        stage reached    WNS      TNS        hold   ov
 .. _04_ring_buffers.rst: 04_ring_buffers.rst
 .. _05_ring_north.rst: 05_ring_north.rst
 .. _06_centre_column.rst: 06_centre_column.rst
+
+CI flow
+-------
+
+CI runs the flow only through global placement, on a variant of its own (``ci``) with eight threads and
+without the timing- and routability-driven passes of the placer, since its checks read constraints,
+macros and supplies rather than slack. Legal placement, the supply grid under placed cells and every stage
+after global placement are judged by the full flow and by sign-off. The grid check reads the floorplan
+database instead, because cells stand off their rails until legalization, and it failed on the globally
+placed database with ``PSM-0069 Check connectivity failed on VDD``. The macro check of ``ci_checks.tcl``
+and the blockage check of the floorplan script fail on the bad floorplan case (``make
+check-floorplan-bad``) as ``FAIL macro u_lookup1.u_sram0.u_macro leaves the core`` and ``stands in the
+placement blockage``.
+
+``make -k ci`` from a fresh clone with an empty build folder took 17 min 10 s, with a route run on four
+threads beside it. Every part passed.
+
+=============================================== ==========
+step                                            time
+=============================================== ==========
+function, coverage and mutants                  4:12
+synthesis                                       4:23
+floorplan                                       2:38
+global placement                                2:04
+flow checks in both modes and the grid check    1:33
+early sign-off                                  1:51
+floorplan check                                 0:25
+total                                           17:10
+=============================================== ==========
+
