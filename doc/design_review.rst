@@ -165,6 +165,11 @@ The specification changed the plan's pipeline in a few places (single issue per 
      - low
      - Their delay is given as a window, and the bench issues them while the pipeline is idle.
      - `+test=registers`, `+test=ecc`
+   * - DR-29
+     - The plan ran the 576 ring wires over the SRAM field on M6, the only east-west layer over a macro. The first placement's trial global route overflowed by 44,809 over the SRAMs, because every other net that had to cross a bank spilled onto the blocked M2 and M4.
+     - high
+     - The ring pins stand at y 86 to 138 um on both edges (still pairwise at one height), so the ring crosses in the north band. The centre column is closed above the register band.
+     - runs 4 to 6 in runs/: trial overflow 44,809, 8,362, 800, and none at the route stage's 30 iterations
    * - DR-28
      - A clear of a way that is uncorrectable but not yet marked poisoned was undefined.
      - low

@@ -29,7 +29,7 @@ Pins are placed by flow/pin_order.tcl from the data flow, in bit order within ea
 ====== ====== ==================================================================================
 edge   layer  pins, in order along the edge
 ====== ====== ==================================================================================
-west   M4     `ring_in_data[0]` to `[511]`, then `ring_in_side[0]` to `[63]`, from y = 2 um upwards
+west   M4     `ring_in_data[0]` to `[511]`, then `ring_in_side[0]` to `[63]`, from y = 86 um to 138 um
 east   M4     `ring_out_data` and `ring_out_side` in the same order, each bit at the height of its `ring_in` bit
 north  M5     west of centre: `req_valid`, `req_flit`, `req_credit`, `srsp_valid`, `srsp_flit`, `srsp_credit`. East of centre: `snp_valid`, `snp_flit`, `snp_credit`, `cmp_valid`, `cmp_flit`, `cmp_credit`
 south  M5     scan inputs, `scan_en`, `scan_mode`, `mesh_rst_n`, `mesh_clk`, `slice_id`, then `hclk`, `hresetn`, AHB-Lite, `err_irq` and `scan_out`

@@ -172,15 +172,15 @@ The outline is a 2:1 rectangle, long side east-west, sized for 50% utilization a
 =============================== ==================== ======================================================================
 region                          x, y (um)            contents
 =============================== ==================== ======================================================================
-west ring column                x 0 to 15            ring stage 1 (`u_ring_west`) beside the `ring_in` pins
+west ring column                x 0 to 15            ring stage 1 (`u_ring_west`) beside the `ring_in` pins, which stand at y 86 to 138
 bank 0                          x 15 to 118, y 0-84  SRAMs 0 to 3 flush with the south core edge, two facing pairs around 18 um way channels
-centre column                   x 118 to 162, y 0-84 register block, synchronizers and south pins, transaction table above
+centre column                   x 118 to 162, y 0-84 register block and synchronizers in a 25 um band at the south edge under their pins, closed to other logic above it
 bank 1                          x 162 to 265, y 0-84 mirror image of bank 0
 east ring column                x 265 to 280         ring stage 2 (`u_ring_east`) beside the `ring_out` pins
-north band                      y 84 to 140          ingress under the `req` and `srsp` pins, conflict engine, egress under the `snp` and `cmp` pins, each bank's state update above its SRAMs
+north band                      y 84 to 140          the ring wires, ingress under the `req` and `srsp` pins, conflict engine, egress under the `snp` and `cmp` pins, each bank's state update above its SRAMs
 =============================== ==================== ======================================================================
 
-The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only hit bits and the registered row cross to the north band. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the SRAM field on M6.
+The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only hit bits and the registered row cross to the north band. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the block in the north band, where M2, M4 and M6 are all free. Over an SRAM only M6 runs east-west, and the first placements showed that the 576 ring wires there, together with the nets from the centre column to the inner channels, overflowed it (runs 4 to 6 in runs/). The centre column above the register band is closed for the same reason, so that logic that talks to both banks sits in the north band and reaches the channels through their tops.
 
 The power grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps. M5 straps over the SRAMs reach their M4 supply pins, and the block's supply pins are its M9 straps.
 
