@@ -2,9 +2,9 @@
 
 The snoop filter slice tracks which private L2 caches of a 64-core server processor hold each line of one address-hashed sixty-fourth of memory, for the line's data and its allocation tags. It holds 4,096 directory entries (8 ways by 512 sets, two banks) in eight 256x128 SRAMs, serves one request per cycle from the mesh when requests alternate between the banks, sends snoops and completions within six cycles, and passes the 576-bit mesh data ring through two register stages. The block is `snoop_filter`, in SystemVerilog, implemented on ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![placed layout](runs/01_first_placement.png)
+![placed layout](runs/06_centre_column.png)
 
-The picture is the first placement (run 1 in runs/), with the eight SRAMs along the south edge.
+The picture is run 6 in runs/ after placement: the eight SRAMs along the south edge in two banks, the ring stages in the edge columns, and the control logic in the north band.
 
 ## Targets and results
 
@@ -12,24 +12,25 @@ Figures are from the run and commit named in each row. The design is not signed 
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | +19.4 ps at placement (ideal clocks) | `rtl_timing` final, 12 entries (runs/rtl_timing.rst), RTL of dd7fab3 |
+| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | +40.3 ps at placement (ideal clocks) | run 6 (runs/06_centre_column.rst), f56b2e2 |
 | hold at SS and FF, both modes | >= 0 | not measured (no clock tree yet) | |
 | shift mode setup | 10 ns | +319 ps at placement | run 4 (runs/04_ring_buffers.rst), 5363014 |
-| uncontended latency, accept to first flit | <= 6 cycles | 6 | bench `+test=latency`, 3e1a574 |
-| sustained rate, alternating banks | 100% | 100% | bench `+test=workload`, 3e1a574 |
-| one-cycle lookup read (SRAM, wire, 8-way compare, hit encode) | one cycle | held in stage L by construction; path met at placement | `rtl_timing` final |
-| placed instances | about 50,000 (`TXN_ENTRIES` 12 to 24) | 54,552 with `TXN_ENTRIES` = 12, before the clock tree | `rtl_timing` final |
-| start utilization | 50% | 48.8% at floorplan, 50% after placement | run 4 |
-| SLVT share | <= 25% of cells | 7.3% | run 4 |
+| scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation passes every chain | run 6, `scripts/scan_shift.sh` |
+| uncontended latency, accept to first flit | <= 6 cycles | 6 | bench `+test=latency`, 93aca44 |
+| sustained rate, alternating banks | 100% | 100% | bench `+test=workload`, 93aca44 |
+| one-cycle lookup read (SRAM, wire, 8-way compare, hit encode) | one cycle | held in stage L by construction; path met at placement | run 6 |
+| placed instances | about 50,000 (`TXN_ENTRIES` 12 to 24) | 55,520 with `TXN_ENTRIES` = 12, before the clock tree (45,369 synthesized cells) | run 6; runs/txn_entries.rst |
+| start utilization | 50% | 49% after placement on the 280 x 140 um outline | run 6 |
+| SLVT share | <= 25% of cells | 8.1% | run 6 |
 | static IR drop per rail, 1.5 mW per SRAM | <= 3% | not measured | |
 | withdrawn 256x256 macro | none in any netlist or database | none (flow check) | run 4 |
-| routing | no overflow, no DRC | 44,809 global-route overflow in a trial route | run 4 |
+| routing | no overflow, no DRC | global route without overflow (30 iterations); not routed in detail | run 6 |
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench (all twelve runs pass on the RTL and on the RTL as Yosys reads it), the full-size RTL, the constraints for both modes, and the flow through placement with its own checks and the early sign-off. Line and branch coverage passes.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench (all twelve runs pass on the RTL, on the RTL as Yosys reads it and on the synthesized netlist from random starts), the full-size RTL, the constraints for both modes, and the flow through a routable placement with its own checks and the early sign-off. Line and branch coverage and the mutants check pass (28 of 30 and 19 of 20 mutants caught). `make ci` passed from a clean checkout in 17 minutes at e8414e0.
 
-Open: the placement is not yet routable (trial global route overflows around the inner SRAMs of each bank), the clock tree, routing, GDS and the hand-off views are not built, and the full sign-off has not run. signoff/pending lists each open item with its figure.
+Open: the clock tree, detailed routing, GDS and the hand-off views are not complete, and the full sign-off has not run, so hold, IR drop, DRC and LVS are unmeasured. signoff/pending lists each open item with its figure.
 
 ## Building and testing
 
