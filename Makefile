@@ -21,3 +21,9 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 
 -include flow/flow.mk
+
+# project checks beside the sign-off command
+ci-floorplan: ci-size
+
+ci-size: ci-place
+	scripts/check_size.sh $(PLACED_ODB)

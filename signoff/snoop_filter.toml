@@ -97,3 +97,10 @@ build = "openroad -exit -no_init tests/cases/scan/break_chain.tcl"
 command = "SCAN_RESULTS=build/scan-fault SCAN_OUT=build/scan-fault/sim scripts/scan_shift.sh"
 says = "SCAN FAIL"
 needs = ["build/pnr/results/asap7/snoop_filter/base/3_place.odb", "build/pnr/results/asap7/snoop_filter/base/scan_chains.txt"]
+
+[[fault]]
+name = "slvt_heavy_placement"
+build = "openroad -exit -no_init tests/cases/size/swap_to_slvt.tcl"
+command = "scripts/check_size.sh build/size-fault/3_place.odb"
+says = "SIZE FAIL"
+needs = ["build/pnr/results/asap7/snoop_filter/base/3_place.odb"]

@@ -30,6 +30,8 @@ Figures are from the run and commit named in each row. The design is not signed 
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench (all twelve runs pass on the RTL, on the RTL as Yosys reads it and on the synthesized netlist from random starts), the full-size RTL, the constraints for both modes, and the flow through a routable placement with its own checks and the early sign-off. Line and branch coverage and the mutants check pass (28 of 30 and 19 of 20 mutants caught). `make ci` passed from a clean checkout in 17 minutes at e8414e0.
 
+The RTL is frozen at f42e276. From there on an RTL change needs a reason from a report, a review or a failing test. The outline, 280 by 140 um (39,200 um2), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
+
 Open: the clock tree, detailed routing, GDS and the hand-off views are not complete, and the full sign-off has not run, so hold, IR drop, DRC and LVS are unmeasured. signoff/pending lists each open item with its figure.
 
 ## Building and testing
@@ -46,6 +48,8 @@ It runs the sign-off command on the lock, the design description, the bench and 
 | `make synth`, `make floorplan`, `make place` | the flow stages, each redone only when its inputs change |
 | `make trial-route`, `make placement-image` | congestion estimate and layout picture of the placed database |
 | `scripts/xcheck.sh` | four-state reset check in Icarus |
+| `scripts/scan_shift.sh` | scan shift simulation of every chain of the placed netlist |
+| `scripts/check_size.sh` | placed instances and SLVT share of a database |
 | `make signoff` | the whole flow and the full sign-off run |
 
 `build/` holds every result and is not committed. `PNR_VARIANT=name` puts a flow run in a folder of its own.
