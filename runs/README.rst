@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run starts from the integrated RTL and goes through ``make ci-place``. Timing is read on the placed
-database in func mode, with placement parasitics, ideal clocks, 5% OCV and the clock uncertainty, in ps.
-WNS and TNS are setup at SS and hold is the worst of both corners. Overflow is the total of a trial global
-route on M2 to M7 with two congestion iterations, where one was made. No run has been routed in detail,
-so DRC is not counted yet. Area is the standard-cell and SRAM area after placement repair. The pictures
-come from ``make placement-image`` and the overflow from ``make trial-route``.
+Every run starts from the integrated RTL and goes through ``make place``, and the later ones through
+``make route`` and ``make final``. Up to placement, timing is read on the placed database in func mode, with
+placement parasitics, ideal clocks, 5% OCV and the clock uncertainty, in ps. Past the clock tree it is read
+with propagated clocks, on the parasitics of the stage named in the record. WNS and TNS are setup at SS and
+hold is the worst of both corners. Overflow is the total of a trial global route on M2 to M7 with two
+congestion iterations, or of the route stage's own global route where the run got that far. DRC is the
+detailed router's count of violations. Area is the standard-cell and SRAM area after the last repair. The
+pictures come from ``make placement-image`` and the trial overflow from ``make trial-route``.
 
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 run record                        stage reached    WNS      TNS        hold   overflow DRC   area (um2)
@@ -17,6 +19,7 @@ run record                        stage reached    WNS      TNS        hold   ov
 4   `04_ring_buffers.rst`_        placed           -21.4    -98.8      3.6    44,809   n/a   19,126
 5   `05_ring_north.rst`_          placed           -31.6    -138.9     4.5    8,362    n/a   18,798
 6   `06_centre_column.rst`_       placed           40.3     0          5.1    800      n/a   18,763
+7   `07_route.rst`_               global route     -38.6    -340.8     -63.7  0        n/a   19,559
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -25,6 +28,7 @@ run record                        stage reached    WNS      TNS        hold   ov
 .. _04_ring_buffers.rst: 04_ring_buffers.rst
 .. _05_ring_north.rst: 05_ring_north.rst
 .. _06_centre_column.rst: 06_centre_column.rst
+.. _07_route.rst: 07_route.rst
 
 CI flow
 -------
