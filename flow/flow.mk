@@ -101,7 +101,7 @@ $(PNR_RESULTS)/4_cts.odb: $(PNR_STAMPS)/cts.sum
 	$(ORFS) do-cts
 	touch $@
 
-# global route with repair, detailed route and filler cells
+# global route, detailed route and filler cells
 $(eval $(call pnr_stamp,route,$(PNR_ROUTE_INPUTS) $(PNR_RESULTS)/4_cts.odb))
 
 route: $(PNR_RESULTS)/5_route.odb
