@@ -81,7 +81,16 @@ area (um2)               18,763        19,559
 The run 6 figures have ideal clocks. The figures after the tree have propagated clocks, the platform's
 clock wire resistance and placement parasitics.
 
-Not run or not finished when this record was written: the third route stage, started with both antenna
-steps skipped, had not reached detailed routing, so there is no DRC count, no filler, no extracted timing
-and no GDS yet. Hold repair has not run on route parasitics, and the SRAM inputs of bank 0 are expected
-to miss hold there. The SRAM figures rest on its typical view with the 10% derate, so they are estimates.
+The third route stage, with both antenna steps skipped, finished its global route in 15 min 16 s on four
+threads, again without overflow (837,819 um), and wrote ``5_1_grt.odb``. Detailed routing started on it;
+its pin access took 13 minutes, and the first of up to 64 iterations reached 10% in 3 min 56 s with no
+violation reported yet::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 0 violations.
+        elapsed time = 00:03:56, memory = 7521.00 (MB).
+
+Not finished when this record was written: detailed routing, filler cells, extraction, the final report and
+the GDS, so there is no DRC count and no extracted timing yet. Hold repair has not run on route
+parasitics, and the SRAM inputs of bank 0 are expected to miss hold there. The SRAM figures rest on its
+typical view with the 10% derate, so they are estimates.
