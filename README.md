@@ -13,7 +13,7 @@ Figures are from the run and commit named in each row. The design is not signed 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | +40.3 ps at placement (ideal clocks) | run 6 (runs/06_centre_column.rst), f56b2e2 |
-| hold at SS and FF, both modes | >= 0 | not measured (no clock tree yet) | |
+| hold at SS and FF, both modes | >= 0 | -63.7 ps after the clock tree (global-route parasitics), 4,910 hold cells | run 7 (runs/07_route.rst), e0904b3 |
 | shift mode setup | 10 ns | +319 ps at placement | run 4 (runs/04_ring_buffers.rst), 5363014 |
 | scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation passes every chain | run 6, `scripts/scan_shift.sh` |
 | uncontended latency, accept to first flit | <= 6 cycles | 6 | bench `+test=latency`, 93aca44 |
@@ -32,7 +32,9 @@ Closed: the specification (doc/), the two Murphi models (`make model`), the refe
 
 The RTL is frozen at f42e276. From there on an RTL change needs a reason from a report, a review or a failing test. The outline, 280 by 140 um (39,200 um2), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
-Open: the clock tree, detailed routing, GDS and the hand-off views are not complete, and the full sign-off has not run, so hold, IR drop, DRC and LVS are unmeasured. signoff/pending lists each open item with its figure.
+Runs 6 and 7 were made from the RTL of 6b52661. The frozen RTL adds the update stage's way selection by comparison (a simulation fix with no change of function) and the injection's other-way bit, so the next run rebuilds from synthesis.
+
+Open: detailed routing, fill, GDS and the hand-off views are not complete, and the full sign-off has not run, so extracted timing, IR drop, DRC and LVS are unmeasured. The clock tree is built (run 7) with 4,910 hold cells, and read with the platform's clock wire resistance it leaves bank 0 SRAM inputs 63.7 ps short of hold and setup 38.6 ps short at SS, which the route stage could not repair because its incremental repair stopped with GRT-0228. signoff/pending lists each open item with its figure.
 
 ## Building and testing
 
