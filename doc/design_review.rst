@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. Each finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (tb/sf_tb.sv), and models by their file in formal/.
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through it. Each finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (tb/sf_tb.sv), and models by their file in formal/.
 
 Findings on the plan
 --------------------
@@ -69,7 +69,7 @@ Findings on the plan
 Findings on the specification
 -----------------------------
 
-The specification changed the plan's pipeline in a few places (single issue per cycle across both banks, issue of every request from its table entry, the recall entry visible to C from W). It was reviewed again in the same way, by a reviewer who had only the requirements and the specification. The findings and their fixes, all now in the specification:
+The specification changed the plan's pipeline in a few places (single issue per cycle across both banks, issue of every request from its table entry, the recall entry visible to C from W). It was reviewed again in the same way, from the requirements and the specification alone. The findings and their fixes, all now in the specification:
 
 .. list-table::
    :header-rows: 1
