@@ -28,7 +28,7 @@ Figures are from the run and commit named in each row. The design is not signed 
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench (all twelve runs pass on the RTL, on the RTL as Yosys reads it and on the synthesized netlist from random starts), the full-size RTL, the constraints for both modes, and the flow through a routable placement with its own checks and the early sign-off. Line and branch coverage and the mutants check pass (28 of 30 and 19 of 20 mutants caught). `make ci` passed from a clean checkout in 17 minutes at e8414e0.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench (all twelve runs pass on the RTL, on the RTL as Yosys reads it and on the synthesized netlist from random starts), the full-size RTL, the constraints for both modes, and the flow through a routable placement with its own checks and the early sign-off. Line and branch coverage and the mutants check pass (28 of 30 and 19 of 20 mutants caught). `make ci` passed from a clean checkout with an empty HOME in 16 minutes at 56c1127.
 
 The RTL is frozen at f42e276. From there on an RTL change needs a reason from a report, a review or a failing test. The outline, 280 by 140 um (39,200 um2), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
