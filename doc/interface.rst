@@ -61,7 +61,9 @@ A flit is transferred in every `mesh_clk` cycle in which its valid is high. Ther
 
 The slice receives on two channels. The request queue and the snoop-response queue each have 8 slots. Each receiver keeps a count of credits owed. When the mesh domain leaves reset and its directory initialization is done (see Resets), the count is 8. It grows by one at the end of each cycle in which a flit leaves the queue, and a credit pulse is presented in every cycle in which the count (as registered at the start of the cycle) is above zero, which takes one from it. So the slice returns 8 credits in the first 8 cycles after initialization, and after that one credit in the cycle after each flit leaves a queue while nothing else is owed. A sender must not send more flits than it holds credits. A flit that arrives while its queue holds 8 flits at the start of the cycle is dropped and logged as `ERR_FLAGS.OVERRUN`.
 
-The slice sends on two channels and starts with no credits after reset. It sends a snoop only while it holds a snoop credit and a completion only while it holds a completion credit. A credit pulse in cycle t can be spent from cycle t+1. Each counter holds at most 15 credits. A pulse that would make the count, after the credit spent in the same cycle, exceed 15 is ignored and logged as `ERR_FLAGS.OVERRUN`.
+The slice sends on two channels and starts with no credits after reset. It counts credit pulses from the first cycle after the synchronized release of `mesh_rst_n`, so pulses that arrive during the directory initialization are kept. It sends a snoop only while it holds a snoop credit and a completion only while it holds a completion credit. A credit pulse in cycle t can be spent from cycle t+1. Each counter holds at most 15 credits. A pulse that would make the count, after the credit spent in the same cycle, exceed 15 is ignored and logged as `ERR_FLAGS.OVERRUN`.
+
+The slice and the router leave reset through synchronizers of their own, so their releases can differ by a few cycles. The router must present its first credit pulse no earlier than 16 `mesh_clk` cycles after its own release, and the two releases must lie within 8 cycles of each other, in either order. A pulse then never reaches a slice still in reset, and the slice's first pulse, 256 cycles after its release, never reaches a router still in reset.
 
 Flit protection
 ^^^^^^^^^^^^^^^
@@ -103,8 +105,8 @@ bits    name   meaning
 ======= ====== =================================================
 1:0     kind   1 snoop response, 2 completion acknowledgement, 0 and 3 reserved
 7:2     core   responding core
-12:8    id     the slice's transaction id from the snoop or completion
-63:13          reserved
+13:8    id     the slice's transaction id from the snoop or completion
+63:14          reserved
 71:64   parity byte parity of bits 63:0
 ======= ====== =================================================
 
@@ -116,8 +118,7 @@ bits     name    meaning
 ======== ======= ==================================================
 3:0      kind    snoop kind, see below
 9:4      slice   `slice_id`
-14:10    id      transaction id: request entries 0 to 23, recall entries 24 to 27
-15               reserved
+15:10    id      transaction id: request entry e is e, recall entry r is 32 + r
 61:16    line    line address LA[45:0]
 63:62            reserved
 127:64   targets one bit per core, bit c set if core c must respond
@@ -304,7 +305,7 @@ Cross-domain timing: a mesh register access, an entry command and an injection r
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid`, `srsp_valid`, `snp_credit` and `cmp_credit`, and answers any access to a mesh register with ERROR. `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, so `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register with ERROR. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, so `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides. The cleared directory knows of no cached line, so `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of this slice and empties every mesh router. Otherwise a line still held in a cache would miss, and be granted exclusive a second time, and a snoop response from before the reset could be counted for a new transaction that reuses its id.
 
 `hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, except `INJECT.ARM`, which shows whether an injection is armed on the mesh side and so stays 1 until an injection armed before the reset has taken place. An access in flight is abandoned (an abandoned write to a mesh register may or may not take effect). A transfer in the first `hclk` cycle after `hresetn` rises is taken normally. A mesh register access then waits, in wait states, until the handshake of the abandoned access has returned to idle, and is then served. The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place, and arming again while the mesh side is still armed is ignored.
 

@@ -22,7 +22,7 @@ ring stages            `sf_ring`             two register stages for 512 data an
 wrappers               `sram_256x128`, `clock_gate`, `sync_2ff`, `reset_sync`, `scan_gate`
 ====================== ===================== ==================================================================
 
-`TXN_ENTRIES` is 16 in the plan and may be set from 12 to 24. `RECALL_ENTRIES` is 4.
+`TXN_ENTRIES` is 16 in the plan and may be set from 12 to 24. `RECALL_ENTRIES` equals `TXN_ENTRIES`, so that a burst of misses into full sets, each taking a victim, finds a recall entry for every open request and is taken at one request per cycle. A recall's responses can take longer to arrive than the request's acknowledgement, so a smaller pool would make misses wait while fewer than `TXN_ENTRIES` transactions are open.
 
 Directory organization
 ----------------------
