@@ -25,7 +25,7 @@ module sf_ingress (
   output logic         srsp_head_valid,
   output logic [1:0]   srsp_head_kind,
   output logic [5:0]   srsp_head_core,
-  output logic [4:0]   srsp_head_id,
+  output logic [5:0]   srsp_head_id,
   output logic         srsp_head_parity_error,
 
   output logic         overrun
@@ -174,7 +174,7 @@ module sf_ingress (
   logic       srsp_valid_q;
   logic [1:0] srsp_kind_q;
   logic [5:0] srsp_core_q;
-  logic [4:0] srsp_id_q;
+  logic [5:0] srsp_id_q;
   logic       srsp_parity_error_q;
 
   always_comb begin
@@ -194,7 +194,7 @@ module sf_ingress (
   always_ff @(posedge clk) begin
     srsp_kind_q <= srsp_flit[1:0];
     srsp_core_q <= srsp_flit[7:2];
-    srsp_id_q <= srsp_flit[12:8];
+    srsp_id_q <= srsp_flit[13:8];
     srsp_parity_error_q <= |srsp_byte_error;
   end
 

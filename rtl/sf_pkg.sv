@@ -1,7 +1,7 @@
 package sf_pkg;
 
-  // recall ids follow the request ids
-  localparam int RECALL_ID_BASE = 24;
+  // transaction ids with bit 5 set name recall entries
+  localparam int RECALL_ID_BASE = 32;
 
   // request opcodes
   localparam logic [3:0] OP_RD_SHARED     = 4'd0;

@@ -21,7 +21,7 @@ module sf_txn_table
 
   input  logic                         srsp_head_valid,
   input  logic [1:0]                   srsp_head_kind,
-  input  logic [4:0]                   srsp_head_id,
+  input  logic [5:0]                   srsp_head_id,
   input  logic                         srsp_head_parity_error,
 
   output logic [TXN_ENTRIES-1:0]       entry_ready,
@@ -76,7 +76,7 @@ module sf_txn_table
 
   // request entries
   txn_state_t                   state     [TXN_ENTRIES];
-  logic [4:0]                   pred      [TXN_ENTRIES];
+  logic [5:0]                   pred      [TXN_ENTRIES];
   logic [TXN_ENTRIES-1:0]       tail;
   logic [TXN_ENTRIES-1:0]       rejected;
   logic [TXN_ENTRIES-1:0]       failed;
@@ -123,12 +123,12 @@ module sf_txn_table
   logic [RECALL_ENTRIES-1:0]    match_recall;
   logic [RECALL_ENTRIES-1:0]    pred_recall;
   logic [RECALL_ENTRIES-1:0]    recall_select;
-  logic [31:0]                  ending;
+  logic [63:0]                  ending;
   logic                         any_end;
   logic                         head_rejected;
   logic                         head_tracked;
   logic                         chained;
-  logic [4:0]                   pred_id;
+  logic [5:0]                   pred_id;
   logic [39:0]                  head_line;
   logic [3:0]                   head_parity;
   logic                         recall_on_u_line;
@@ -183,14 +183,14 @@ module sf_txn_table
   // snoop responses and acknowledgements
   always_comb begin
     for (int e = 0; e < TXN_ENTRIES; e++) begin
-      response_hit[e] = srsp_head_valid & ~srsp_head_parity_error & (srsp_head_id == 5'(e)) &
+      response_hit[e] = srsp_head_valid & ~srsp_head_parity_error & (srsp_head_id == 6'(e)) &
                         (srsp_head_kind == SRSP_RESPONSE) & (state[e] == TXN_SNOOP);
-      ack_hit[e]      = srsp_head_valid & ~srsp_head_parity_error & (srsp_head_id == 5'(e)) &
+      ack_hit[e]      = srsp_head_valid & ~srsp_head_parity_error & (srsp_head_id == 6'(e)) &
                         (srsp_head_kind == SRSP_ACK) & (state[e] == TXN_ACK);
     end
     for (int r = 0; r < RECALL_ENTRIES; r++) begin
       recall_response_hit[r] = srsp_head_valid & ~srsp_head_parity_error &
-                               (srsp_head_id == 5'(RECALL_ID_BASE + r)) &
+                               (srsp_head_id == 6'(RECALL_ID_BASE + r)) &
                                (srsp_head_kind == SRSP_RESPONSE) & recall_valid[r];
     end
   end
@@ -266,12 +266,12 @@ module sf_txn_table
     pred_id = '0;
     for (int e = 0; e < TXN_ENTRIES; e++) begin
       if (pred_request[e]) begin
-        pred_id = pred_id | 5'(e);
+        pred_id = pred_id | 6'(e);
       end
     end
     for (int r = 0; r < RECALL_ENTRIES; r++) begin
       if (pred_recall[r]) begin
-        pred_id = pred_id | 5'(RECALL_ID_BASE + r);
+        pred_id = pred_id | 6'(RECALL_ID_BASE + r);
       end
     end
   end

@@ -566,7 +566,7 @@ module sf_update
     snp_payload = '0;
     snp_payload[3:0]    = {1'b0, snoop_kind_w};
     snp_payload[9:4]    = slice_id;
-    snp_payload[14:10]  = recall_w ? 5'(RECALL_ID_BASE + recall_index_w) : op_w.id;
+    snp_payload[15:10]  = recall_w ? (6'(RECALL_ID_BASE) | 6'(recall_index_w)) : 6'(op_w.id);
     snp_payload[61:16]  = {snoop_line, line_low_bits(snoop_line, slice_id)};
     snp_payload[127:64] = targets;
   end

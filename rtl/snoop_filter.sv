@@ -75,7 +75,7 @@ module snoop_filter
   logic             req_pop;
   logic             srsp_head_valid;
   logic [1:0]       srsp_head_kind;
-  logic [4:0]       srsp_head_id;
+  logic [5:0]       srsp_head_id;
   logic             srsp_head_parity_error;
   logic             ingress_overrun;
 

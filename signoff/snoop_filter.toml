@@ -73,8 +73,13 @@ reason = "bit 4 of a completion's transaction id is 0 because request entries ar
 
 [[allow]]
 what = "constant_output"
-names = ["snp_flit[3]", "snp_flit[15]", "snp_flit[62]", "snp_flit[63]"]
-reason = "snoop kinds are 1 to 5, so kind bit 3 is 0, and bits 15, 62 and 63 are reserved and sent as 0"
+names = ["snp_flit[3]", "snp_flit[62]", "snp_flit[63]"]
+reason = "snoop kinds are 1 to 5, so kind bit 3 is 0, and bits 62 and 63 are reserved and sent as 0"
+
+[[allow]]
+what = "constant_output"
+names = ["snp_flit[14]"]
+reason = "bit 4 of a snoop's transaction id is 0 because request entries are numbered below 16 and recall entries 32 to 35 with TXN_ENTRIES at 12"
 
 [[allow]]
 what = "unread_input"
