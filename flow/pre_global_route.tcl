@@ -2,3 +2,6 @@
 # reserve for the detailed router is cut from the platform's 0.25 to 0.15, so that the crossings between the
 # way channels and the centre column fit. The placer never reads this setting.
 set_global_routing_layer_adjustment M6 0.15
+
+# The tree was built against M5 resistance, so its wires stay on M4 to M7.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7

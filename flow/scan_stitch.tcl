@@ -97,6 +97,25 @@ dict for {clock flops} $domains {
   foreach flop $flops { dict set clock_of [[lindex $flop 0] getName] $clock }
 }
 
+# clock gate in front of a flop, or none
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+# Neighbours on a chain behind different clock gates see the skew between the gated and free branches of the
+# tree on their shift path, and each such link needs hold buffers. Within a chain the flops of one gate are
+# therefore kept together, in the order in which the path first meets the gate.
+proc group_by_gate {flops} {
+  set groups [dict create]
+  foreach flop $flops { dict lappend groups [clock_gate_of [lindex $flop 0]] $flop }
+  return [concat {*}[dict values $groups]]
+}
+
 # chains
 # chain 15 takes the hclk flops and chains 0 to 14 share the mesh_clk flops in vertical bands of equal count
 set chain_count $::env(SCAN_CHAINS)
@@ -107,9 +126,9 @@ set chains [dict create]
 for {set band 0} {$band < $mesh_chains} {incr band} {
   set first [expr {$band * [llength $mesh_flops] / $mesh_chains}]
   set last [expr {($band + 1) * [llength $mesh_flops] / $mesh_chains - 1}]
-  dict set chains $band [list mesh_clk [serpentine [lrange $mesh_flops $first $last]]]
+  dict set chains $band [list mesh_clk [group_by_gate [serpentine [lrange $mesh_flops $first $last]]]]
 }
-dict set chains $hclk_chain [list hclk [serpentine [dict get $domains hclk]]]
+dict set chains $hclk_chain [list hclk [group_by_gate [serpentine [dict get $domains hclk]]]]
 
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $chain_file "# chain clock scan_in scan_out length, then one flop a line from scan_in to scan_out"
