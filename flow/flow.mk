@@ -28,10 +28,11 @@ PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 .PHONY: setup synth floorplan place global-place cts route final ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
+# (contents only, so that a checkout in another folder reuses the results)
 define pnr_stamp
 $(PNR_STAMPS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(PNR_RTL) $(PNR_DONT_USE) $(PNR_OVERRIDES)'; } > $$@.new
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(PNR_RTL) $(PNR_DONT_USE) $(PNR_OVERRIDES)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
