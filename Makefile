@@ -16,9 +16,16 @@ ci-early: ci-place
 model:
 	$(MAKE) -C formal
 
-# full sign-off from a clean checkout
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+# full sign-off from a clean checkout: the flow, the hand-off views, the sign-off command and the project's own
+# checks, every one of them run even when an earlier one fails
+signoff: final handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) -D variant=$(PNR_VARIANT) --record || status=1; \
+	SCAN_RESULTS=$(PNR_RESULTS) SCAN_ODB=$(PNR_RESULTS)/6_final.odb scripts/scan_shift.sh || status=1; \
+	scripts/xcheck.sh || status=1; \
+	scripts/check_size.sh $(PNR_RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 -include flow/flow.mk
 

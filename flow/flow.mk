@@ -23,9 +23,10 @@ PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
 PNR_CTS_INPUTS = $(PNR_CONFIG) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
 PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/layer_rc.tcl
+PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place global-place cts route final ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
+.PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 # (contents only, so that a checkout in another folder reuses the results)
@@ -113,16 +114,45 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sum
 	$(ORFS) do-route
 	touch $@
 
-# extraction, final report and GDS
-$(eval $(call pnr_stamp,final,$(PNR_FINAL_INPUTS) $(PNR_RESULTS)/5_route.odb))
+# timing repair on the extracted routed block, and detailed route of the nets it changed
+$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb))
+
+eco: $(PNR_RESULTS)/5_4_eco.odb
+
+$(PNR_STAMPS)/eco.sum: $(PNR_RESULTS)/5_route.odb
+
+$(PNR_RESULTS)/5_4_eco.odb: $(PNR_STAMPS)/eco.sum
+	$(call PNR_RUN,flow/eco.tcl,5_4_eco)
+	touch $@
+
+# extraction, final report and GDS of the repaired block
+$(eval $(call pnr_stamp,final,$(PNR_FINAL_INPUTS) $(PNR_RESULTS)/5_4_eco.odb))
 
 final: $(PNR_RESULTS)/6_final.gds
 
-$(PNR_STAMPS)/final.sum: $(PNR_RESULTS)/5_route.odb
+$(PNR_STAMPS)/final.sum: $(PNR_RESULTS)/5_4_eco.odb
 
 $(PNR_RESULTS)/6_final.gds: $(PNR_STAMPS)/final.sum
-	$(ORFS) do-finish do-gds
+	cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/6_1_fill.odb
+	cp $(PNR_RESULTS)/5_4_eco.sdc $(PNR_RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 	touch $@ $(PNR_RESULTS)/6_final.odb
+
+# hand-off views: GDS, abstract, Liberty for each corner, netlist, parasitics, constraints, pin order and chains
+HANDOFF_DIR := $(PNR_DIR)/handoff/$(PNR_VARIANT)
+
+handoff: $(PNR_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	printf 'set ::clock_tree_built 1\nset ::timing_view 1\nsource $(CURDIR)/constraints/snoop_filter.func.sdc\n' > $(PNR_RESULTS)/handoff_view.sdc
+	$(call PNR_RUN,flow/handoff.tcl,handoff_slow) CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR)
+	$(call PNR_RUN,flow/handoff.tcl,handoff_fast) CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR)
+	cp $(PNR_RESULTS)/6_final.gds $(HANDOFF_DIR)/snoop_filter.gds
+	cp $(PNR_RESULTS)/6_final.v $(HANDOFF_DIR)/snoop_filter.v
+	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/snoop_filter.spef
+	cp constraints/snoop_filter.func.sdc constraints/snoop_filter.shift.sdc $(HANDOFF_DIR)/
+	cp $(PNR_RESULTS)/pin_order.txt $(PNR_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
 
 pnr-clean:
 	rm -rf $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS) $(PNR_DIR)/objects/asap7/snoop_filter/$(PNR_VARIANT) $(PNR_STAMPS)

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 results=${SCAN_RESULTS:-build/pnr/results/asap7/snoop_filter/base}
 out=${SCAN_OUT:-build/scan}
 mkdir -p "$out"
-export SCAN_ODB="$results/3_place.odb"
+export SCAN_ODB="${SCAN_ODB:-$results/3_place.odb}"
 export SCAN_OUT="$out"
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 

@@ -1,10 +1,13 @@
 include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/pnr/results/asap7/snoop_filter/base/1_2_yosys.v"
-odb = "build/pnr/results/asap7/snoop_filter/base/6_final.odb"
-gds = "build/pnr/results/asap7/snoop_filter/base/6_final.gds"
+synth = "build/pnr/results/asap7/snoop_filter/$variant/1_2_yosys.v"
+odb = "build/pnr/results/asap7/snoop_filter/$variant/6_final.odb"
+gds = "build/pnr/results/asap7/snoop_filter/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -79,7 +82,7 @@ reason = "snoop kinds are 1 to 5, so kind bit 3 is 0, and bits 62 and 63 are res
 [[allow]]
 what = "constant_output"
 names = ["snp_flit[14]"]
-reason = "bit 4 of a snoop's transaction id is 0 because request entries are numbered below 16 and recall entries 32 to 35 with TXN_ENTRIES at 12"
+reason = "bit 4 of a snoop's transaction id is 0 because request entries are numbered below 16 and recall entries 32 to 43 with TXN_ENTRIES at 12"
 
 [[allow]]
 what = "unread_input"

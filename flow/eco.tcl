@@ -1,0 +1,92 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach scene [sta::scenes] { read_spef -corner $scene $::env(RESULTS_DIR)/$name.spef }
+}
+
+proc timing_summary {label} {
+  foreach scene [sta::scenes] {
+    set handle [sta::find_scene $scene]
+    set figures {}
+    foreach delay {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $handle $delay]}]
+      lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $handle $delay]}]
+    }
+    puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene {*}$figures]
+  }
+}
+
+# timing on the extracted routed block
+extract 5_4_eco_before
+timing_summary before
+tee -file $reports/5_4_eco_before.rpt { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
+tee -append -file $reports/5_4_eco_before.rpt { report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 }
+tee -append -file $reports/5_4_eco_before.rpt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+
+# state of every instance before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# repair on the extracted parasitics
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+# wires of every net on a new, moved or resized instance are routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set state [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $state} continue
+  incr changed
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $changed instances new, moved or resized, wires of $destroyed nets removed"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -or_seed $::env(OR_SEED) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# timing after the repair
+extract 5_4_eco
+timing_summary after
+tee -file $reports/5_4_eco_after.rpt { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
+tee -append -file $reports/5_4_eco_after.rpt { report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 }
+tee -append -file $reports/5_4_eco_after.rpt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
