@@ -2,7 +2,7 @@ module sf_txn_table
   import sf_pkg::*;
 #(
   parameter int TXN_ENTRIES    = 16,
-  parameter int RECALL_ENTRIES = 4
+  parameter int RECALL_ENTRIES = TXN_ENTRIES
 ) (
   input  logic                         clk,
   input  logic                         reset,
@@ -53,7 +53,7 @@ module sf_txn_table
   input  logic [1:0][7:0][30:0]        u_way_tag,
   output logic [1:0][7:0]              u_way_busy,
   output logic                         recall_available,
-  output logic [1:0]                   recall_index,
+  output logic [4:0]                   recall_index,
   input  logic                         u_recall_alloc,
   input  logic [39:0]                  u_recall_line,
 
@@ -64,7 +64,7 @@ module sf_txn_table
   input  logic [1:0]                   w_data,
   input  logic [1:0]                   w_tags,
   input  logic                         w_recall,
-  input  logic [1:0]                   w_recall_index,
+  input  logic [4:0]                   w_recall_index,
   output logic [11:0]                  w_txn_tag,
 
   output logic                         req_accepted,
@@ -429,7 +429,7 @@ module sf_txn_table
     for (int r = 0; r < RECALL_ENTRIES; r++) begin
       if (!recall_valid[r] && !found) begin
         recall_select[r] = 1'b1;
-        recall_index = 2'(r);
+        recall_index = 5'(r);
       end
       found = found | ~recall_valid[r];
     end
@@ -459,7 +459,7 @@ module sf_txn_table
         end else if (pred_recall[r] && head_tracked) begin
           recall_tail[r] <= 1'b0;
         end
-        if (w_recall && w_recall_index == 2'(r)) begin
+        if (w_recall && w_recall_index == 5'(r)) begin
           recall_count[r] <= w_count;
         end else if (recall_response_hit[r]) begin
           recall_count[r] <= recall_count[r] - 7'd1;

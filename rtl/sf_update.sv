@@ -18,7 +18,7 @@ module sf_update
   input  logic [7:0]       hit_l,
   input  logic [7:0]       way_busy,
   input  logic             recall_available,
-  input  logic [1:0]       recall_index,
+  input  logic [4:0]       recall_index,
   output logic             recall_alloc,
   output logic [39:0]      recall_line,
   output logic             wait_pass,
@@ -41,7 +41,7 @@ module sf_update
   output logic [1:0]       result_data,
   output logic [1:0]       result_tags,
   output logic             recall_count_valid,
-  output logic [1:0]       recall_count_index,
+  output logic [4:0]       recall_count_index,
   output logic             err_ce,
   output logic             err_ue,
   output logic             err_poison_miss,
@@ -146,7 +146,7 @@ module sf_update
   logic             snoop_w;
   logic [2:0]       snoop_kind_w;
   logic             recall_w;
-  logic [1:0]       recall_index_w;
+  logic [4:0]       recall_index_w;
   logic [30:0]      snoop_tag_w;
   logic             target_single_w;
   logic [5:0]       target_core_w;

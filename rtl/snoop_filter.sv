@@ -1,8 +1,7 @@
 module snoop_filter
   import sf_pkg::*;
 #(
-  parameter int TXN_ENTRIES    = 12,
-  parameter int RECALL_ENTRIES = 4
+  parameter int TXN_ENTRIES = 12
 ) (
   input  logic         mesh_clk,
   input  logic         mesh_rst_n,
@@ -51,6 +50,9 @@ module snoop_filter
   // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
 );
+
+  // one recall entry for each request entry
+  localparam int RECALL_ENTRIES = TXN_ENTRIES;
 
   logic             mesh_rst_n_sync;
   logic             init_active;
@@ -114,7 +116,7 @@ module snoop_filter
   logic [1:0][7:0]  way_busy;
   logic [7:0][30:0] l_way_tag;
   logic             recall_available;
-  logic [1:0]       recall_index;
+  logic [4:0]       recall_index;
   logic [1:0][7:0][30:0] u_way_tag;
   logic [11:0]      w_txn_tag;
 
@@ -159,7 +161,7 @@ module snoop_filter
   logic [1:0][1:0]       result_data;
   logic [1:0][1:0]       result_tags;
   logic [1:0]            recall_count_valid;
-  logic [1:0][1:0]       recall_count_index;
+  logic [1:0][4:0]       recall_count_index;
   logic [1:0]            err_ce;
   logic [1:0]            err_ue;
   logic [1:0]            err_poison_miss;
