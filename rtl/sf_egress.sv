@@ -1,6 +1,7 @@
 module sf_egress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         credit_reset,
   input  logic         scan_en,
 
   input  logic         w_snp_valid,
@@ -67,11 +68,19 @@ module sf_egress (
       snp_count_q <= 3'd0;
       snp_head_q <= 2'd0;
       snp_tail_q <= 2'd0;
-      snp_credits_q <= 4'd0;
     end else begin
       snp_count_q <= snp_count_next;
       snp_head_q <= snp_head_q + 2'(snp_dequeue);
       snp_tail_q <= snp_tail_q + 2'(snp_enqueue);
+    end
+  end
+
+  // the router may return credits while the directory is cleared, so the credit counters leave
+  // reset with the synchronized mesh reset and not at the end of the initialization
+  always_ff @(posedge clk) begin
+    if (credit_reset) begin
+      snp_credits_q <= 4'd0;
+    end else begin
       snp_credits_q <= snp_credits_q + 4'(snp_credit & !snp_credit_dropped) - 4'(snp_send);
     end
   end
@@ -177,11 +186,17 @@ module sf_egress (
       cmp_count_q <= 3'd0;
       cmp_head_q <= 2'd0;
       cmp_tail_q <= 2'd0;
-      cmp_credits_q <= 4'd0;
     end else begin
       cmp_count_q <= cmp_count_next;
       cmp_head_q <= cmp_head_q + 2'(cmp_dequeue);
       cmp_tail_q <= t_cmp_slot + 2'(t_cmp_enqueue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_reset) begin
+      cmp_credits_q <= 4'd0;
+    end else begin
       cmp_credits_q <= cmp_credits_q + 4'(cmp_credit & !cmp_credit_dropped) - 4'(cmp_send);
     end
   end
@@ -247,6 +262,9 @@ module sf_egress (
 
   // credit overrun, in the cycle of the ignored pulse
   assign overrun = (snp_credit_dropped | cmp_credit_dropped) & !reset;
+
+  // nothing is sent while the directory is cleared, however many credits are held
+  assert property (@(posedge clk) credit_reset || !reset || !(snp_send || cmp_send));
 
   // issue reserves a slot for every flit, and a queue must never overflow
   assert property (@(posedge clk) reset || snp_count_next <= 3'(DEPTH));

@@ -242,6 +242,7 @@ module snoop_filter
   sf_egress u_egress (
     .clk           (mesh_clk),
     .reset         (reset),
+    .credit_reset  (~mesh_rst_n_sync),
     .scan_en       (scan_en),
     .w_snp_valid   (w_snp_valid),
     .w_snp_payload (w_snp_payload),
