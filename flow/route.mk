@@ -10,3 +10,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # detailed route, then filler cells
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# repair on the extracted routed block
+include $(FLOW_DIR)/eco.mk
