@@ -162,7 +162,9 @@ mesh reset                mesh to fabric  `reset_sync` on `hclk` resets the fabr
 
 `mesh_rst_n` is synchronized by `reset_sync` (two flip-flops with asynchronous reset). Every mesh-domain flip-flop except the ring stages resets synchronously from the synchronized reset, because no ASAP7 scan flip-flop has an asynchronous reset. `hresetn` is synchronous and is used directly in the fabric domain. In `shift`, `scan_mode` bypasses each synchronized reset to its port.
 
-The SRAM clock pins are taken off the mesh clock net before the tree is built. Each SRAM clock pin is then driven by its own BUFx12 beside the SRAM, fed from the net ahead of the nearest ungated leaf buffer, so that the SRAM is clocked one lightly loaded buffer ahead of its channel registers and the 50 ps hold of its inputs is met mostly by skew.
+The clock tree is built of LVT BUFx12 buffers, with its wires estimated and later routed on M4 to M7. At SS the LVT tree has about half the insertion delay of an RVT one, and so half the spread that 5% OCV adds. The scan chains keep the flip-flops of each clock gate together, so that few shift paths cross between a gated and a free branch of the tree.
+
+The SRAM clock pins are taken off the mesh clock net before the tree is built, because the tree builder would otherwise balance them as a macro tree of their own. Afterwards each SRAM clock pin is driven by its own BUFx12 beside the SRAM, fed from the level of the free tree above its nearest leaf buffer at which the SRAM, at the fast corner, arrives nearest 35 ps ahead of the mean of the registers that drive its inputs. The SRAM needs 50 ps of hold on every input at every corner, and this lead covers most of it without hold buffers, while the read gains the same time at the compare.
 
 Clock gates are instantiated through `clock_gate` on the registers that load under an enable (queue entries, table entries, stage registers of the data path). Its test enable is `scan_en`.
 
@@ -205,7 +207,7 @@ transaction entries            `TXN_ENTRIES` = 12 gives the placed size nearest 
 response counter               7 bits, because a recall can target all 64 cores
 ============================== ================================================================================================
 
-The first clock tree (run 7 in runs/) needed 4,910 hold cells, against 3,000 in the plan's estimate, and gave 62,056 instances. Global routing keeps a reserve of 0.15 on M6 and 0.25 on the other signal layers. The kit has no antenna rules, so the flow runs no antenna repair, and the sign-off antenna check stands.
+The first clock tree (run 7 in runs/) needed 4,910 hold cells, against 3,000 in the plan's estimate, and gave 62,056 instances. With the LVT tree, the SRAM clock lead and the chains ordered by clock gate (run 8), it needed 1,185 and gave 57,629. Global routing keeps a reserve of 0.15 on M6 and 0.25 on the other signal layers. The kit has no antenna rules, so the flow runs no antenna repair, and the sign-off antenna check stands.
 
 The SRAMs have a typical timing view only, so their arcs are timed with a 10% derate against 5% on cells and nets, and the figures that rest on them are estimates.
 
