@@ -175,3 +175,33 @@ The specification changed the plan's pipeline in a few places (single issue per 
      - low
      - A clear zeroes the way if it is poisoned after correction or uncorrectable in this pass.
      - `+test=ecc`
+
+Findings of a third review
+--------------------------
+
+A third review worked six cases through the specification of the frozen RTL. Three of them were already closed there: the directory is cleared in 256 cycles after each mesh reset while no credit is returned (and the gate-level bench starts from random SRAM contents), issue is round-robin over every ready entry with entry commands first (DR-13), and a mesh register access after a fabric reset waits until the old handshake is idle (DR-20). Each now has a directed test, listed in tb/README.rst. The other three held:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - Core 9 holds line X dirty and this slice alone is reset. The cleared directory misses on X, so core 20 is granted X exclusive without a snoop, and a response from before the reset can be counted for a new transaction with the same id.
+     - high
+     - `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of the slice and empties every mesh router (interface document, Resets).
+     - bench agents assert that no line is held and no flit is in flight at each release of `mesh_rst_n`
+   * - DR-31
+     - The router leaves reset a few cycles before the slice and sends its first credit pulses while the slice's counters are still held, so they are lost until the next reset. With a one-entry router queue the slice never sends a flit.
+     - high
+     - The slice counts credit pulses from its synchronized release on, through the directory initialization. The router waits 16 cycles after its own release before its first pulse, and the two releases lie within 8 cycles of each other.
+     - `+test=mesh_reset` with the router released before and after the slice
+   * - DR-32
+     - Sixteen misses into full sets, alternating between the banks, each need a recall. With four recall entries the fifth miss is a wait pass in cycle 8, with about eight transactions open, so one request per cycle fails below `TXN_ENTRIES`.
+     - medium
+     - `RECALL_ENTRIES` equals `TXN_ENTRIES`, with recall ids 32 + r in a six-bit id field. The C-stage match grows to 24 lines at 12 entries.
+     - recall burst in `+test=recall` (`FIGURE recall_burst_requests_pct`)
