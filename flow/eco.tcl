@@ -6,31 +6,18 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach scene [sta::scenes] { read_spef -corner $scene $::env(RESULTS_DIR)/$name.spef }
+if {!$::env(ECO_REPAIR)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
 }
 
-proc timing_summary {label} {
-  foreach scene [sta::scenes] {
-    set handle [sta::find_scene $scene]
-    set figures {}
-    foreach delay {max min} {
-      lappend figures [expr {1e12 * [sta::worst_slack_scene $handle $delay]}]
-      lappend figures [expr {1e12 * [sta::total_negative_slack_scene_cmd $handle $delay]}]
-    }
-    puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f (ps)" $label $scene {*}$figures]
-  }
-}
-
-# timing on the extracted routed block
-extract 5_4_eco_before
-timing_summary before
-tee -file $reports/5_4_eco_before.rpt { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
-tee -append -file $reports/5_4_eco_before.rpt { report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 }
-tee -append -file $reports/5_4_eco_before.rpt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+# The repair reads the extracted parasitics of every net that it leaves alone, from the extraction of the
+# routed block in a session of its own. A net that it changes is estimated from placement, because with
+# global-route parasitics as the source every move reroutes its nets, and the first iteration had not
+# ended after ten minutes.
+estimate_parasitics -placement
+foreach scene [sta::scenes] { read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco_before.spef }
 
 # state of every instance before the repair
 set block [ord::get_db_block]
@@ -39,7 +26,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# repair on the extracted parasitics
+# repair
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
@@ -80,13 +67,6 @@ detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter $::env(DETA
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-
-# timing after the repair
-extract 5_4_eco
-timing_summary after
-tee -file $reports/5_4_eco_after.rpt { report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 }
-tee -append -file $reports/5_4_eco_after.rpt { report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 }
-tee -append -file $reports/5_4_eco_after.rpt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

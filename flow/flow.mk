@@ -23,7 +23,7 @@ PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
 PNR_CTS_INPUTS = $(PNR_CONFIG) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
 PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/layer_rc.tcl
-PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
+PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
 .PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
@@ -33,7 +33,7 @@ PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 define pnr_stamp
 $(PNR_STAMPS)/$(1).sum: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(PNR_RTL) $(PNR_DONT_USE) $(PNR_OVERRIDES)'; } > $$@.new
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(PNR_RTL) $(PNR_DONT_USE) $(PNR_OVERRIDES)$(if $(3), $(3))'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -115,14 +115,18 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sum
 	touch $@
 
 # timing repair on the extracted routed block, and detailed route of the nets it changed
-$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb))
+# (ECO_REPAIR=0 gives the routed block as it is, extracted and reported)
+export ECO_REPAIR ?= 1
+$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR)))
 
 eco: $(PNR_RESULTS)/5_4_eco.odb
 
 $(PNR_STAMPS)/eco.sum: $(PNR_RESULTS)/5_route.odb
 
 $(PNR_RESULTS)/5_4_eco.odb: $(PNR_STAMPS)/eco.sum
+	$(call PNR_RUN,flow/extract.tcl,5_4_extract_before) EXTRACT_ODB=5_route.odb EXTRACT_NAME=5_4_eco_before
 	$(call PNR_RUN,flow/eco.tcl,5_4_eco)
+	$(call PNR_RUN,flow/extract.tcl,5_4_extract_after) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_after
 	touch $@
 
 # extraction, final report and GDS of the repaired block
