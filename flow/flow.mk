@@ -26,7 +26,7 @@ PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/la
 PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image pnr-clean FORCE
+.PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image layout-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 # (contents only, so that a checkout in another folder reuses the results)
@@ -210,6 +210,10 @@ ci-check-floorplan: $(PNR_RESULTS)/3_3_place_gp.odb
 # global route of the placed block, for its congestion map only
 trial-route: $(PNR_RESULTS)/3_place.odb
 	$(call PNR_RUN,flow/trial_route.tcl,trial_route)
+
+# picture of the routed block from its GDS, for the run records and the README
+layout-image: $(PNR_RESULTS)/6_final.gds
+	IMAGE_GDS=$< IMAGE_PNG=$(PNR_REPORTS)/layout.png klayout -zz -r flow/layout_image.py
 
 # picture of the placed block, flops coloured by unit, for the run records
 placement-image: $(PNR_RESULTS)/3_place.odb
