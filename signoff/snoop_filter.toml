@@ -1,5 +1,7 @@
 include = "signoff/snoop_filter.limits.toml"
 design = "design.json"
+# about 60,000 cells with eight SRAMs, so every tool of the sign-off gets three times its usual time
+patience = 3
 
 [vars]
 variant = "base"
