@@ -11,6 +11,11 @@ entries     synthesized  placed instances   WNS (ps)   run
 16          51,815       63,376             -448.9     run 1, first placement
 16          48,923       58,293             +19.9      ``rtl_timing_f5``
 12          45,369       54,552             +19.4      ``rtl_timing`` final
+12          46,135       56,492             n/a        run 9, recall pool of 12
 =========== ============ ================== ========== ================================
+
+Run 9 carries the recall pool as large as the request table and the six-bit ids of the third design review
+(RTL of 7508083). They added 1,561 synthesized cells and about 1,900 placed instances. Its placement was
+read with clock trees built right after it, so no placement slack of its own is given here.
 
 With 12 entries one request per cycle holds while completions are acknowledged within 5 cycles of their presentation, and the workload run measures 100%.
