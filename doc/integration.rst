@@ -6,20 +6,20 @@ The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This
 Hand-off views
 --------------
 
-============================ ===================================================== =======================
-view                         file (after `make handoff`)                           notes
-============================ ===================================================== =======================
-layout                       `build/handoff/snoop_filter.gds`                      M1 to M9, fill included
-abstract                     `build/handoff/snoop_filter.lef`                      pins on M4 (west, east) and M5 (north, south), supply pins on M9
-timing model                 `build/handoff/snoop_filter_<corner>.lib`             one file per corner, each written in a session of its own
-netlist                      `build/handoff/snoop_filter.v`                        with scan flip-flops and chains
-parasitics                   `build/handoff/snoop_filter_<corner>.spef`
-constraints                  `constraints/snoop_filter.func.sdc`, `.shift.sdc`     as signed off
-pin order                    `build/handoff/pin_order.txt`                         written by flow/pin_order.tcl
-scan chains                  `build/handoff/scan_chains.txt`                       written by flow/scan_stitch.tcl
-============================ ===================================================== =======================
+============================ ============================================================ =========================================
+view                         file (after `make handoff`, in `build/pnr/handoff/<variant>/`) notes
+============================ ============================================================ =========================================
+layout                       `snoop_filter.gds`                                           M1 to M9, filler cells included
+abstract                     `snoop_filter.lef`                                           pins on M4 (west, east) and M5 (north, south), supply pins on M9
+timing model                 `snoop_filter_slow.lib`, `snoop_filter_fast.lib`             SS and FF, each written in a session of its own
+netlist                      `snoop_filter.v`                                             with scan flip-flops and chains
+parasitics                   `snoop_filter.spef`                                          one extraction, read at both corners
+constraints                  `snoop_filter.func.sdc`, `snoop_filter.shift.sdc`            as signed off
+pin order                    `pin_order.txt`                                              written by flow/pin_order.tcl
+scan chains                  `scan_chains.txt`                                            written by flow/scan_stitch.tcl
+============================ ============================================================ =========================================
 
-The timing models are written from constraints without a driving cell on the clock ports, because the model otherwise counts the driver into every arc.
+The timing models are written from the func constraints without the input driving cell, because the model otherwise counts the driver into every arc and the parent times its own driver.
 
 Pin order
 ---------
@@ -42,7 +42,9 @@ Clocks, resets and straps
 
 `mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. `mesh_rst_n` may be asserted asynchronously and must be held low for at least two `mesh_clk` cycles. The router of the tile must be reset by the same signal, because flits in flight are lost on both sides. `hresetn` must be synchronous to `hclk`. `slice_id` must equal the tile's slice number and be stable whenever `mesh_rst_n` is high.
 
-After the mesh reset, the slice spends 256 cycles clearing its directory and then returns 8 credits on each of its receive channels. It starts with no credits on its send channels, so the router must return its queue depth on `snp_credit` and `cmp_credit` after reset.
+After the mesh reset, the slice spends 256 cycles clearing its directory and then returns 8 credits on each of its receive channels. It starts with no credits on its send channels, so the router must return its queue depth on `snp_credit` and `cmp_credit` after reset. The slice counts those pulses from its synchronized release on. The router must wait at least 16 `mesh_clk` cycles after its own release before its first pulse, and the two releases must lie within 8 cycles of each other.
+
+The cleared directory knows of no cached line, so `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of the slice and empties every mesh router. On this chip that is the mesh-wide reset, never a reset of one tile.
 
 Set and way to macro
 --------------------
