@@ -126,7 +126,7 @@ $(PNR_STAMPS)/eco.sum: $(PNR_RESULTS)/5_route.odb
 $(PNR_RESULTS)/5_4_eco.odb: $(PNR_STAMPS)/eco.sum
 	$(call PNR_RUN,flow/extract.tcl,5_4_extract_before) EXTRACT_ODB=5_route.odb EXTRACT_NAME=5_4_eco_before
 	$(call PNR_RUN,flow/eco.tcl,5_4_eco)
-	$(call PNR_RUN,flow/extract.tcl,5_4_extract_after) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_after
+	if [ "$(ECO_REPAIR)" != 0 ]; then $(call PNR_RUN,flow/extract.tcl,5_4_extract_after) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_after; fi
 	touch $@
 
 # extraction, final report and GDS of the repaired block
