@@ -25,7 +25,9 @@ foreach scene [sta::scenes] {
 
 set report $::env(REPORTS_DIR)/$name.rpt
 foreach scene [sta::scenes] {
-  tee -append -file $report { report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 }
-  tee -append -file $report { report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1 }
+  foreach delay {max min} {
+    tee -append -file $report "report_checks -scenes $scene -path_delay $delay -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 1"
+  }
 }
-tee -append -file $report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+tee -append -file $report "report_check_types -max_slew -max_capacitance -max_fanout -violators"
+
