@@ -20,6 +20,8 @@ run record                        stage reached    WNS      TNS        hold   ov
 5   `05_ring_north.rst`_          placed           -31.6    -138.9     4.5    8,362    n/a   18,798
 6   `06_centre_column.rst`_       placed           40.3     0          5.1    800      n/a   18,763
 7   `07_route.rst`_               global route     -38.6    -340.8     -63.7  0        n/a   19,559
+8   `08_tree_and_chains.rst`_     detailed route   +2.4     0          n/a    0        n/a   n/a
+9   `09_first_pass.rst`_          GDS, sign-off    -494.5   -208,519   -124.0 0        0     n/a
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -29,6 +31,12 @@ run record                        stage reached    WNS      TNS        hold   ov
 .. _05_ring_north.rst: 05_ring_north.rst
 .. _06_centre_column.rst: 06_centre_column.rst
 .. _07_route.rst: 07_route.rst
+.. _08_tree_and_chains.rst: 08_tree_and_chains.rst
+.. _09_first_pass.rst: 09_first_pass.rst
+
+Run 8 was stopped in its first detailed-route iteration, so its WNS is the tree stage's, on placement
+parasitics. Run 9's WNS, TNS and hold are read on its extracted routed block, at SS for setup and at FF for
+hold, and its DRC count is the detailed router's.
 
 CI flow
 -------
