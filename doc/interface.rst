@@ -305,7 +305,7 @@ Cross-domain timing: a mesh register access, an entry command and an injection r
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register with ERROR. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, so `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides. The cleared directory knows of no cached line, so `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of this slice and empties every mesh router. Otherwise a line still held in a cache would miss, and be granted exclusive a second time, and a snoop response from before the reset could be counted for a new transaction that reuses its id.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. The mesh domain resets synchronously, so its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (every row of every SRAM written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register with ERROR. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0. After it, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, so `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, so flits in flight are lost on both sides. The cleared directory knows of no cached line, so `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of this slice and empties every mesh router. Otherwise a line still held in a cache would miss, and be granted exclusive a second time, and a snoop response from before the reset could be counted for a new transaction that reuses its id.
 
 `hresetn` is synchronous to `hclk` and resets the fabric domain alone. The fabric registers return to their defaults, except `INJECT.ARM`, which shows whether an injection is armed on the mesh side and so stays 1 until an injection armed before the reset has taken place. An access in flight is abandoned (an abandoned write to a mesh register, to `ENTRY_CMD` or to `INJECT` may or may not take effect). An entry command that reached the mesh domain before the reset still completes, and `STATUS.ENTRY_BUSY` reads 1 until it ends. The result of a read loads `ENTRY_LO` and `ENTRY_HI` if it reaches the fabric domain after `hresetn` has risen. A result that arrives while `hresetn` is low is lost, because those registers are held at their defaults, and the read must be repeated. A transfer in the first `hclk` cycle after `hresetn` rises is taken normally. A mesh register access then waits, in wait states, until the handshake of the abandoned access has returned to idle, and is then served. The mesh domain keeps serving requests, with the default control values. An injection armed before the fabric reset may still take place, and arming again while the mesh side is still armed is ignored.
 
