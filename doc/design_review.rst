@@ -54,12 +54,12 @@ Findings on the plan
      - A 99 um bank region leaves 16 um a channel, and 20 um channels overflow each bank by 8 um. The 1,104 SRAM inputs need 50 ps of hold at every corner, about five buffers each, which the size estimate left out.
      - medium
      - 18 um channels and a 44 um centre column in the trial outline. SRAM clock pins hang on the register tree with a small early offset, so that hold is met mostly by skew. The size estimate counts hold and repair buffers and taps.
-     - channel utilization and congestion map of the first placement, hold buffer count after the clock tree at the fast corner (runs/)
+     - channel utilization and congestion map of the first placement (runs 4 to 6), hold cells after the tree repaired at both corners: 4,910 in run 7, 1,185 in run 8 and 1,352 in run 9, of which 576 on the ring inputs. After extraction run 9 still misses hold by up to 124 ps at FF, on clock gate wires rather than SRAM inputs (runs/09_first_pass.rst)
    * - DR-9
      - A 2.0 ns output budget on `scan_out` against the 1.176 ns `mesh_clk` leaves -0.86 ns in `func`.
      - medium
      - Scan budgets hold in `shift` only. In `func`, `scan_out` is gated to 0 by `scan_mode`, so it has no functional path.
-     - `signoff run --early` in both modes (CI)
+     - `signoff run --early` in both modes (CI), clean on run 9's placed database
    * - DR-10
      - Accepted in cycle 0, the flit registered at the end of W (cycle 5) is first presented in cycle 6, not 5. Any added stage breaks the six-cycle limit.
      - medium
