@@ -97,3 +97,41 @@ placement can recover, and need the RTL register stage and the new tree above.
 
 The routed block from its GDS (`make layout-image`): M2 to M7 and the M9 straps. The north band holds the
 control logic and the ring, and the eight SRAMs stand in the south half with the way channels between them.
+
+Sign-off
+--------
+
+`signoff run signoff/snoop_filter.toml -D variant=base --record` was run on this database at 869981c
+(8 cores, patience 3). Most checks that could not run before now pass: design, bench, coverage, mutants,
+size, structure, crossings, equivalence, placement, macros, grid, routing (no router marker, no open or
+short), antennas (the kit has no rules), power, IR drop, DRC (markers only in the rules that stock blocks
+break too, on 79 of 392 windows), LVS (by tracing, the kit has no deck), parasitics, corners, the SDC
+checks and the exceptions. Their old pending rows, which said that no routed database existed, made each
+of those checks fail as stale, and they are removed.
+
+What stays open, from the run's own lines::
+
+    fail setup/func/SS: -0.49447 ns (at least 0), u_arbiter.op_w[2]$_DFF_P_/QN to u_regs.u_mesh.entry_data[11]$_SDFF_PP0_/D; 1866 of 16403 endpoints miss
+    fail hold/func/FF: -0.12398 ns (at least 0), u_lookup0.g_channel[3].g_way[1].way_q[62]$_DFF_P_/QN to u_update0.g_row[3].row_q[126]$_DFF_P_/D; 196 of 16354 endpoints miss
+    fail hold/shift/SS: -0.1904 ns (at least 0), scan_in[4] to u_update0.g_row[3].row_q[49]$_DFF_P_/SI; 190 of 16365 endpoints miss
+    fail slew/func/SS: 8593 pins over; worst u_ring_east.data_out[17]$_DFF_P_/SE 356.4 ns (at most 0.32)
+    fail port_skew/func/SS/mesh_clk: 0.081001 ns (at most 0.0588), u_regs.u_mesh.event_q[6]$_SDFF_PP0_/CLK
+    fail slew/func/TT: 202.98 ps (at most 60), u_lookup1.g_channel[1].g_way[0].parity_q$_DFF_P_/CLK; 70 of 7625 pins over
+
+The slew misses are the scan enable net. The flow repairs with `scan_en` held at 0 by case analysis, so
+no tree was ever built for it, and it drives every scan flip-flop from one port buffer. The flow's repair
+must see `scan_en` as a live net, as the scan notes of the closing document advise.
+
+The gate-level runs of the synthesized netlist failed from a random start at the first edge::
+
+    BENCH FAIL mesh cycle 1 hclk cycle 0 srsp_credit: expected 0, seen 1
+
+The mesh domain resets synchronously, so its outputs are undefined until an edge has seen the reset, and
+the bench compared them from the first edge. The interface document now states that the outputs are
+defined from the second rising edge after `mesh_rst_n` falls, and the bench judges them from there. A
+rerun of design, bench and gatesim (`--out build/signoff/run9-gatesim`) then passed all 24 gate-level
+runs on both netlists.
+
+The project's own checks on the same database: the scan shift simulation of the final netlist passed
+(`SCAN PASS 16 chains, 9019 bits compared`), the four-state reset check passed (`XCHECK PASS`), and the
+size check failed at 59,578 placed instances (`SIZE FAIL`, 19% over 50,000) with SLVT at 6.9%.
