@@ -21,7 +21,7 @@ run record                        stage reached    WNS      TNS        hold   ov
 6   `06_centre_column.rst`_       placed           40.3     0          5.1    800      n/a   18,763
 7   `07_route.rst`_               global route     -38.6    -340.8     -63.7  0        n/a   19,559
 8   `08_tree_and_chains.rst`_     detailed route   +2.4     0          n/a    0        n/a   n/a
-9   `09_first_pass.rst`_          GDS, sign-off    -494.5   -208,519   -124.0 0        0     n/a
+9   `09_first_pass.rst`_          GDS, sign-off    -494.5   -208,519   -124.0 0        0     19,322
 === ============================= ================ ======== ========== ====== ======== ===== ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst

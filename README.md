@@ -8,7 +8,7 @@ The picture is run 9 in runs/, routed: the control logic and the ring in the nor
 
 ## Targets and results
 
-The design is not signed off. Run 9 is the first full pass: it is routed without a detailed-route violation and has been through the whole sign-off, which ended SIGNOFF FAIL. Its timing misses setup and hold after extraction, the scan enable net is unbuffered, and several open items below follow from that. Figures come from the run and commit named in each row. Run 9 was built from commit 87a4dc4 (RTL of 7508083) through the clock tree and routed and finished with the flow of 1163220. The sign-off figures are from `signoff run` at 869981c on that database.
+The design is not signed off. Run 9 is the first full pass: it is routed without a detailed-route violation and has been through the whole sign-off, which ended SIGNOFF FAIL. Routing, DRC, LVS, IR drop, power, crossings, equivalence of the netlists, coverage and mutants pass. Thirteen checks failed only because their pending rows, written before any routed database existed, had become stale, and those rows are removed. The open items are the timing (setup and hold after extraction), the unbuffered scan enable net, clock skew and slew, and the comparison of the final netlist with the RTL. Figures come from the run and commit named in each row. Run 9 was built from commit 87a4dc4 (RTL of 7508083) through the clock tree and routed and finished with the flow of 1163220. The sign-off figures are from `signoff run` at 869981c on that database.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -20,9 +20,9 @@ The design is not signed off. Run 9 is the first full pass: it is routed without
 | sustained rate, alternating banks | 100% | 100%, and 100% for a burst of misses into full sets | bench `+test=workload`, `+test=recall`, 7850877 |
 | one-cycle lookup read (SRAM, wire, 8-way compare, hit encode) | one cycle | held in stage L by construction; not the worst path after extraction | run 9 |
 | placed instances | about 50,000 (`TXN_ENTRIES` 12 to 24) | 56,492 placed, 59,578 after the clock tree, with `TXN_ENTRIES` = 12 | run 9; runs/txn_entries.rst |
-| start utilization | 50% | 280 by 140 um die, fixed at RTL freeze | runs 6 and 9 |
+| start utilization | 50% | 50.9% on the 280 by 140 um die (cells 8,086 um2, SRAMs 11,236 um2) | run 9, sign-off at 869981c |
 | SLVT share | <= 25% of cells | 6.8% placed, 6.9% after the tree | run 9 |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | see signoff/pending | run 9, sign-off at 869981c |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | 0.73% (5.1 mV) at 50.9 mW, fed over the 14 M9 supply pins of each rail | run 9, sign-off at 869981c |
 | withdrawn 256x256 macro | none in any netlist or database | none (flow check and sign-off) | run 9 |
 | routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations | run 9 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% lines, 98.6% branches; 28 of 30, 19 of 20 | CI at 7850877 |
