@@ -104,13 +104,13 @@ says = "XCHECK FAIL"
 [[fault]]
 name = "broken_scan_chain"
 build = "openroad -exit -no_init tests/cases/scan/break_chain.tcl"
-command = "SCAN_RESULTS=build/scan-fault SCAN_OUT=build/scan-fault/sim scripts/scan_shift.sh"
+command = "SCAN_OUT=build/scan-fault scripts/scan_shift.sh"
 says = "SCAN FAIL"
 needs = ["build/pnr/results/asap7/snoop_filter/base/3_place.odb", "build/pnr/results/asap7/snoop_filter/base/scan_chains.txt"]
 
 [[fault]]
 name = "slvt_heavy_placement"
 build = "openroad -exit -no_init tests/cases/size/swap_to_slvt.tcl"
-command = "scripts/check_size.sh build/size-fault/3_place.odb"
+command = "scripts/check_size.sh"
 says = "SIZE FAIL"
 needs = ["build/pnr/results/asap7/snoop_filter/base/3_place.odb"]

@@ -1,7 +1,6 @@
 # deliberate test bug: flop 100 of chain 3 takes its scan input from flop 98, so the chain loses a flop
+# The database is changed in place, because the sign-off command runs this in a copy of the project of its own.
 set results build/pnr/results/asap7/snoop_filter/base
-set broken build/scan-fault
-file mkdir $broken
 read_db $results/3_place.odb
 
 set chain_file [open $results/scan_chains.txt]
@@ -21,5 +20,4 @@ set input [$victim findITerm SI]
 $input disconnect
 $input connect [[$skipped findITerm QN] getNet]
 
-write_db $broken/3_place.odb
-file copy -force $results/scan_chains.txt $broken/scan_chains.txt
+write_db $results/3_place.odb

@@ -1,6 +1,6 @@
 # deliberate test bug: every other RVT and LVT cell of the placed database becomes its SLVT twin
+# The database is changed in place, because the sign-off command runs this in a copy of the project of its own.
 set results build/pnr/results/asap7/snoop_filter/base
-file mkdir build/size-fault
 read_db $results/3_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -12,4 +12,4 @@ foreach inst [$block getInsts] {
   set twin [$db findMaster ${stem}SL]
   if {$twin ne "NULL"} { $inst swapMaster $twin }
 }
-write_db build/size-fault/3_place.odb
+write_db $results/3_place.odb
