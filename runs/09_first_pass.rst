@@ -134,4 +134,14 @@ runs on both netlists.
 
 The project's own checks on the same database: the scan shift simulation of the final netlist passed
 (`SCAN PASS 16 chains, 9019 bits compared`), the four-state reset check passed (`XCHECK PASS`), and the
-size check failed at 59,578 placed instances (`SIZE FAIL`, 19% over 50,000) with SLVT at 6.9%.
+size check failed at 59,578 placed instances (`SIZE FAIL`, 19% over 50,000) with SLVT at 6.9%, and the floorplan check passed on the placed database (`check_floorplan: all targets met`: utilization, keep-outs, pin sides, macro orientation, chains, routing layers, no withdrawn macro).
+
+The faults check could not run its clean cases, because the scan and size faults wrote their databases to
+folders of their own that exist only after the fault is built, and the sign-off command's copy of a
+project of over 3 GB carries only the files that a fault names::
+
+    error slvt_heavy_placement: the command fails without the fault: [ERROR ORD-0007] build/size-fault/3_place.odb does not exist.
+
+Both faults now change the placed database of the copy in place, and `--only faults` then passed 3 of 3.
+The verdict of the whole run, SIGNOFF FAIL, was given before that change and before the pending rows were
+brought up to date, and no second whole run was made in this session.
