@@ -29,7 +29,7 @@ The design is not signed off. Run 9 is the first full pass: it is routed without
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its hand-off views (`make handoff`). A third design review's six cases each have a directed test, and three of them led to changes in the specification and the RTL (doc/design_review.rst, DR-30 to DR-32): a recall pool as large as the request table, six-bit transaction ids, credits counted during the directory initialization, and the reset rules for the router and the caches. All twelve bench runs pass on the RTL, and coverage and mutants pass. `make ci` passed from a fresh clone with an empty HOME at 3a3680e, in 23 minutes beside a detailed route on fourteen threads.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its hand-off views (`make handoff`). A third design review's six cases each have a directed test, and three of them led to changes in the specification and the RTL (doc/design_review.rst, DR-30 to DR-32): a recall pool as large as the request table, six-bit transaction ids, credits counted during the directory initialization, and the reset rules for the router and the caches. All twelve bench runs pass on the RTL, and coverage and mutants pass. `make ci` passed from a fresh clone with an empty HOME at 0d93050 in 20.5 minutes, beside other sign-off checks on the same machine.
 
 The RTL was frozen at f42e276. The changes since (7508083 and the commits before it) come from the third design review, each named in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
