@@ -145,3 +145,8 @@ project of over 3 GB carries only the files that a fault names::
 Both faults now change the placed database of the copy in place, and `--only faults` then passed 3 of 3.
 The verdict of the whole run, SIGNOFF FAIL, was given before that change and before the pending rows were
 brought up to date, and no second whole run was made in this session.
+
+A second whole run at f8c9720, with the pending rows brought up to date, the bench fix and the faults
+fix, ended::
+
+    SIGNOFF OPEN snoop_filter (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record

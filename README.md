@@ -8,7 +8,7 @@ The picture is run 9 in runs/, routed: the control logic and the ring in the nor
 
 ## Targets and results
 
-The design is not signed off. Run 9 is the first full pass: it is routed without a detailed-route violation and has been through the whole sign-off, which ended SIGNOFF FAIL. Routing, DRC, LVS, IR drop, power, crossings, equivalence of the netlists, coverage and mutants pass. Thirteen checks failed only because their pending rows, written before any routed database existed, had become stale, and those rows are removed. The open items are the timing (setup and hold after extraction), the unbuffered scan enable net, clock skew and slew, and the comparison of the final netlist with the RTL. Figures come from the run and commit named in each row. Run 9 was built from commit 87a4dc4 (RTL of 7508083) through the clock tree and routed and finished with the flow of 1163220. The sign-off figures are from `signoff run` at 869981c on that database.
+The design is not signed off. Run 9 is the first full pass: it is routed without a detailed-route violation, and the whole sign-off on it ended SIGNOFF OPEN at f8c9720: 25 checks pass (among them routing, DRC, LVS, IR drop, power, gate-level simulation of both netlists, crossings, equivalence of the netlists, coverage, mutants and the planted faults), and four stay open with their figures in signoff/pending: setup and hold after extraction, the unbuffered scan enable net, clock skew and slew, and the comparison of the final netlist with the RTL. A first whole run at 869981c had ended SIGNOFF FAIL only on stale pending rows, a bench check before reset had acted and the faults configuration, all fixed before the second. Figures come from the run and commit named in each row. Run 9 was built from commit 87a4dc4 (RTL of 7508083) through the clock tree and routed and finished with the flow of 1163220. The sign-off figures are from `signoff run` at 869981c on that database, confirmed by the second whole run at f8c9720.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
