@@ -3,7 +3,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # LVT buffers halve the insertion delay at SS against RVT, and with it the spread that OCV adds. The gated
 # branches get as many levels as the free ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+# In run 9 a leaf net of the default clusters carried 72 fF, and the clock gate at its far end was reached 176 ps
+# after the leaf buffer and its flops saw 203 ps of slew once extracted. Leaves are cut to 12 sinks within 30 um,
+# and trunks get a buffer every 60 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 30 -distance_between_buffers 60
 
 # lead of each SRAM's clock over the registers that drive it, at the fast corner
 export SRAM_CLOCK_LEAD_PS = 35
@@ -11,7 +15,8 @@ export SRAM_CLOCK_LEAD_PS = 35
 # the stock repair after the tree runs against ideal port budgets, so it is replaced by the one in POST_CTS_TCL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export FLOW_SDC_FILE = $(PROJECT)/constraints/snoop_filter.func.sdc
+# the functional constraints with the scan controls left free, written by the floorplan stage
+export FLOW_SDC_FILE = $(RESULTS_DIR)/flow.sdc
 
 # margins in ps, for the hold misses that sign-off sees one corner at a time
 export HOLD_SLACK_MARGIN = 10

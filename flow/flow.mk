@@ -19,11 +19,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_DESIGN_JSON ?= design.json
 PNR_RTL = $(shell python3 flow/design_files.py $(PNR_DESIGN_JSON) 2>/dev/null)
 PNR_SYNTH_INPUTS = $(PNR_CONFIG) flow/synth.mk flow/design_files.py $(PNR_RTL)
-PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.func.sdc flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
+PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/pin_order.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/layer_rc.tcl
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/supply_connect.tcl flow/layer_rc.tcl
-PNR_CTS_INPUTS = $(PNR_CONFIG) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
+PNR_CTS_INPUTS = $(PNR_CONFIG) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/layer_rc.tcl
-PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl constraints/snoop_filter.func.sdc flow/layer_rc.tcl
+PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
 .PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image layout-image pnr-clean FORCE
@@ -64,7 +64,8 @@ floorplan: $(PNR_RESULTS)/2_floorplan.odb
 $(PNR_STAMPS)/floorplan.sum: $(PNR_RESULTS)/1_synth.odb
 
 $(PNR_RESULTS)/2_floorplan.odb: $(PNR_STAMPS)/floorplan.sum
-	cp constraints/snoop_filter.func.sdc $(PNR_RESULTS)/1_synth.sdc
+	cat constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc > $(PNR_RESULTS)/flow.sdc
+	cp $(PNR_RESULTS)/flow.sdc $(PNR_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 	touch $@
 

@@ -156,6 +156,25 @@ foreach entry $srams {
 }
 estimate_parasitics -placement
 
+# longest clock nets, by the half perimeter of their pins
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getITermCount] < 2} continue
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} { lassign [[$pin getInst] getLocation] x y }
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+  lappend spans [list $span [$net getName] [$net getITermCount]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $spans] 0 9] {
+  puts [format "post_cts: clock net %s spans %.1f um with %d pins" [lindex $entry 1] [lindex $entry 0] [lindex $entry 2]]
+}
+
 # port budgets count from the mean arrival at the registers, so the constraints are read again on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

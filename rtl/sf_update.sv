@@ -606,14 +606,47 @@ module sf_update
   assign err_ue          = here_w & ue_w;
   assign err_poison_miss = here_w & poison_miss_w;
   assign err_way         = err_way_w;
-  assign entry_cmd_done  = here_w & ~op_w.request;
+
+  // entry command result
+  // The way is selected by the local copy of the command's way and registered beside the rows, because the
+  // register block lies across the slice and the selection and the crossing do not fit in one cycle.
+  logic        entry_done_w;
+  logic        entry_read_clk;
+  logic [63:0] entry_way_data;
+  logic [63:0] entry_read_q;
+  logic        entry_done_q;
+
+  assign entry_done_w = here_w & ~op_w.request;
+
   always_comb begin
-    entry_read_data = '0;
+    entry_way_data = '0;
     for (int w = 0; w < 8; w++) begin
-      if (op_w.way == 3'(w)) begin
-        entry_read_data = row_w[64 * w +: 64];
+      if (replace_way_w == 3'(w)) begin
+        entry_way_data = row_w[64 * w +: 64];
       end
     end
   end
+
+  clock_gate u_entry_read_gate (
+    .clk         (clk),
+    .enable      (entry_done_w),
+    .test_enable (scan_en),
+    .gated_clk   (entry_read_clk)
+  );
+
+  always_ff @(posedge entry_read_clk) begin
+    entry_read_q <= entry_way_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_done_q <= 1'b0;
+    end else begin
+      entry_done_q <= entry_done_w;
+    end
+  end
+
+  assign entry_cmd_done  = entry_done_q;
+  assign entry_read_data = entry_read_q;
 
 endmodule

@@ -556,7 +556,7 @@ module snoop_filter
     .entry_cmd_way    (entry_cmd_way),
     .entry_cmd_issued (entry_cmd_issued),
     .entry_cmd_done   (|entry_cmd_done),
-    .entry_read_data  (entry_read_data[op_w.bank]),
+    .entry_read_data  (entry_read_data[entry_cmd_done[1]]),
     .inject_armed     (inject_armed),
     .inject_bank      (inject_bank),
     .inject_two       (inject_two),
