@@ -83,7 +83,7 @@ A victim is chosen as the interface document gives. The busy test uses the table
 
 Each bank has one set hold. A wait pass that found every way busy, in a bank whose hold is free, takes the hold for its set at the end of U. C takes no request for a held bank and set. The hold is released at the end of the U cycle of the holding entry's next pass that is not a wait pass, or when that entry ends.
 
-An entry command in U: a read returns the addressed way's raw 64 bits to the register block, writes nothing and logs nothing. A clear is a writing pass like a request pass (correct, poison, log), which also zeroes the addressed way if that way is poisoned after correction or uncorrectable in this pass.
+An entry command in U: a read returns the addressed way's raw 64 bits to the register block, writes nothing and logs nothing. The way is selected in W from the update unit's own copy of the command's way and registered beside the bank's rows, and the register block takes it, and ends the command, one cycle later. The register block lies in the centre column, across the slice from the rows, and the selection and that crossing do not fit in one cycle (run 9). A clear is a writing pass like a request pass (correct, poison, log), which also zeroes the addressed way if that way is poisoned after correction or uncorrectable in this pass.
 
 Write (W)
 ^^^^^^^^^
