@@ -1,13 +1,14 @@
 # clock tree of BUFx12 buffers, estimated on M5 rather than at the platform's clock wire resistance
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# LVT buffers halve the insertion delay at SS against RVT, and with it the spread that OCV adds. The gated
-# branches get as many levels as the free ones.
-# In run 9 a leaf net of the default clusters carried 72 fF, and the clock gate at its far end was reached 176 ps
-# after the leaf buffer and its flops saw 203 ps of slew once extracted. Leaves are cut to 12 sinks within 30 um,
-# and trunks get a buffer every 60 um.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L \
-	-sink_clustering_size 12 -sink_clustering_max_diameter 30 -distance_between_buffers 60
+# LVT buffers halve the insertion delay at SS against RVT, and with it the spread that OCV adds.
+# The tree builder puts the clock gates on a tree of their own, as macros, which by default it clusters in fours
+# within 176 um. In run 9 a clock gate at the end of such a cluster's 72 fF net was reached 176 ps after its
+# buffer once extracted. Gate clusters are cut to 30 um and register leaves to 12 sinks within 30 um, and trunks
+# get a buffer every 60 um.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+	-sink_clustering_size 12 -sink_clustering_max_diameter 30 -distance_between_buffers 60 \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 30
 
 # lead of each SRAM's clock over the registers that drive it, at the fast corner
 export SRAM_CLOCK_LEAD_PS = 35

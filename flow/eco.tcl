@@ -32,7 +32,13 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+# Setup repair rebuffers along global routes, and on run 9's routed block it stopped there (GRT-0703) on an SRAM
+# input. It runs only where the extracted block misses setup.
+set setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
+puts [format "eco: worst setup slack %.1f ps" $setup_slack]
+if {$setup_slack < $::env(ECO_SETUP_MARGIN_PS)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -allow_setup_violations
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -75,15 +75,15 @@ module sf_txn_table
 );
 
   // request entries
-  txn_state_t                   state     [TXN_ENTRIES];
-  logic [5:0]                   pred      [TXN_ENTRIES];
+  txn_state_t [TXN_ENTRIES-1:0] state;
+  logic [TXN_ENTRIES-1:0][5:0]  pred;
   logic [TXN_ENTRIES-1:0]       tail;
   logic [TXN_ENTRIES-1:0]       rejected;
   logic [TXN_ENTRIES-1:0]       failed;
   logic [TXN_ENTRIES-1:0]       replayed;
-  logic [5:0]                   count     [TXN_ENTRIES];
-  logic [1:0]                   grant_data[TXN_ENTRIES];
-  logic [1:0]                   grant_tags[TXN_ENTRIES];
+  logic [TXN_ENTRIES-1:0][5:0]  count;
+  logic [TXN_ENTRIES-1:0][1:0]  grant_data;
+  logic [TXN_ENTRIES-1:0][1:0]  grant_tags;
   logic [39:0]                  line      [TXN_ENTRIES];
   logic [3:0]                   opcode    [TXN_ENTRIES];
   logic [5:0]                   core      [TXN_ENTRIES];
@@ -93,7 +93,7 @@ module sf_txn_table
   // recall entries
   logic [RECALL_ENTRIES-1:0]    recall_valid;
   logic [RECALL_ENTRIES-1:0]    recall_tail;
-  logic [6:0]                   recall_count[RECALL_ENTRIES];
+  logic [RECALL_ENTRIES-1:0][6:0] recall_count;
   logic [39:0]                  recall_line [RECALL_ENTRIES];
 
   logic                         any_end_q;
