@@ -28,6 +28,26 @@ foreach inst [$block getInsts] {
 
 # repair
 remove_fillers
+
+# With ECO_SRAM_NETS_REROUTE set, every net on an SRAM signal pin loses its wires and guides before the
+# incremental route starts, and is routed again. The incremental route builds its routes from those guides,
+# and on run 9's routed block it found an SRAM input that no segment reached (GRT-0703).
+if {$::env(ECO_SRAM_NETS_REROUTE)} {
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco: wires and guides of $cleared SRAM nets removed"
+}
+
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -120,7 +120,8 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sum
 # segment of the loaded routing), so by default the routed block passes through, extracted and reported;
 # ECO_REPAIR=1 runs the repair.
 export ECO_REPAIR ?= 0
-$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR)))
+export ECO_SRAM_NETS_REROUTE ?= 0
+$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)))
 
 eco: $(PNR_RESULTS)/5_4_eco.odb
 
