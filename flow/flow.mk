@@ -116,10 +116,8 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sum
 	touch $@
 
 # timing repair on the extracted routed block, and detailed route of the nets it changed
-# The repair stopped in its incremental global route on the routed block of run 9 (GRT-0703, a pin with no
-# segment of the loaded routing), so by default the routed block passes through, extracted and reported;
-# ECO_REPAIR=1 runs the repair.
-export ECO_REPAIR ?= 0
+# ECO_REPAIR=0 passes the routed block through, extracted and reported.
+export ECO_REPAIR ?= 1
 export ECO_SRAM_NETS_REROUTE ?= 0
 $(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)))
 
