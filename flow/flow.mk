@@ -116,9 +116,8 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_STAMPS)/route.sum
 	touch $@
 
 # timing repair on the extracted routed block, and detailed route of the nets it changed
-# By default the routed block passes through, extracted and reported, because the repair stopped in its
-# incremental global route on run 9's routed block (GRT-0703) and has not run on a routed block since.
-# ECO_REPAIR=1 runs it.
+# By default the routed block passes through, extracted and reported. ECO_REPAIR=1 runs the repair, whose
+# detailed route on run 11's block went over the whole block and stopped with DRT-1231 on an untouched net.
 export ECO_REPAIR ?= 0
 export ECO_SRAM_NETS_REROUTE ?= 0
 $(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)))

@@ -23,6 +23,7 @@ run record                          stage reached  WNS    TNS      hold   overfl
 8   `08_tree_and_chains.rst`_       detailed route +2.4   0        n/a    0        n/a n/a
 9   `09_first_pass.rst`_            GDS, sign-off  -494.5 -208,519 -124.0 0        0   19,322
 10  `10_scan_enable_and_gates.rst`_ global route   +0.0   0        n/a    1,003    n/a n/a
+11  `11_second_pass.rst`_          GDS, sign-off  -148.6 -39,210  -1.6   0        0   19,536
 === =============================== ============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -35,10 +36,13 @@ run record                          stage reached  WNS    TNS      hold   overfl
 .. _08_tree_and_chains.rst: 08_tree_and_chains.rst
 .. _09_first_pass.rst: 09_first_pass.rst
 .. _10_scan_enable_and_gates.rst: 10_scan_enable_and_gates.rst
+.. _11_second_pass.rst: 11_second_pass.rst
 
 Run 8 was stopped in its first detailed-route iteration, so its WNS is the tree stage's, on placement
 parasitics. Run 9's WNS, TNS and hold are read on its extracted routed block, at SS for setup and at FF for
-hold, and its DRC count is the detailed router's.
+hold, and its DRC count is the detailed router's. Run 10 was stopped in global routing: its WNS is the tree stage's,
+and its overflow is the global router's after 25 of its 30 extra iterations. Run 11's figures are the
+sign-off run's at 9111b06, on the routed block without the repair stage.
 
 CI flow
 -------
