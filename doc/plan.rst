@@ -168,6 +168,10 @@ The SRAM clock pins are taken off the mesh clock net before the tree is built, b
 
 Clock gates are instantiated through `clock_gate` on the registers that load under an enable (queue entries, table entries, stage registers of the data path). Its test enable is `scan_en`.
 
+The tree builder puts the clock gates on a tree of their own, as it does macros, and balances it against the tree of the free flip-flops. Their clusters are held to four gates within 30 um and the register leaves to 12 sinks within 30 um, so that no clock gate or leaf hangs at the end of a long wire (run 9, run 10).
+
+The sign-off modes hold `scan_en` and `scan_in` by case analysis. The flow's own constraints leave both free, with 400 ps of input delay at the mesh period, so that `scan_en` gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones.
+
 Floorplan
 ---------
 
