@@ -105,7 +105,10 @@ Sign-off
     SIGNOFF FAIL snoop_filter (not signed off): 24 passed; failed: rtl; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
 The rtl check itself passed. It failed only because the pending row from run 9 had nothing left under it,
-and that row is now removed. The comparison of the final netlist with the RTL proves every register, with
+and that row was removed. A second `make signoff`, in a fresh checkout of ff86d87, reused every stage through
+the GDS, wrote the hand-off views again and took 39 minutes with the same figures::
+
+    SIGNOFF OPEN snoop_filter (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, record The comparison of the final netlist with the RTL proves every register, with
 113 SRAM data inputs resting on random cycles, now that the transaction table's flip-flops keep their RTL
 names. The lock check has nothing to compare in a checkout outside the project's folder, and runs in CI.
 

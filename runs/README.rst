@@ -42,7 +42,7 @@ Run 8 was stopped in its first detailed-route iteration, so its WNS is the tree 
 parasitics. Run 9's WNS, TNS and hold are read on its extracted routed block, at SS for setup and at FF for
 hold, and its DRC count is the detailed router's. Run 10 was stopped in global routing: its WNS is the tree stage's,
 and its overflow is the global router's after 25 of its 30 extra iterations. Run 11's figures are the
-sign-off run's at 9111b06, on the routed block without the repair stage.
+sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair stage.
 
 CI flow
 -------

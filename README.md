@@ -8,27 +8,27 @@ The picture is run 11 in runs/, routed: the control logic and the ring in the no
 
 ## Targets and results
 
-The design is not signed off. Run 11, the second full pass, is routed without a detailed-route violation, and `make signoff` on it, from a fresh checkout of 9111b06, ended SIGNOFF FAIL: 24 checks pass, three stay open with their figures in signoff/pending (slack, electrical and clocks), and the rtl check failed only on its stale pending row from run 9, which is now removed because nothing fails under it. Figures come from the run and commit named in each row. Run 11 was built from 9acb1e4 through detailed routing in a checkout of that commit, and the repair stage (passed through), final report, GDS, hand-off views, sign-off run and own checks came from that one `make signoff` at 9111b06, which reused the routed block because the inputs of the earlier stages were unchanged.
+The design is not signed off. Run 11, the second full pass, is routed without a detailed-route violation. `make signoff` on it from a fresh checkout of ff86d87 ended SIGNOFF OPEN: 25 checks pass (among them the bench, coverage, mutants, the gate-level runs of both netlists, equivalence, the comparison of the final netlist with the RTL, crossings, DRC, LVS, IR drop and power), and three stay open with their figures in signoff/pending: slack, electrical and clocks. A first `make signoff` at 9111b06 had given the same figures and ended SIGNOFF FAIL only because the rtl check's pending row from run 9 had nothing left under it. Run 11 was built from 9acb1e4 through detailed routing in a checkout of that commit. The repair stage (passed through), final report, GDS and the first sign-off came from the `make signoff` at 9111b06, and the hand-off views, the second sign-off and the own checks from the one at ff86d87. Both reused the earlier stages' results, because the contents of their inputs were unchanged. Figures come from the run and commit named in each row.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | -148.6 ps after extraction (649 endpoints), on the line match of the request queue head against the recall entries | run 11, sign-off at 9111b06 |
-| setup in shift | WNS >= 0 | +171.2 ps at SS | run 11, sign-off at 9111b06 |
-| hold at SS and FF, both modes | >= 0 | -1.6 ps at FF on one scan link in both modes; +23.6 ps at SS | run 11, sign-off at 9111b06 |
-| slew and capacitance | Liberty limits | 181 pins over the slew limit at SS, worst 700 ps; 18 scan ports without a port buffer | run 11, sign-off at 9111b06 |
-| clock slew and port register skew | 60 ps at TT; 58.8 ps | 135.6 ps on 46 pins; 77.0 ps on one port register | run 11, sign-off at 9111b06 |
-| scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation of all 16 passes (9,183 bits) | run 11, `scripts/scan_shift.sh` at 9111b06 |
-| netlist against RTL, and against the synthesized netlist | every register equal | every register proved, 113 SRAM data inputs on random cycles; equivalence passes | run 11, sign-off at 9111b06 |
-| uncontended latency, accept to first flit | <= 6 cycles | 6 | bench `+test=latency`, sign-off at 9111b06 |
-| sustained rate, alternating banks | 100% | 100%, and 100% for a burst of misses into full sets | bench `+test=workload`, `+test=recall`, sign-off at 9111b06 |
+| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | -148.6 ps after extraction (649 endpoints), on the line match of the request queue head against the recall entries | run 11, sign-off at ff86d87 |
+| setup in shift | WNS >= 0 | +171.2 ps at SS | run 11, sign-off at ff86d87 |
+| hold at SS and FF, both modes | >= 0 | -1.6 ps at FF on one scan link in both modes; +23.6 ps at SS | run 11, sign-off at ff86d87 |
+| slew and capacitance | Liberty limits | 181 pins over the slew limit at SS, worst 700 ps; 18 scan ports without a port buffer | run 11, sign-off at ff86d87 |
+| clock slew and port register skew | 60 ps at TT; 58.8 ps | 135.6 ps on 46 pins; 77.0 ps on one port register | run 11, sign-off at ff86d87 |
+| scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation of all 16 passes (9,183 bits) | run 11, `scripts/scan_shift.sh` at ff86d87 |
+| netlist against RTL, and against the synthesized netlist | every register equal | every register proved, 113 SRAM data inputs on random cycles; equivalence passes | run 11, sign-off at ff86d87 |
+| uncontended latency, accept to first flit | <= 6 cycles | 6 | bench `+test=latency`, sign-off at ff86d87 |
+| sustained rate, alternating banks | 100% | 100%, and 100% for a burst of misses into full sets | bench `+test=workload`, `+test=recall`, sign-off at ff86d87 |
 | one-cycle lookup read (SRAM, wire, 8-way compare, hit encode) | one cycle | held in stage L by construction; not among the worst paths after extraction | run 11 |
-| placed instances | about 50,000 (`TXN_ENTRIES` 12 to 24) | 55,279 standard cells (sign-off's count); 60,790 instances with taps and end caps, with `TXN_ENTRIES` = 12 | run 11, sign-off and `scripts/check_size.sh` at 9111b06; runs/txn_entries.rst |
-| start utilization | 50% | 51.5% on the 280 by 140 um die (cells 8,300 um2, SRAMs 11,236 um2) | run 11, sign-off at 9111b06 |
-| SLVT share | <= 25% of cells | 7.3% | run 11, `scripts/check_size.sh` at 9111b06 |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | 0.66% (4.6 mV) at 50.6 mW | run 11, sign-off at 9111b06 |
+| placed instances | about 50,000 (`TXN_ENTRIES` 12 to 24) | 55,279 standard cells (sign-off's count); 60,790 instances with taps and end caps, with `TXN_ENTRIES` = 12 | run 11, sign-off and `scripts/check_size.sh` at ff86d87; runs/txn_entries.rst |
+| start utilization | 50% | 51.5% on the 280 by 140 um die (cells 8,300 um2, SRAMs 11,236 um2) | run 11, sign-off at ff86d87 |
+| SLVT share | <= 25% of cells | 7.3% | run 11, `scripts/check_size.sh` at ff86d87 |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | 0.66% (4.6 mV) at 50.6 mW | run 11, sign-off at ff86d87 |
 | withdrawn 256x256 macro | none in any netlist or database | none (floorplan check and sign-off) | run 11 |
-| routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations, DRC and LVS pass | run 11, sign-off at 9111b06 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% lines, 98.6% branches; 28 of 30, 19 of 20 | sign-off at 9111b06 |
+| routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations, DRC and LVS pass | run 11, sign-off at ff86d87 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% lines, 98.6% branches; 28 of 30, 19 of 20 | sign-off at ff86d87 |
 
 ## Status
 
@@ -36,7 +36,7 @@ Closed: the specification (doc/), the two Murphi models (`make model`), the refe
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message: the third design review (up to 7508083), the entry read path of run 9's extraction (eceda91), and the comparison of run 9's netlist with the RTL, which paired the wrong flip-flops of the transaction table because synthesis renamed its register arrays (9acb1e4). The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
-Closed since run 9, each by run 11's sign-off: the entry read path (-494.5 ps), the hold misses of the long clock gate wires (-124.0 ps at FF, -190.4 ps in shift), the unbuffered `scan_en` net (8,593 slew misses), and the rtl comparison (2,039 registers reported different).
+Closed since run 9, each by run 11's sign-off at ff86d87: the entry read path (-494.5 ps), the hold misses of the long clock gate wires (-124.0 ps at FF, -190.4 ps in shift), the unbuffered `scan_en` net (8,593 slew misses), and the rtl comparison (2,039 registers reported different).
 
 Open, each with its figure in signoff/pending and its cause in runs/11_second_pass.rst:
 
