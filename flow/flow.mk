@@ -26,7 +26,7 @@ PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/po
 PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image layout-image pnr-clean FORCE
+.PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image floorplan-image layout-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 # (contents only, so that a checkout in another folder reuses the results)
@@ -220,3 +220,7 @@ layout-image: $(PNR_RESULTS)/6_final.gds
 placement-image: $(PNR_RESULTS)/3_place.odb
 	$(call PNR_RUN,flow/placement_dump.tcl,placement_dump) IMAGE_DB=$(PNR_RESULTS)/3_place.odb IMAGE_DUMP=$(PNR_REPORTS)/placement.txt
 	IMAGE_DUMP=$(PNR_REPORTS)/placement.txt IMAGE_PNG=$(PNR_REPORTS)/placement.png klayout -zz -r flow/placement_image.py
+
+# the README's floorplan picture: SRAMs named, the plan's regions labelled, registers by unit, no wiring
+floorplan-image: placement-image
+	IMAGE_DUMP=$(PNR_REPORTS)/placement.txt IMAGE_PNG=$(PNR_REPORTS)/floorplan.png klayout -zz -r flow/floorplan_image.py

@@ -18,8 +18,9 @@ foreach inst [$block getInsts] {
     set group other
   }
   set box [$inst getBBox]
-  puts $dump [format "%s %.3f %.3f %.3f %.3f" $group [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
-    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  # an SRAM line also carries its instance name, for the floorplan picture
+  puts $dump [format "%s %.3f %.3f %.3f %.3f%s" $group [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}] [expr {$group eq "sram" ? " $name" : ""}]]
 }
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
