@@ -5,3 +5,14 @@ set_global_routing_layer_adjustment M6 0.15
 
 # The tree was built against M5 resistance, so its wires stay on M4 to M7.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-M7
+
+# clock leaves whose registers lie in two places are split in two (flow/clock_leaf_split.tcl)
+source [file join [file dirname [info script]] clock_leaf_split.tcl]
+if {[split_clock_leaves $::env(LEAF_SPLIT_UM)]} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  # the new leaf buffers come without supply connections
+  global_connect
+}

@@ -1,5 +1,8 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+# a clock leaf whose registers span more than this (half perimeter, um) is split in two before global routing:
+# run 15's longest such leaf spanned 78.7 um and read 96 ps of clock slew at TT on its global route, against 60 ps
+export LEAF_SPLIT_UM = 45
 # repair on global-route parasitics, which in run 9 would have shown the hold misses of the long clock gate
 # wires that placement parasitics hid (the incremental route of run 7 stopped there with GRT-0228)
 export SKIP_INCREMENTAL_REPAIR = 0
