@@ -170,6 +170,12 @@ Clock gates are instantiated through `clock_gate` on the registers that load und
 
 The tree builder puts the clock gates on a tree of their own, as it does macros, and balances it against the tree of the free flip-flops. Their clusters are held to four gates within 30 um and the register leaves to 12 sinks within 30 um, so that no clock gate or leaf hangs at the end of a long wire (run 9, run 10).
 
+Three corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_split.tcl`), each from a sign-off miss of run 11 on `clocks`:
+
+- A leaf buffer that the builder pushed off an SRAM to the macro's edge, more than 15 um from the middle of its registers, moves onto the register nearest that middle, so that the long wire moves to the net above, which drives buffers only (run 11: 135.6 ps of clock slew at TT on row registers of `u_update1`).
+- A port register more than 55 ps after the mean arrival at SS gets a BUFx12 of its own, fed from the level above its leaf that brings it nearest the mean, since every port register must lie within 5% of the period (58.8 ps) of the mean (run 11: `u_regs.u_mesh.event_q[6]` at 77.0 ps). Read on run 15's stored global route with the flow's parasitic estimate (not a sign-off figure), the port registers of `mesh_clk` lay within 46.7 ps of their mean at SS, and those of `hclk` within 5 ps.
+- Before global routing, a leaf whose registers span more than 45 um (half perimeter) is cut at the widest gap between them, and the far group gets a copy of the leaf buffer fed from the same net. On run 15's tree 9 leaves qualified, the longest spanning 78.7 um with 85 to 96 ps of clock slew at TT on its global route; after the split and a new global route no clock pin read over 50 ps at TT (the same estimate).
+
 The sign-off modes hold `scan_en` and `scan_in` by case analysis. The flow's own constraints leave both free, with 400 ps of input delay at the mesh period, so that `scan_en` gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones.
 
 Floorplan
