@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases through it. Each finding below has its failing case, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their plusargs (tb/sf_tb.sv), and models by their file in formal/.
+Before design work began, the plan was reviewed from the requirements and the plan alone by working concrete cases through it. The fix for each finding is now in the specification. Bench runs are named by their plusargs (tb/sf_tb.sv), and models by their file in formal/.
 
 Findings on the plan
 --------------------
@@ -16,19 +16,19 @@ Findings on the plan
      - fix
      - covered by
    * - DR-1
-     - X (bank 0) reads at the end of cycle 2 and writes at the end of cycle 5. Z (bank 0, another set) is accepted in cycle 3 and reaches R in cycle 5, so the single-port SRAMs would capture Z's read and X's write on one edge.
+     - X (bank 0) reads at the end of cycle 2 and writes at the end of cycle 5. Z (bank 0, another set) is accepted in cycle 3 and reaches R in cycle 5. The single-port SRAMs would then capture Z's read and X's write on one edge.
      - high
      - The arbiter issues nothing to a bank in a cycle in which that bank holds an operation in W, for requests, replays and entry commands alike.
      - `+test=conflicts` (one bank every third cycle), formal/pipeline.m, RTL assertion on bank read and write
    * - DR-2
-     - 14 of 16 entries open, filter full: two back-to-back misses both count the one spare entry and the second overwrites its victim without invalidation. Four requests in R to W count one free snoop slot while snoop credits are withheld, so three snoop flits are lost.
+     - With 14 of 16 entries open and the filter full, two back-to-back misses both count the one spare entry and the second overwrites its victim without invalidation. Four requests in R to W count one free snoop slot while snoop credits are withheld, so three snoop flits are lost.
      - high
-     - A separate pool of recall entries, taken at the end of U; a miss that finds none is a wait pass. Admission while any request entry is free. Issue reserves one slot in each egress queue, counting the operations in L, U and W.
-     - `+test=recall` (full filter missing at full rate with snoop credits withheld, table filled by waiters on one line), formal/pipeline.m, RTL assertion on egress overflow
+     - A separate pool of recall entries, taken at the end of U. A miss that finds none is a wait pass. Admission while any request entry is free. Issue reserves one slot in each egress queue, counting the operations in L, U and W.
+     - `+test=recall` (full filter missing at full rate with snoop credits withheld, table filled by waiters on one line), formal/pipeline.m for the recall pool (its queues are too short to test the egress reservation, which rests on the bench), RTL assertion on egress overflow
    * - DR-3
      - X misses into a full set and picks line V as victim in U in cycle 4. Y for V is in C in cycle 4, sees no recall yet, later misses and is granted V while the old holder's invalidation is unanswered.
      - high
-     - Victim choice skips every line with an open entry and the line in C of the same bank. The recall entry is written at the end of U, so C matches it from the next cycle. A request can then never reach U with its line matching an open recall, which the RTL asserts.
+     - Victim choice skips all lines with an open entry and the line in C of the same bank. The recall entry is written at the end of U, and C matches it from the next cycle. A request can then never reach U with its line matching an open recall, which the RTL asserts.
      - `+test=recall` (request for the victim line three cycles after the allocating miss), formal/pipeline.m
    * - DR-4
      - T on line X ends on its acknowledgement in cycle k. Y for X is in C in cycle k, matches T in the registered table and is chained behind it, and nothing ever wakes Y.
@@ -39,26 +39,26 @@ Findings on the plan
      - Line L shared by cores 8 and 20, core 40 asks for it unique. The invalidations and the completion leave together, and core 40 can write while core 20 still reads its stale copy. Tag ownership moving has the same fault.
      - high
      - A pass that sends a snoop sends no completion. The completion is sent from the transaction entry after the last snoop response.
-     - formal/protocol.m single-writer and tag-owner invariants; the bench's agents check in every run that no completion precedes the last response
+     - formal/protocol.m single-writer and tag-owner invariants, and the check of the bench agents in every run that no completion precedes the last response
    * - DR-6
-     - A way holding line Y shared by cores 3 and 9 takes a double-bit error. Writing it invalid lets a later read-unique of Y miss and be granted exclusive with no snoop. A stuck bit made every replay see the same correctable error.
+     - A way holding line Y shared by cores 3 and 9 takes a double-bit error. Writing it invalid lets a later read-unique of Y miss and be granted exclusive with no snoop. A stuck bit made each replay see the same correctable error.
      - high
-     - An uncorrectable way is poisoned, never hits and is never a victim. Every miss in a set with a poisoned way completes with an error and grants nothing. A pass with both kinds poisons first and replays. One replay only; a correctable error on the replay is handled as uncorrectable.
+     - An uncorrectable way is poisoned, never hits and is never a victim. Any miss in a set with a poisoned way completes with an error and grants nothing. A pass with both kinds poisons first and replays. There is one replay only, and a correctable error on the replay is handled as uncorrectable.
      - `+test=ecc` (double error in the hit way and in another live way, both kinds in one pass through the injection's other-way bit, repeated single error)
    * - DR-7
-     - A one-event handshake from `mesh_clk` to `hclk` takes about 20 mesh cycles, but the pipeline can raise an error in every cycle, so a second error, two in one cycle or any error during a fabric reset was lost and `err_irq` could stay low.
+     - A one-event handshake from `mesh_clk` to `hclk` takes about 20 mesh cycles, but the pipeline can raise an error in any cycle. A second error, two in one cycle or any error during a fabric reset was then lost, and `err_irq` could stay low.
      - high
      - Error flags, counters and the first-error record are kept in the mesh domain. `err_irq` comes from the sticky flags through a two-flop synchronizer. Registers are read and cleared over a handshake whose fabric end is also reset by a synchronized mesh reset.
      - `+test=errors` (errors in consecutive cycles and in one cycle, errors during a fabric reset), `+test=mesh_reset` (mesh reset in the middle of a register read)
    * - DR-8
-     - A 99 um bank region leaves 16 um a channel, and 20 um channels overflow each bank by 8 um. The 1,104 SRAM inputs need 50 ps of hold at every corner, about five buffers each, which the size estimate left out.
+     - A 99 um bank region leaves 16 um a channel, and 20 um channels overflow each bank by 8 um. The 1,104 SRAM inputs need 50 ps of hold at each corner, about five buffers each, which the size estimate left out.
      - medium
      - 18 um channels and a 44 um centre column in the trial outline. SRAM clock pins hang on the register tree with a small early offset, so that hold is met mostly by skew. The size estimate counts hold and repair buffers and taps.
      - channel utilization and congestion map of the first placement (runs 4 to 6), hold cells after the tree repaired at both corners: 4,910 in run 7, 1,185 in run 8 and 1,352 in run 9, of which 576 on the ring inputs. After extraction run 9 still misses hold by up to 124 ps at FF, on clock gate wires rather than SRAM inputs (runs/09_first_pass.rst)
    * - DR-9
      - A 2.0 ns output budget on `scan_out` against the 1.176 ns `mesh_clk` leaves -0.86 ns in `func`.
      - medium
-     - Scan budgets hold in `shift` only. In `func`, `scan_out` is gated to 0 by `scan_mode`, so it has no functional path.
+     - Scan budgets hold in `shift` only. In `func`, `scan_out` is gated to 0 by `scan_mode` and has no functional path.
      - `signoff run --early` in both modes (CI), clean on run 9's placed database
    * - DR-10
      - Accepted in cycle 0, the flit registered at the end of W (cycle 5) is first presented in cycle 6, not 5. Any added stage breaks the six-cycle limit.
@@ -69,7 +69,7 @@ Findings on the plan
 Findings on the specification
 -----------------------------
 
-The specification changed the plan's pipeline in a few places (single issue per cycle across both banks, issue of every request from its table entry, the recall entry visible to C from W). It was reviewed again in the same way, from the requirements and the specification alone. The findings and their fixes, all now in the specification:
+The specification changed the plan's pipeline in a few places (single issue per cycle across both banks, issue of every request from its table entry, the recall entry visible to C from W). It was reviewed again in the same way, from the requirements and the specification alone. All fixes below are in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -81,39 +81,39 @@ The specification changed the plan's pipeline in a few places (single issue per 
      - fix
      - covered by
    * - DR-11
-     - Core 5 holds L1 exclusive with tags shared and asks `TAG_RD_OWNED`. The invalidation goes to the holders except core 5, which is nobody, so the entry waits for zero responses forever.
+     - Core 5 holds L1 exclusive with tags shared and asks `TAG_RD_OWNED`. The invalidation goes to the holders except core 5, which is nobody, and the entry waits for zero responses forever.
      - high
      - A pass whose target mask is empty sends no snoop and completes in the same pass.
      - `+test=conflicts`, formal/protocol.m
    * - DR-12
      - Core 4 owns the tags of shared L2 and upgrades. The new entry had tags none, so core 9 can later be granted owned tags while core 4 still owns them.
      - high
-     - A data request never changes the requester's own tags: the grant and the new entry carry t(R).
+     - A data request never changes the tags of the requester. The grant and the new entry carry t(R).
      - formal/protocol.m tag-owner invariant, `+test=random`
    * - DR-13
      - With 16 entries refilled at full rate, issue by lowest entry number never reaches entry 15.
      - high
      - Ready entries issue in round-robin order from the entry after the last one issued; send-state entries likewise.
-     - `+test=random`, formal/pipeline.m deadlock check
+     - `+test=random`, `+test=conflicts` (a request released from a wait chain while the banks alternate at one request a cycle, held to a bound from the issue rules), formal/pipeline.m deadlock check (which shows that every entry drains, not the bound)
    * - DR-14
-     - Two cores keep re-requesting the eight lines of a full set, so a ninth line's wait pass finds every way busy at every replay.
+     - Two cores keep re-requesting the eight lines of a full set, so the wait pass of a ninth line finds all ways busy at each replay.
      - high
-     - A wait pass that found every way busy holds its bank and set at C until it has passed U with a victim.
+     - A wait pass that found all ways busy holds its bank and set at C until it has passed U with a victim.
      - `+test=recall`
    * - DR-15
      - A clear of a poisoned way re-encoded an uncorrectable neighbour in the same SRAM row as a valid, wrong entry.
      - high
-     - A clear is a writing pass like a request pass, so uncorrectable ways are poisoned, never re-encoded.
+     - A clear is a writing pass like a request pass. Uncorrectable ways are therefore poisoned and not re-encoded.
      - `+test=ecc`
    * - DR-16
      - Clearing a poisoned way lets a later miss allocate the lost line with no snoop while old holders keep it.
      - medium
      - Software flushes the set's L2 copies before a clear, and the superset rule is not promised across a clear (interface document, Registers).
-     - none: a usage rule
+     - none (a usage rule)
    * - DR-17
      - Correctable errors in two SRAMs of a bank, or a hit in one SRAM with an uncorrectable way in another, need more than one 128-bit row written, and the injected row was undefined.
      - medium
-     - Every writing pass writes all four SRAMs of the bank. The injection position addresses the 512-bit set.
+     - Each writing pass writes all four SRAMs of the bank. The injection position addresses the 512-bit set.
      - `+test=ecc`
    * - DR-18
      - A credit owed for a flit that leaves during the initial burst of 8 had no cycle of its own.
@@ -138,8 +138,8 @@ The specification changed the plan's pipeline in a few places (single issue per 
    * - DR-22
      - Credit pulses, overrun and the full-queue test had no stated cycle.
      - low
-     - A pulse is usable from the next cycle; overrun counts the credit spent in the same cycle; the queue test uses the occupancy at the start of the cycle.
-     - `+test=backpressure`
+     - A pulse is usable from the next cycle, overrun counts the credit spent in the same cycle, and the queue test uses the occupancy at the start of the cycle.
+     - `+test=backpressure`, `+test=errors` (a credit overrun on each channel, a request flit without a credit while the queue is full)
    * - DR-23
      - A rejected request's line could be taken as the line in C for victim choice, and an untaken head as in C.
      - low
@@ -165,21 +165,27 @@ The specification changed the plan's pipeline in a few places (single issue per 
      - low
      - Their delay is given as a window, and the bench issues them while the pipeline is idle.
      - `+test=registers`, `+test=ecc`
-   * - DR-29
-     - The plan ran the 576 ring wires over the SRAM field on M6, the only east-west layer over a macro. The first placement's trial global route overflowed by 44,809 over the SRAMs, because every other net that had to cross a bank spilled onto the blocked M2 and M4.
-     - high
-     - The ring pins stand at y 86 to 138 um on both edges (still pairwise at one height), so the ring crosses in the north band. The centre column is closed above the register band.
-     - runs 4 to 6 in runs/: trial overflow 44,809, 8,362, 800, and none at the route stage's 30 iterations
    * - DR-28
      - A clear of a way that is uncorrectable but not yet marked poisoned was undefined.
      - low
      - A clear zeroes the way if it is poisoned after correction or uncorrectable in this pass.
      - `+test=ecc`
+   * - DR-29
+     - The plan ran the 576 ring wires over the SRAM field on M6, the only east-west layer over a macro. The trial global route of the first placement overflowed by 44,809 over the SRAMs in run 4, because all other nets that had to cross a bank spilled onto the blocked M2 and M4.
+     - high
+     - The ring pins stand at y 86 to 138 um on both edges (still pairwise at one height), and the ring crosses in the north band. The centre column is closed above the register band.
+     - runs 4 to 6 in runs/ (trial overflow 44,809, 8,362 and 800, and none at the route stage's 30 iterations in run 6)
 
 Findings of a third review
 --------------------------
 
-A third review worked six cases through the specification of the frozen RTL. Three of them were already closed there: the directory is cleared in 256 cycles after each mesh reset while no credit is returned (and the gate-level bench starts from random SRAM contents), issue is round-robin over every ready entry with entry commands first (DR-13), and a mesh register access after a fabric reset waits until the old handshake is idle (DR-20). Each now has a directed test, listed in tb/README.rst. The other three held:
+A third review worked six cases through the specification of the frozen RTL. Three of them were already closed there, and each now has a directed test (Testbench, Cases of the third review, in tb/README.rst):
+
+- The directory is cleared in 256 cycles after each mesh reset while no credit is returned, and the gate-level bench starts from random SRAM contents.
+- Issue is round-robin over all ready entries, with entry commands first (DR-13).
+- A mesh register access after a fabric reset waits until the old handshake is idle (DR-20).
+
+The other three cases held, with the following findings.
 
 .. list-table::
    :header-rows: 1
@@ -193,12 +199,12 @@ A third review worked six cases through the specification of the frozen RTL. Thr
    * - DR-30
      - Core 9 holds line X dirty and this slice alone is reset. The cleared directory misses on X, so core 20 is granted X exclusive without a snoop, and a response from before the reset can be counted for a new transaction with the same id.
      - high
-     - `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of the slice and empties every mesh router (interface document, Resets).
+     - `mesh_rst_n` may only be asserted together with a reset that invalidates all L2 caches that can hold a line of the slice and empties all mesh routers (interface document, Resets).
      - bench agents assert that no line is held and no flit is in flight at each release of `mesh_rst_n`
    * - DR-31
-     - The router leaves reset a few cycles before the slice and sends its first credit pulses while the slice's counters are still held, so they are lost until the next reset. With a one-entry router queue the slice never sends a flit.
+     - The router leaves reset a few cycles before the slice and sends its first credit pulses while the counters of the slice are still held. The pulses are lost until the next reset. With a one-entry router queue the slice never sends a flit.
      - high
-     - The slice counts credit pulses from its synchronized release on, through the directory initialization. The router waits 16 cycles after its own release before its first pulse, and the two releases lie within 8 cycles of each other.
+     - The slice counts credit pulses from its synchronized release on, through the directory initialization. The router waits 16 cycles after its release before its first pulse, and the two releases lie within 8 cycles of each other.
      - `+test=mesh_reset` with the router released before and after the slice
    * - DR-32
      - Sixteen misses into full sets, alternating between the banks, each need a recall. With four recall entries the fifth miss is a wait pass in cycle 8, with about eight transactions open, so one request per cycle fails below `TXN_ENTRIES`.
