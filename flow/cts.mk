@@ -18,6 +18,9 @@ export SRAM_CLOCK_LEAD_PS = 35
 # 45 ps ten egress registers took buffers on one trunk net, whose slew then made that quarter of the tree late.
 export PORT_CLOCK_MARGIN_PS = 55
 
+# a gated branch whose registers arrive earlier than this before the mean at the slow corner gets delay buffers
+export GATE_EARLY_PS = 30
+
 # the stock repair after the tree runs against ideal port budgets, so it is replaced by the one in POST_CTS_TCL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

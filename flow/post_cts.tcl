@@ -119,6 +119,121 @@ foreach net [$block getNets] {
   puts [format "post_cts: leaf %s moved %.1f um to its %d registers" [$buffer getName] [expr {$offset / double($dbu)}] [llength $flops]]
 }
 
+# gated branches near the mean arrival
+# The tree builder balances the clock gates, which it treats as macros, against the free registers only coarsely.
+# On run 16's global route the gated groups arrived from 77 ps before to 32 ps after the mean of all registers at
+# SS, and its one setup miss there ran from a free register clocked at 547 ps into a gated one at 361 ps. A gate whose
+# registers arrive more than GATE_EARLY_PS before the mean gets up to four BUFx12 in series ahead of its clock
+# pin, as many as bring its registers nearest the mean.
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} continue
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend pins [string map {\\ {}} [$inst getName]]/[[$pin getMTerm] getName]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+proc register_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set all_pins {}
+foreach pin [all_registers -clock [get_clocks mesh_clk] -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  lappend all_pins [get_full_name $pin]
+}
+set register_mean [mean [register_arrivals $all_pins]]
+set early_limit [expr {$::env(GATE_EARLY_PS)}]
+set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set early {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  if {$feed eq "NULL"} continue
+  set gate_name [string map {\\ {}} [$gate getName]]
+  if {[lsearch -exact [lmap clock [get_property [get_pins $gate_name/CLK] clocks] { get_name $clock }] mesh_clk] < 0} continue
+  set pins [gate_registers $gate]
+  if {![llength $pins]} continue
+  set offset [expr {[mean [register_arrivals $pins]] - $register_mean}]
+  if {$offset >= -$early_limit} continue
+
+  # a chain of four buffers beside the gate, of which the gate takes as many as it needs
+  set label [string map {. _ / _ [ _ ] _ \\ {}} [$gate getName]]
+  set chain {}
+  set input $feed
+  for {set index 0} {$index < 4} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master clkdelay_${label}_$index]
+    set output [odb::dbNet_create $block clkdelay_${label}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend chain [list $buffer $output]
+    set input $output
+  }
+  lappend early [dict create gate $gate name [$gate getName] pins $pins feed $feed chain $chain choice 0 error [expr {abs($offset)}]]
+  puts [format "post_cts: gate %s, %d registers %.1f ps from the mean" [$gate getName] [llength $pins] $offset]
+}
+for {set depth 1} {$depth <= 4 && [llength $early]} {incr depth} {
+  foreach entry $early {
+    set clock_pin [[dict get $entry gate] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [lindex [dict get $entry chain] [expr {$depth - 1}] 1]
+  }
+  estimate_parasitics -placement
+  set updated {}
+  foreach entry $early {
+    set error [expr {abs([mean [register_arrivals [dict get $entry pins]]] - $register_mean)}]
+    if {$error < [dict get $entry error]} {
+      dict set entry choice $depth
+      dict set entry error $error
+    }
+    lappend updated $entry
+  }
+  set early $updated
+}
+foreach entry $early {
+  set clock_pin [[dict get $entry gate] findITerm CLK]
+  set depth [dict get $entry choice]
+  $clock_pin disconnect
+  if {$depth} {
+    $clock_pin connect [lindex [dict get $entry chain] [expr {$depth - 1}] 1]
+  } else {
+    $clock_pin connect [dict get $entry feed]
+  }
+  foreach link [lrange [dict get $entry chain] $depth end] {
+    lassign $link buffer output
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  puts [format "post_cts: gate %s behind %d buffers, %.1f ps from the mean" [dict get $entry name] $depth [dict get $entry error]]
+}
+if {[llength $early]} { estimate_parasitics -placement }
+
 # SRAM clock pins on the register tree
 # The SRAM needs 50 ps of hold at its inputs at every corner. Each SRAM gets a BUFx12 of its own beside its clock
 # pin, fed from the level of the ungated tree above its nearest leaf buffer that makes it arrive, at the fast
