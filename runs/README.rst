@@ -28,7 +28,7 @@ run record                              stage reached   WNS    TNS      hold   o
 13  `13_repair_on_routed_block.rst`_    repair, stopped n/a    n/a      n/a    n/a      n/a n/a
 14  `14_third_pass.rst`_                detailed route  -274.1 -992     -31.2  0        n/a n/a
 15  `15_every_fix_to_global_route.rst`_ global route    +24.7  0        +13.5  0        n/a n/a
-17  `17_gate_balance.rst`_global route    +36.4  0        +9.9   0        n/a n/a
+17  `17_gate_balance.rst`_              global route    +36.4  0        +9.9   0        n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
