@@ -28,6 +28,7 @@ run record                              stage reached   WNS    TNS      hold   o
 13  `13_repair_on_routed_block.rst`_    repair, stopped n/a    n/a      n/a    n/a      n/a n/a
 14  `14_third_pass.rst`_                detailed route  -274.1 -992     -31.2  0        n/a n/a
 15  `15_every_fix_to_global_route.rst`_ global route    +24.7  0        +13.5  0        n/a n/a
+16  `16_fourth_pass.rst`_               GDS, sign-off   -1.2   -1.2     +0.9   0        0   19,747
 17  `17_gate_balance.rst`_              global route    +36.4  0        +9.9   0        n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
@@ -46,6 +47,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _13_repair_on_routed_block.rst: 13_repair_on_routed_block.rst
 .. _14_third_pass.rst: 14_third_pass.rst
 .. _15_every_fix_to_global_route.rst: 15_every_fix_to_global_route.rst
+.. _16_fourth_pass.rst: 16_fourth_pass.rst
 .. _17_gate_balance.rst: 17_gate_balance.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 
@@ -56,7 +58,7 @@ and its overflow is the global router's after 25 of its 30 extra iterations. Run
 sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair stage. Run 12 built nothing:
 it timed run 11's block on its stored global route and after extraction, to set the repair margins. Run 13
 was the repair stage on a copy of run 11's routed block, stopped by the detailed router. Run 14's figures are
-its stored global route's, at SS: it was stopped in its second detailed-route iteration. Runs 15 and 17 were stopped after global routing, and their figures are their stored global routes', hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. The hand-off views
+its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are its sign-off run's at d538930, hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are their stored global routes', hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. The hand-off views
 of run 11 were read back once by the tools that take them (`11_handoff_readback.rst`_).
 
 CI flow
