@@ -1,7 +1,7 @@
 Snoop filter slice: integration notes
 =====================================
 
-The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 11, the latest block that has been through the sign-off command (`make signoff` at ff86d87), and the block is not yet signed off (see Open items).
+The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 16, the latest block that has been through the sign-off command (`make signoff`, sign-off step at d538930), and the block is not yet signed off (see Open items).
 
 Hand-off views
 --------------
@@ -42,18 +42,18 @@ Because each `ring_in` bit and its `ring_out` bit are at the same height, slices
 Clocks, resets and straps
 -------------------------
 
-`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,551 on `mesh_clk` and 198 on `hclk`) and skew (latest less earliest arrival) at each port, from run 11's sign-off timing with its own extraction, in ps.
+`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,642 on `mesh_clk` and 198 on `hclk`) and skew (latest less earliest arrival) at each port, from run 16's sign-off timing with its own extraction, in ps.
 
 ========== ====== ========= ======== ======== ====== ==========================
 clock      corner insertion earliest latest   skew   port registers from mean
 ========== ====== ========= ======== ======== ====== ==========================
-`mesh_clk` SS     383.2     303.4    495.1    191.7  77.0 (limit 58.8)
-`mesh_clk` FF     222.0     167.7    316.4    148.8  68.9 (limit 58.8)
-`hclk`     SS     190.4     177.6    201.9    24.3   12.7 (limit 200)
-`hclk`     FF     108.5     98.7     118.9    20.2   10.4 (limit 200)
+`mesh_clk` SS     384.5     311.1    479.3    168.2  56.7 (limit 58.8)
+`mesh_clk` FF     227.6     181.0    301.2    120.2  37.8 (limit 58.8)
+`hclk`     SS     192.7     183.9    199.4    15.5   8.8 (limit 200)
+`hclk`     FF     110.8     102.2    117.6    15.4   8.6 (limit 200)
 ========== ====== ========= ======== ======== ====== ==========================
 
-The last column is the largest distance from the mean of the registers that drive or capture a port (1,885 on `mesh_clk` and 182 on `hclk`). The limit is 5% of the period, and one `mesh_clk` port register, `u_regs.u_mesh.event_q[6]`, is over it in run 11.
+The last column is the largest distance from the mean of the registers that drive or capture a port (1,965 on `mesh_clk` and 182 on `hclk`), measured from their own mean. The limit is 5% of the period, and every port register is within it in run 16. The nearest to the limit is `u_ingress.g_head_bank[0].bank_valid_q`, 56.7 ps after the mean at SS.
 
 The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB-Lite and `err_irq`, each against its clock) count from the clock at a register of the block near the mean arrival, not from the clock port. The parent must therefore treat each clock port of the block as a clock sink with the insertion delay above inside it, and balance its tree so that its own registers at the block's ports are clocked at the same time as the block's registers. The budgets then hold as they stand. The Liberty models time their arcs from the clock port, so if the parent clocks the port together with its own registers, the outputs of the block lose about the insertion delay of setup and the inputs as much of hold. In run 11's read-back at SS, `ring_out_data[100]` kept 6.9 ps of setup through the model against 346.2 ps in the block, and `req_flit[17]` and `ring_in_data[100]` needed a hold of 180.2 ps and 185.2 ps after the clock at the port, which the parent's own clock latency must cover.
 
@@ -90,17 +90,17 @@ Test
 
 In scan shift, `scan_mode` and `scan_en` are 1 and both clocks run at 10 ns from the tester. Chains 0 to 14 are on `mesh_clk` and chain 15 on `hclk`. The scan flip-flops have only an inverting output, so a chain inverts at every flip-flop, and scan_chains.txt gives each chain's length and order. While `scan_mode` is 0, `scan_out` is 0.
 
-Chain n runs from `scan_in[n]` to `scan_out[n]`, and every pin of the chains, `scan_en` and `scan_mode` is on the south edge. Run 11's chains hold 7,745 flip-flops. The four flip-flops of the two reset synchronizers are not scanned.
+Chain n runs from `scan_in[n]` to `scan_out[n]`, and every pin of the chains, `scan_en` and `scan_mode` is on the south edge. Run 16's chains hold 7,836 flip-flops. The four flip-flops of the two reset synchronizers are not scanned.
 
 ================================== ========== ===========
 chains                             clock      flip-flops
 ================================== ========== ===========
-0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13 `mesh_clk` 503 each
-3, 7, 11, 14                       `mesh_clk` 504 each
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13    `mesh_clk` 509 each
+2, 5, 8, 11, 14                    `mesh_clk` 510 each
 15                                 `hclk`     196
 ================================== ========== ===========
 
-In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 90.3 ps from the mean at SS against 500 ps (run 11). `scan_mode` also bypasses each reset synchronizer to its port. The functional constraints hold `scan_en`, `scan_mode` and all of `scan_in` at 0, so outside the tester the chip must hold them there.
+In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 91.7 ps from the mean at SS against 500 ps (run 16). `scan_mode` also bypasses each reset synchronizer to its port. The functional constraints hold `scan_en`, `scan_mode` and all of `scan_in` at 0, so outside the tester the chip must hold them there.
 
 Power
 -----
@@ -116,44 +116,43 @@ pin    use    strap left edges
 
 The abstract obstructs the whole block on M1 to M9, so the parent connects to the straps and routes nothing of its own over the block.
 
-The static drop is held to 3% of 0.7 V per rail, from the chip's supply to the block's cells, and the chip's drop to the M9 straps adds to the block's own. Run 11's sign-off measured the block's own drop with ideal supplies on the straps, and it leaves the rest of the 3% to the chip.
+The static drop is held to 3% of 0.7 V per rail, from the chip's supply to the block's cells, and the chip's drop to the M9 straps adds to the block's own. Run 16's sign-off measured the block's own drop with ideal supplies on the straps, and it leaves the rest of the 3% to the chip.
 
 ====== =================== ===================
-rail   block (run 11)      left to the chip
+rail   block (run 16)      left to the chip
 ====== =================== ===================
-VDD    0.57% (3.97 mV)     2.43% (17.0 mV)
-VSS    0.66% (4.59 mV)     2.34% (16.4 mV)
+VDD    0.73% (5.08 mV)     2.27% (15.9 mV)
+VSS    0.92% (6.44 mV)     2.08% (14.6 mV)
 ====== =================== ===================
 
 The block's figures are at the power below, in which each SRAM is charged 1.5 mW (`power.macro_mw` of signoff/snoop_filter.limits.toml) on top of the 2.43 mW of its Liberty view at the workload, 3.93 mW in all.
 
-Run 11's power was taken at the sign-off corner (TT, func mode, 0.7 V) from the activity of the `test=workload` bench run (3,246.9 ns, 164.3 nJ) with `mesh_clk` at 1.176 ns and `hclk` at 4 ns.
+Run 16's power was taken at the sign-off corner (TT, func mode, 0.7 V) from the activity of the `test=workload` bench run (3,246.9 ns, 168.1 nJ) with `mesh_clk` at 1.176 ns and `hclk` at 4 ns.
 
 =============== ========
 group           mW
 =============== ========
 SRAMs           31.47
-combinational   9.47
-sequential      5.07
-clock tree      4.61
-total           50.62
+combinational   10.28
+sequential      5.34
+clock tree      4.67
+total           51.76
 =============== ========
 
-Of the total, 1.11 mW is leakage. The activity comes from a simulation without cell delays, so glitch power is left out.
+Of the total, 1.12 mW is leakage. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 Open items
 ----------
 
-The block is not signed off. Run 11's sign-off passed 25 checks and left three open, with these figures.
+The block is not signed off. Run 16's sign-off passed 27 checks and left two open, with these figures.
 
 =========== ==============================================================================================
-check       run 11
+check       run 16
 =========== ==============================================================================================
-slack       setup -148.6 ps at SS in func on 649 endpoints, the worst from the line match of the request queue head against the recall entries into a recall line clock gate, over one long wire. Hold -1.6 ps at FF in func and shift on one scan link (`u_regs.u_mesh.first_q[14]` to `first_q[16]/SI`)
-electrical  181 pins over the 320 ps slew limit at SS (worst 700 ps) on long routed nets that global-route parasitics priced within the limit. 18 `scan_in` and `scan_out` ports meet the chain logic without a port buffer, because the chains are stitched after the ports are buffered
-clocks      port register `u_regs.u_mesh.event_q[6]` 77.0 ps from the mean arrival against 58.8 ps at SS. Clock slew 135.6 ps on 46 pins against 60 ps at TT, on row registers of `u_update1`
+slack       setup -1.2 ps at SS in func on one endpoint (`u_txn_table.tracked[7]` to `u_update0.snoop_tag_w[14]`), a launch from the free clock tree into the registers of a clock gate clocked 186 ps earlier. Hold passes, +0.9 ps at FF
+electrical  11 pins over the 320 ps slew limit at SS (worst 424.9 ps) on two routed nets whose drivers are already SLVT, `_35009_` (an OR3x1 whose load is 90 um away) and `net9703` (a BUFx12 with ten loads)
 =========== ==============================================================================================
 
-The in-place SLVT swap of the repair stage took run 11's routed block to -71.8 ps of setup and 110 pins over the slew limit on the flow's own extraction (run 13), which has not been through the sign-off.
+A block with clock gates balanced against the mean arrival (run 17) met setup by 36.4 ps on its stored global route with no slew miss. It has not been detailed-routed or signed off.
 
 The timing models are estimates. The sign-off does not read them, and the arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate. The same holds for the slack of any path through an SRAM, and the SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too. Run 11's read-back timed the block with the flow's own cell views and found mean clock arrivals of 323.9 ps (SS) and 200.8 ps (FF) on `mesh_clk`, and 163.9 ps and 97.3 ps on `hclk`, below the sign-off's figures in the clock table, and the difference has not been explained. The abstract was read in a trial floorplan rather than in the tile, and the models were compared with the block at five ports only.

@@ -170,11 +170,12 @@ Clock gates are instantiated through `clock_gate` on the registers that load und
 
 The tree builder puts the clock gates on a tree of their own, as it does macros, and balances it against the tree of the free flip-flops. Their clusters are held to four gates within 30 um and the register leaves to 12 sinks within 30 um, so that no clock gate or leaf hangs at the end of a long wire (run 9, run 10).
 
-Three corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_split.tcl`), each from a sign-off miss of run 11 on `clocks`:
+Four corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_split.tcl`). The first three answer run 11's misses on `clocks`, which run 16 passed with them (27.5 ps of clock slew at TT, port registers within 56.7 ps of their mean at SS), and the fourth answers run 16's one setup miss:
 
 - A leaf buffer that the builder pushed off an SRAM to the macro's edge, more than 15 um from the middle of its registers, moves onto the register nearest that middle, so that the long wire moves to the net above, which drives buffers only (run 11: 135.6 ps of clock slew at TT on row registers of `u_update1`).
 - A port register more than 55 ps after the mean arrival at SS gets a BUFx12 of its own, fed from the level above its leaf that brings it nearest the mean, since every port register must lie within 5% of the period (58.8 ps) of the mean (run 11: `u_regs.u_mesh.event_q[6]` at 77.0 ps). Read on run 15's stored global route with the flow's parasitic estimate (not a sign-off figure), the port registers of `mesh_clk` lay within 46.7 ps of their mean at SS, and those of `hclk` within 5 ps.
 - Before global routing, a leaf whose registers span more than 45 um (half perimeter) is cut at the widest gap between them, and the far group gets a copy of the leaf buffer fed from the same net. On run 15's tree 9 leaves qualified, the longest spanning 78.7 um with 85 to 96 ps of clock slew at TT on its global route; after the split and a new global route no clock pin read over 50 ps at TT (the same estimate).
+- A clock gate whose registers arrive more than 30 ps before the mean of all registers at SS gets one to four BUFx12 in series ahead of its clock pin, as many as bring them nearest the mean. The tree builder balances the gates, which it treats as macros, against the free registers only coarsely, and run 16's global route had gated groups from 77 ps before to 32 ps after the mean. Its one setup miss at sign-off (-1.2 ps) ran from a free register into a gate clocked 186 ps earlier. On run 16's placed block, 10 gates took buffers and the stored global route met setup by 36.4 ps, against -23.4 ps (run 17).
 
 The sign-off modes hold `scan_en` and `scan_in` by case analysis. The flow's own constraints leave both free, with 400 ps of input delay at the mesh period, so that `scan_en` gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones.
 
@@ -220,7 +221,7 @@ repair margins                 80 ps of setup and 15 ps of hold on global-route 
 
 The repair margins come from timing run 11's block on its stored global route and after extraction, endpoint by endpoint (runs/12_calibration.rst). With 80 ps, no more than 5 endpoints that met on the global route missed once extracted, and most of that difference is the estimate of the clock nets, which puts the capture clock 41 ps and the launch clock 36 ps late on average. Hold at the fast corner lost at most 14.4 ps, and a repair to 240 ps of slew left no pin over the 320 ps limit. Fitting each layer's resistance and capacitance to the extracted totals made the estimate worse, so the layer values stay as the kit gives them. The repair in the route stage ends with legalization and an incremental route, which on run 11 left the stored route 100 ps worse than the repair's last figure, so a second round repairs on the stored route. It keeps every pin in place, by sizing and hold buffers only, because an incremental route detours the nets that it reroutes (run 14), and on run 15 the stored route then met setup by 24.7 ps and hold by 13.5 ps.
 
-The lookup read of run 11 took 239.8 ps in the SRAM, 323.6 ps in wires and 257.5 ps in logic on bank 0, with 244.2 ps of slack at SS (`scripts/lookup_read.sh`). Most of the wire is the SRAM output net into the way channel (289.5 ps), far over the 10 ps of the budget above, and the read still meets its cycle.
+The lookup read of run 16 took 239.8 ps in the SRAM, 197.4 ps in wires and 298.3 ps in logic on bank 0, with 354.5 ps of slack at SS, and had 525.4 ps of slack on bank 1 (`scripts/lookup_read.sh`). In run 11 the wire was 323.6 ps on bank 0, most of it the SRAM output net into the way channel (289.5 ps). Both are far over the 10 ps of the budget above, and the read still meets its cycle.
 
 The first clock tree (run 7 in runs/) needed 4,910 hold cells, against 3,000 in the plan's estimate, and gave 62,056 instances. With the LVT tree, the SRAM clock lead and the chains ordered by clock gate (run 8), it needed 1,185 and gave 57,629. Global routing keeps a reserve of 0.15 on M6 and 0.25 on the other signal layers. The kit has no antenna rules, so the flow runs no antenna repair, and the sign-off antenna check stands.
 
