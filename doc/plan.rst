@@ -19,7 +19,7 @@ state update (two)     `sf_update`           ECC check and correction, data-stat
 egress                 `sf_egress`           snoop queue and completion queue (4 entries each), credit counters, output registers
 register block         `sf_regs`             AHB-Lite slave on `hclk`, mesh-domain error registers and counters, handshakes
 ring stages            `sf_ring`             two register stages for 512 data and 64 sideband bits
-wrappers               `sram_256x128`, `clock_gate`, `sync_2ff`, `reset_sync`, `scan_gate`
+wrappers               five modules          `sram_256x128`, `clock_gate`, `sync_2ff`, `reset_sync`, `scan_gate`
 ====================== ===================== ==================================================================
 
 `TXN_ENTRIES` is 16 in the plan and may be set from 12 to 24. `RECALL_ENTRIES` equals `TXN_ENTRIES`, so that a burst of misses into full sets, each taking a victim, finds a recall entry for every open request and is taken at one request per cycle. A recall's responses can take longer to arrive than the request's acknowledgement, so a smaller pool would make misses wait while fewer than `TXN_ENTRIES` transactions are open.
