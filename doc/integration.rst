@@ -21,7 +21,7 @@ scan chains          `scan_chains.txt`                                          
 
 The timing models are written from the func constraints without the input driving cell, because the model otherwise counts the driver into every arc and the parent times its own driver.
 
-Run 11's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`make handoff-readback`). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and both constraint files read without a warning.
+Run 16's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`scripts/handoff_readback.sh`, which `make handoff-readback` runs, runs/16_handoff_readback.rst). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and both constraint files read without a warning.
 
 Pin order
 ---------
@@ -55,7 +55,7 @@ clock      corner insertion earliest latest   skew   port registers from mean
 
 The last column is the largest distance from the mean of the registers that drive or capture a port (1,965 on `mesh_clk` and 182 on `hclk`), measured from their own mean. The limit is 5% of the period, and every port register is within it in run 16. The nearest to the limit is `u_ingress.g_head_bank[0].bank_valid_q`, 56.7 ps after the mean at SS.
 
-The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB-Lite and `err_irq`, each against its clock) count from the clock at a register of the block near the mean arrival, not from the clock port. The parent must therefore treat each clock port of the block as a clock sink with the insertion delay above inside it, and balance its tree so that its own registers at the block's ports are clocked at the same time as the block's registers. The budgets then hold as they stand. The Liberty models time their arcs from the clock port, so if the parent clocks the port together with its own registers, the outputs of the block lose about the insertion delay of setup and the inputs as much of hold. In run 11's read-back at SS, `ring_out_data[100]` kept 6.9 ps of setup through the model against 346.2 ps in the block, and `req_flit[17]` and `ring_in_data[100]` needed a hold of 180.2 ps and 185.2 ps after the clock at the port, which the parent's own clock latency must cover.
+The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB-Lite and `err_irq`, each against its clock) count from the clock at a register of the block near the mean arrival, not from the clock port. The parent must therefore treat each clock port of the block as a clock sink with the insertion delay above inside it, and balance its tree so that its own registers at the block's ports are clocked at the same time as the block's registers. The budgets then hold as they stand. The Liberty models time their arcs from the clock port, so if the parent clocks the port together with its own registers, the outputs of the block lose about the insertion delay of setup and the inputs as much of hold. In run 16's read-back at SS, `ring_out_data[100]` missed setup by 86.3 ps through the model against 294.6 ps of slack in the block, and `req_flit[17]` and `ring_in_data[100]` needed a hold of 197.5 ps and 160.0 ps after the clock at the port, which the parent's own clock latency must cover.
 
 `mesh_rst_n` and `slice_id` have no port budget. Inside the block they are bounded to one mesh period (1.176 ns) from their pins and have no hold check, so the parent times them as asynchronous inputs.
 
@@ -155,4 +155,4 @@ electrical  11 pins over the 320 ps slew limit at SS (worst 424.9 ps) on two rou
 
 A block with clock gates balanced against the mean arrival (run 17) met setup by 36.4 ps on its stored global route with no slew miss. It has not been detailed-routed or signed off.
 
-The timing models are estimates. The sign-off does not read them, and the arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate. The same holds for the slack of any path through an SRAM, and the SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too. Run 11's read-back timed the block with the flow's own cell views and found mean clock arrivals of 323.9 ps (SS) and 200.8 ps (FF) on `mesh_clk`, and 163.9 ps and 97.3 ps on `hclk`, below the sign-off's figures in the clock table, and the difference has not been explained. The abstract was read in a trial floorplan rather than in the tile, and the models were compared with the block at five ports only.
+The timing models are estimates. The sign-off does not read them, and the arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate. The same holds for the slack of any path through an SRAM, and the SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too. Run 16's read-back timed the block with the flow's own cell views and counted its port delays from registers at 330.7 ps (SS) and 207.8 ps (FF) on `mesh_clk`, and 168.7 ps and 100.5 ps on `hclk`, below the sign-off's mean arrivals in the clock table. Run 11's read-back showed the same gap, and the difference has not been explained. The abstract was read in a trial floorplan rather than in the tile, and the models were compared with the block at five ports only.

@@ -50,6 +50,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _16_fourth_pass.rst: 16_fourth_pass.rst
 .. _17_gate_balance.rst: 17_gate_balance.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
+.. _16_handoff_readback.rst: 16_handoff_readback.rst
 
 Run 8 was stopped in its first detailed-route iteration, so its WNS is the tree stage's, on placement
 parasitics. Run 9's WNS, TNS and hold are read on its extracted routed block, at SS for setup and at FF for
@@ -59,7 +60,7 @@ sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair st
 it timed run 11's block on its stored global route and after extraction, to set the repair margins. Run 13
 was the repair stage on a copy of run 11's routed block, stopped by the detailed router. Run 14's figures are
 its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are its sign-off run's at d538930, hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are their stored global routes', hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. The hand-off views
-of run 11 were read back once by the tools that take them (`11_handoff_readback.rst`_).
+of runs 11 and 16 were read back once by the tools that take them (`11_handoff_readback.rst`_, `16_handoff_readback.rst`_).
 
 CI flow
 -------
