@@ -8,7 +8,7 @@ Run 16's placed block (`make floorplan-image`): the ring columns at the west and
 
 ## Release 1.0
 
-The block is not signed off. Run 16, one `make signoff` in a fresh clone of main with `build/` linked to an empty folder, ended SIGNOFF OPEN: 27 checks pass, and slack and electrical stay open with their figures in signoff/pending. Setup misses by 1.2 ps on one endpoint at SS, and 11 pins on two routed nets exceed the slew limit, whose drivers the in-place repair stage cannot strengthen. Every own check passed on the same database. The clone started at 2ca191c and was fast-forwarded before each stage whose inputs later commits changed, and its sign-off step ran at d538930 (runs/16_fourth_pass.rst). Figures in the table come from that run unless the row names another, and runs/signoff.csv was written by it. The release run (`signoff run --release`) has not been made, because nothing may be open for it.
+The block is not signed off. Run 16, one `make signoff` in a fresh clone of main with `build/` linked to an empty folder, ended SIGNOFF OPEN: 27 checks pass, and slack and electrical stay open with their figures in signoff/pending. Setup misses by 1.2 ps on one endpoint at SS, and 11 pins on two routed nets exceed the slew limit, whose drivers the in-place repair stage cannot strengthen. Every own check passed on the same database. The clone started at 2ca191c and was fast-forwarded before each stage whose inputs later commits changed, and its sign-off step ran at d538930 (runs/16_fourth_pass.rst). Figures in the table come from that run unless the row names another, and runs/signoff.csv was written by it. The release run (`signoff run --release`) has not been made, because nothing may be open for it. Note that the head of main also balances the clock gates after the tree (755ddb4, run 17), which run 16's tree stage ran without, so a `make signoff` at the head of main builds a different block from run 16's.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
