@@ -57,7 +57,8 @@ It runs the sign-off command on the lock, the design description, the bench, cov
 | `make model` | builds and runs the Murphi models of the protocol and the pipeline (needs Debian's `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each redone only when the contents of its inputs change |
 | `make handoff` | GDS, abstract, Liberty for SS and FF (one corner a session), netlist, parasitics, constraints, pin order and scan chains |
-| `make trial-route`, `placement-image`, `layout-image` | congestion estimate and pictures of the placed and the routed block |
+| `make handoff-readback` | each hand-off view read once by the tool that takes it, for the run record |
+| `make trial-route`, `placement-image`, `floorplan-image`, `layout-image` | congestion estimate, pictures of the placed block (by unit, and labelled for this README) and of the routed block |
 | `scripts/xcheck.sh` | four-state reset check in Icarus |
 | `scripts/scan_shift.sh` | scan shift simulation of every chain |
 | `scripts/check_size.sh` | placed instances and SLVT share of a database |
