@@ -34,7 +34,7 @@ The block is not signed off. Run 16, one `make signoff` in a fresh clone of main
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its hand-off views (`make handoff`) and `make signoff`. All twelve bench runs pass on the RTL and on both netlists of run 16, and see every response at the latency that the reference model predicts. Coverage and mutants pass. The clock tree now passes the clocks check, and the scan ports all have buffers. `make ci` passed from a fresh clone with an empty HOME at 8bbdcd3 in 20.1 minutes, while a flow run shared the machine.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its hand-off views (`make handoff`) and `make signoff`. All twelve bench runs pass on the RTL and on both netlists of run 16, and see every response at the latency that the reference model predicts. Coverage and mutants pass. The clock tree now passes the clocks check, and the scan ports all have buffers. `make ci` passed from a fresh clone with an empty HOME at 3a8ab34 in 22.4 minutes, while a sign-off run shared the machine, and at 8bbdcd3 in 20.1 minutes beside a flow run. Later commits change only documents.
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
