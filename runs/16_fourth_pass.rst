@@ -106,3 +106,10 @@ The clocks check passes for the first time, with the leaf moves, the port regist
 Both remaining misses are in signoff/pending. The setup miss is the path that run 17 addresses. The slew
 misses need a stronger driver or a buffer on two routed nets, which the in-place repair stage cannot do.
 Neither was repaired by hand on the routed database.
+
+After the sign-off step, `signoff run signoff/snoop_filter.toml --release` ran once in the same clone on the
+same database::
+
+    SIGNOFF FAIL snoop_filter (not signed off): 28 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, levels
+
+The record check passed there against the runs/signoff.csv that `--record` had written.

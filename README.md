@@ -8,7 +8,7 @@ Run 16's placed block (`make floorplan-image`): the ring columns at the west and
 
 ## Release 1.0
 
-The block is not signed off. Run 16, one `make signoff` in a fresh clone of main with `build/` linked to an empty folder, ended SIGNOFF OPEN: 27 checks pass, and slack and electrical stay open with their figures in signoff/pending. Setup misses by 1.2 ps on one endpoint at SS, and 11 pins on two routed nets exceed the slew limit, whose drivers the in-place repair stage cannot strengthen. Every own check passed on the same database. The clone started at 2ca191c and was fast-forwarded before each stage whose inputs later commits changed, and its sign-off step ran at d538930 (runs/16_fourth_pass.rst). Figures in the table come from that run unless the row names another, and runs/signoff.csv was written by it. The release run (`signoff run --release`) has not been made, because nothing may be open for it. Note that the head of main also balances the clock gates after the tree (755ddb4, run 17), which run 16's tree stage ran without, so a `make signoff` at the head of main builds a different block from run 16's.
+The block is not signed off. Run 16, one `make signoff` in a fresh clone of main with `build/` linked to an empty folder, ended SIGNOFF OPEN: 27 checks pass, and slack and electrical stay open with their figures in signoff/pending. Setup misses by 1.2 ps on one endpoint at SS, and 11 pins on two routed nets exceed the slew limit, whose drivers the in-place repair stage cannot strengthen. Every own check passed on the same database. The clone started at 2ca191c and was fast-forwarded before each stage whose inputs later commits changed, and its sign-off step ran at d538930 (runs/16_fourth_pass.rst). Figures in the table come from that run unless the row names another, and runs/signoff.csv was written by it. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 16's clone on its database, after the sign-off step) ended SIGNOFF FAIL: 28 checks pass, the record check among them against runs/signoff.csv, and slack and electrical fail on the same two items, because the release allows nothing open. Note that the head of main also balances the clock gates after the tree (755ddb4, run 17), which run 16's tree stage ran without, so a `make signoff` at the head of main builds a different block from run 16's.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Open, each with its figure and cause in signoff/pending:
 
 - Setup at SS misses by 1.2 ps on one path, from a register of the free clock tree into the registers of a clock gate clocked 186 ps earlier. The repair stage found no cell left on it to move to SLVT. After the tree, clock gates whose registers arrive more than 30 ps before the mean now get delay buffers (755ddb4). Run 17 took run 16's placed block to global route with that change, where the stored route met setup by 36.4 ps and hold by 9.9 ps with no slew miss (runs/17_gate_balance.rst), but it has not been detailed-routed or signed off.
 - 11 pins on two nets exceed the slew limit: `_35009_`, an OR3x1 whose load is 90 um away, and `net9703`, a BUFx12 with ten loads. Both drivers are already SLVT. A repair that inserts cells on the routed block (`ECO_REPAIR=2`) stopped with DRT-1231 in run 13, so the repair stage only swaps cells in place.
-- The release run and the hand-off record of the released database wait for a block that signs off. The hand-off views of run 16 were read back (runs/16_handoff_readback.rst).
+- The release run on run 16's database failed on those two items. Its hand-off views were read back (runs/16_handoff_readback.rst), and the release waits for a block that signs off.
 
 ## Building and testing
 
