@@ -102,6 +102,129 @@ if {$::env(ECO_REPAIR) == 1} {
   }
   puts "eco: [dict size $slower] cells on hold paths moved to a slower twin"
 
+  # clock leaves
+  # A short path whose cells are all RVT has no slower twin left, and a setup path with every cell at SLVT has
+  # no faster one. Such an endpoint is repaired at the clock instead: the buffer that drives the leaf of its
+  # launching or capturing register takes a twin of another threshold voltage, which shifts the clock of every
+  # register on that leaf by a few ps with no wire moved. A swap stands only if the endpoint gains, every
+  # other check is no worse or above its margin at both corners, and no pin goes over its slew limit.
+  # Leaves that clock a port register are left alone, because the port skew limit allows no shift there.
+
+  # port registers, without the scan ports, which reach every register
+  set inputs {}
+  foreach port [all_inputs -no_clocks] { if {![string match scan_* [get_full_name $port]]} { lappend inputs $port } }
+  set outputs {}
+  foreach port [all_outputs] { if {![string match scan_* [get_full_name $port]]} { lappend outputs $port } }
+  set port_flops [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    dict set port_flops [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]
+  }
+
+  proc leaf_driver {pin_name} {
+    global port_flops clock_pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin is_port]} { return NULL }
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $clock_pins $cell_name]} { return NULL }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [dict get $clock_pins $cell_name]] getNet]
+    if {$net eq "NULL"} { return NULL }
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} continue
+      if {[dict exists $port_flops [string map {\\ {}} [[$sink getInst] getName]]]} { return NULL }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set buffer [$driver getInst]
+    if {[[$buffer getMaster] isSequential] || [[$buffer getMaster] isBlock]} { return NULL }
+    return $buffer
+  }
+
+  proc worst_slacks {} {
+    set worst {}
+    foreach scene [sta::scenes] {
+      set handle [sta::find_scene $scene]
+      lappend worst [expr {1e12 * [sta::worst_slack_scene $handle max]}] [expr {1e12 * [sta::worst_slack_scene $handle min]}]
+    }
+    return $worst
+  }
+
+  # The clock slew limit is 60 ps at the typical corner. It is held here at every scene, the slow one included,
+  # which is stricter.
+  proc leaf_slew {buffer} {
+    set worst 0.0
+    foreach iterm [$buffer getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+    foreach sink [$output getITerms] {
+      if {[$sink isOutputSignal]} continue
+      set pin [get_pins [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+      }
+    }
+    return $worst
+  }
+
+  proc no_worse {before after margins} {
+    foreach old $before new $after margin $margins {
+      if {$new < $old - 0.05 && $new < $margin} { return 0 }
+    }
+    return 1
+  }
+
+  set margins {}
+  foreach scene [sta::scenes] { lappend margins $margin $::env(ECO_HOLD_MARGIN_PS) }
+  set clock_swaps 0
+  set tried [dict create]
+  foreach check {min max} {
+    set limit [expr {$check eq "min" ? $::env(ECO_HOLD_MARGIN_PS) : $margin}]
+    set slack_property [expr {$check eq "min" ? "slack_min" : "slack_max"}]
+    # the names are taken before any query, because a timing update frees the paths
+    set pairs {}
+    foreach path [find_timing_paths -path_delay $check -group_path_count 50 -endpoint_path_count 1 -slack_max $limit] {
+      lappend pairs [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]
+    }
+    foreach {end_name start_name} $pairs {
+      # hold: later launch or earlier capture; setup: the opposite
+      if {$check eq "min"} {
+        set moves [list $start_name {SL L L R} $end_name {R L L SL}]
+      } else {
+        set moves [list $end_name {SL L L R} $start_name {R L L SL}]
+      }
+      foreach {register_pin twins} $moves {
+        set slack [get_property [get_pins $end_name] $slack_property]
+        if {$slack >= $limit} break
+        set buffer [leaf_driver $register_pin]
+        if {$buffer eq "NULL" || [dict exists $tried [$buffer getName]]} continue
+        dict set tried [$buffer getName] 1
+        set old_master [$buffer getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$old_master getName] -> stem vt]} continue
+        set twin [[ord::get_db] findMaster ${stem}[dict get $twins $vt]]
+        if {$twin eq "NULL" || [$twin getName] eq [$old_master getName]} continue
+        set before [worst_slacks]
+        set slew_misses [sta::max_slew_violation_count]
+        $buffer swapMaster $twin
+        set after [worst_slacks]
+        set gained [expr {[get_property [get_pins $end_name] $slack_property] > $slack + 0.1}]
+        if {$gained && [no_worse $before $after $margins] && [sta::max_slew_violation_count] <= $slew_misses &&
+          [leaf_slew $buffer] <= 60.0} {
+          incr clock_swaps
+          puts [format "eco: clock buffer %s to %s for %s %s, %.1f ps to %.1f ps" [$buffer getName] [$twin getName] \
+            [expr {$check eq "min" ? "hold at" : "setup at"}] $end_name $slack \
+            [get_property [get_pins $end_name] $slack_property]]
+        } else {
+          $buffer swapMaster $old_master
+        }
+      }
+    }
+  }
+  puts "eco: $clock_swaps clock buffers moved to another threshold voltage"
+
   foreach scene [sta::scenes] {
     set handle [sta::find_scene $scene]
     puts [format "eco: %s setup WNS %.1f ps, hold WNS %.1f ps" $scene \
