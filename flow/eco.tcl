@@ -6,9 +6,16 @@ read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set reports $::env(REPORTS_DIR)
 
-if {!$::env(ECO_REPAIR)} {
+source [file join [file dirname [info script]] net_names.tcl]
+puts "eco: [rename_clashing_nets] nets renamed apart from their instances"
+
+proc write_repaired_block {} {
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+}
+
+if {!$::env(ECO_REPAIR)} {
+  write_repaired_block
   exit
 }
 
@@ -102,13 +109,14 @@ if {$::env(ECO_REPAIR) == 1} {
   }
   puts "eco: [dict size $slower] cells on hold paths moved to a slower twin"
 
-  # clock leaves
+  # clock buffers
   # A short path whose cells are all RVT has no slower twin left, and a setup path with every cell at SLVT has
-  # no faster one. Such an endpoint is repaired at the clock instead: the buffer that drives the leaf of its
-  # launching or capturing register takes a twin of another threshold voltage, which shifts the clock of every
-  # register on that leaf by a few ps with no wire moved. A swap stands only if the endpoint gains, every
-  # other check is no worse or above its margin at both corners, and no pin goes over its slew limit.
-  # Leaves that clock a port register are left alone, because the port skew limit allows no shift there.
+  # no faster one. Such an endpoint is repaired at the clock instead: one of the ECO_CLOCK_LEVELS nearest
+  # clock buffers above its launching or capturing register, the leaf buffers first, takes a twin of another
+  # threshold voltage, which shifts the clock of every register below it by a few ps with no wire moved. A swap
+  # stands only if the endpoint gains, every other check is no worse or above its margin at both corners, and
+  # no pin goes over its slew limit. Buffers above a port register are left alone, because the port skew limit
+  # allows no shift there.
 
   # port registers, without the scan ports, which reach every register
   set inputs {}
@@ -125,24 +133,53 @@ if {$::env(ECO_REPAIR) == 1} {
     dict set clock_pins [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]
   }
 
-  proc leaf_driver {pin_name} {
-    global port_flops clock_pins
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [get_property $pin is_port]} { return NULL }
-    set cell_name [get_full_name [get_cells -of_objects $pin]]
-    if {![dict exists $clock_pins $cell_name]} { return NULL }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set net [[$inst findITerm [dict get $clock_pins $cell_name]] getNet]
-    if {$net eq "NULL"} { return NULL }
+  # registers under a clock net, through buffers and clock gates
+  proc clock_sinks {net} {
+    set sinks {}
     foreach sink [$net getITerms] {
       if {[$sink isOutputSignal]} continue
-      if {[dict exists $port_flops [string map {\\ {}} [[$sink getInst] getName]]]} { return NULL }
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      set output NULL
+      if {![$master isBlock] && ([string match ICG* [$master getName]] || ![$master isSequential])} {
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
+      }
+      if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        lappend sinks {*}[clock_sinks $output]
+      } else {
+        lappend sinks [string map {\\ {}} [$inst getName]]
+      }
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return NULL }
-    set buffer [$driver getInst]
-    if {[[$buffer getMaster] isSequential] || [[$buffer getMaster] isBlock]} { return NULL }
-    return $buffer
+    return $sinks
+  }
+
+  # clock buffers above a register, nearest first, up to the first that also clocks a port register
+  proc clock_buffers {pin_name levels {guard_ports 1}} {
+    global port_flops clock_pins
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin is_port]} { return {} }
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $clock_pins $cell_name]} { return {} }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set net [[$inst findITerm [dict get $clock_pins $cell_name]] getNet]
+    set buffers {}
+    while {$net ne "NULL" && [llength $buffers] < $levels} {
+      if {$guard_ports} {
+        foreach sink [clock_sinks $net] { if {[dict exists $port_flops $sink]} { return $buffers } }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} break
+      set input NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set input [$iterm getNet] }
+      }
+      if {![$master isSequential]} { lappend buffers $inst }
+      set net $input
+    }
+    return $buffers
   }
 
   proc worst_slacks {} {
@@ -154,13 +191,15 @@ if {$::env(ECO_REPAIR) == 1} {
     return $worst
   }
 
-  # The clock slew limit is 60 ps at the typical corner. It is held here at every scene, the slow one included,
-  # which is stricter.
+  # The clock slew limit is 60 ps at the clock pins of registers and SRAMs at the typical corner. It is held here
+  # at every scene, the slow one included, which is stricter. A buffer above the leaves drives no such pin.
   proc leaf_slew {buffer} {
     set worst 0.0
     foreach iterm [$buffer getITerms] { if {[$iterm isOutputSignal]} { set output [$iterm getNet] } }
     foreach sink [$output getITerms] {
       if {[$sink isOutputSignal]} continue
+      set master [[$sink getInst] getMaster]
+      if {![$master isSequential] && ![$master isBlock]} continue
       set pin [get_pins [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]]
       foreach property {slew_max_rise slew_max_fall} {
         set slew [get_property $pin $property]
@@ -179,6 +218,80 @@ if {$::env(ECO_REPAIR) == 1} {
 
   set margins {}
   foreach scene [sta::scenes] { lappend margins $margin $::env(ECO_HOLD_MARGIN_PS) }
+
+  # port registers against the mean arrival
+  # Port budgets count from the mean clock arrival of the registers, and every port register must lie within 5%
+  # of the period of it. The tree stage judges this on placement parasitics, and in run 19 the routed leaves of
+  # the east ring column and the egress credit counters came out up to 70 ps late at SS. The clock buffers above
+  # a port register outside ECO_PORT_WINDOW_PS take a faster twin when it is late and a slower one when it is
+  # early, the leaf first, where that shortens the distance outside the window and timing keeps its margins
+  # as above. Only mesh_clk
+  # is judged, because the window of hclk is 200 ps.
+  set mesh_pins {}
+  set port_pins {}
+  foreach pin [all_registers -clock [get_clocks mesh_clk] -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    lappend mesh_pins $pin
+    if {[dict exists $port_flops [get_full_name [get_cells -of_objects $pin]]]} { lappend port_pins [get_full_name $pin] }
+  }
+
+  # port register clock pins outside the window, with their offset from the mean
+  proc ports_outside {mesh_pins port_pins window} {
+    set sum 0.0
+    foreach pin $mesh_pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    set mean [expr {$sum / [llength $mesh_pins]}]
+    set outside {}
+    foreach pin_name $port_pins {
+      set offset [expr {[get_property [get_pins $pin_name] arrival_max_rise] - $mean}]
+      if {abs($offset) > $window} { lappend outside $pin_name $offset }
+    }
+    return $outside
+  }
+
+  proc excess {outside window} {
+    set total 0.0
+    foreach {pin_name offset} $outside { set total [expr {$total + abs($offset) - $window}] }
+    return $total
+  }
+
+  set window $::env(ECO_PORT_WINDOW_PS)
+  set outside [ports_outside $mesh_pins $port_pins $window]
+  puts [format "eco: %d port registers of mesh_clk more than %s ps from the mean, %.1f ps over in all" \
+    [expr {[llength $outside] / 2}] $window [excess $outside $window]]
+  set port_swaps 0
+  set tried_ports [dict create]
+  while {[llength $outside]} {
+    set buffer ""
+    foreach {pin_name offset} $outside {
+      foreach candidate [clock_buffers $pin_name $::env(ECO_CLOCK_LEVELS) 0] {
+        if {![dict exists $tried_ports [$candidate getName]]} { set buffer $candidate; break }
+      }
+      if {$buffer ne ""} break
+    }
+    if {$buffer eq ""} break
+    dict set tried_ports [$buffer getName] 1
+    set old_master [$buffer getMaster]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$old_master getName] -> stem vt]} continue
+    set twins [expr {$offset > 0 ? {R L L SL} : {SL L L R}}]
+    set twin [[ord::get_db] findMaster ${stem}[dict get $twins $vt]]
+    if {$twin eq "NULL" || [$twin getName] eq [$old_master getName]} continue
+    set before [worst_slacks]
+    set slew_misses [sta::max_slew_violation_count]
+    $buffer swapMaster $twin
+    set now [ports_outside $mesh_pins $port_pins $window]
+    if {[excess $now $window] < [excess $outside $window] - 0.1 && [no_worse $before [worst_slacks] $margins] &&
+      [sta::max_slew_violation_count] <= $slew_misses && [leaf_slew $buffer] <= 60.0} {
+      incr port_swaps
+      puts [format "eco: clock buffer %s to %s, %d port registers outside, %.1f ps over in all" [$buffer getName] \
+        [$twin getName] [expr {[llength $now] / 2}] [excess $now $window]]
+      set outside $now
+    } else {
+      $buffer swapMaster $old_master
+    }
+  }
+  puts "eco: $port_swaps clock buffers moved for the port registers, [expr {[llength $outside] / 2}] left outside"
+
+  # hold and setup at the clock
   set clock_swaps 0
   set tried [dict create]
   foreach check {min max} {
@@ -196,11 +309,20 @@ if {$::env(ECO_REPAIR) == 1} {
       } else {
         set moves [list $end_name {SL L L R} $start_name {R L L SL}]
       }
+      # the leaf buffers first, then one level up on each side, and so on
+      set candidates {}
       foreach {register_pin twins} $moves {
+        set level 0
+        foreach buffer [clock_buffers $register_pin $::env(ECO_CLOCK_LEVELS)] {
+          lappend candidates [list $level $buffer $twins]
+          incr level
+        }
+      }
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate level buffer twins
         set slack [get_property [get_pins $end_name] $slack_property]
         if {$slack >= $limit} break
-        set buffer [leaf_driver $register_pin]
-        if {$buffer eq "NULL" || [dict exists $tried [$buffer getName]]} continue
+        if {[dict exists $tried [$buffer getName]]} continue
         dict set tried [$buffer getName] 1
         set old_master [$buffer getMaster]
         if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$old_master getName] -> stem vt]} continue
@@ -231,8 +353,7 @@ if {$::env(ECO_REPAIR) == 1} {
       [expr {1e12 * [sta::worst_slack_scene $handle max]}] [expr {1e12 * [sta::worst_slack_scene $handle min]}]]
   }
   puts "eco: $swapped cells moved to their SLVT twins"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  write_repaired_block
   exit
 }
 
@@ -387,5 +508,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+write_repaired_block

@@ -4,6 +4,8 @@ load_design $::env(EXTRACT_ODB) 5_route.sdc
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] net_names.tcl]
+puts "extract: [rename_clashing_nets] nets renamed apart from their instances"
 
 # extraction drops the router's patches, so this session writes no database
 define_process_corner -ext_model_index 0 X

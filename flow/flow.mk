@@ -23,7 +23,7 @@ PNR_FLOORPLAN_INPUTS = $(PNR_CONFIG) flow/floorplan.mk constraints/snoop_filter.
 PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/ring_columns.tcl flow/scan_stitch.tcl flow/scan_port_buffers.tcl flow/supply_connect.tcl flow/layer_rc.tcl
 PNR_CTS_INPUTS = $(PNR_CONFIG) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_ROUTE_INPUTS = $(PNR_CONFIG) flow/route.mk flow/pre_global_route.tcl flow/clock_leaf_split.tcl flow/post_global_route.tcl flow/layer_rc.tcl
-PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
+PNR_ECO_INPUTS = $(PNR_CONFIG) flow/eco.mk flow/eco.tcl flow/extract.tcl flow/net_names.tcl constraints/snoop_filter.func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) flow/route.mk flow/layer_rc.tcl
 
 .PHONY: setup synth floorplan place global-place cts route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad trial-route placement-image floorplan-image layout-image pnr-clean FORCE
