@@ -186,7 +186,7 @@ foreach gate [$block getInsts] {
   set input $feed
   for {set index 0} {$index < 4} {incr index} {
     set buffer [odb::dbInst_create $block $delay_master clkdelay_${label}_$index]
-    set output [odb::dbNet_create $block clkdelay_${label}_$index]
+    set output [odb::dbNet_create $block clkdelaynet_${label}_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
