@@ -173,7 +173,7 @@ The tree builder puts the clock gates on a tree of their own, as it does macros,
 Four corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_split.tcl`). The first three answer run 11's misses on `clocks`, which run 16 passed with them (27.5 ps of clock slew at TT, port registers within 56.7 ps of their mean at SS), and the fourth answers run 16's one setup miss:
 
 - A leaf buffer that the builder pushed off an SRAM to the macro's edge, more than 15 um from the middle of its registers, moves onto the register nearest that middle, so that the long wire moves to the net above, which drives buffers only (run 11: 135.6 ps of clock slew at TT on row registers of `u_update1`).
-- A port register more than 55 ps after the mean arrival at SS gets a BUFx12 of its own, fed from the level above its leaf that brings it nearest the mean, since every port register must lie within 5% of the period (58.8 ps) of the mean (run 11: `u_regs.u_mesh.event_q[6]` at 77.0 ps). Read on run 15's stored global route with the flow's parasitic estimate (not a sign-off figure), the port registers of `mesh_clk` lay within 46.7 ps of their mean at SS, and those of `hclk` within 5 ps.
+- A port register more than 55 ps after the mean arrival at SS gets a BUFx12 of its own, fed from the level above its leaf that brings it nearest the mean, since every port register must lie within 5% of the period (58.8 ps) of the mean (run 11: `u_regs.u_mesh.event_q[6]` at 77.0 ps). Read on run 15's stored global route with the flow's parasitic estimate (not a sign-off figure), the port registers of `mesh_clk` lay within 46.7 ps of their mean at SS, and those of `hclk` within 5 ps. Once routed, run 19's tree still put 83 port registers up to 68.6 ps after the mean at SS, which the repair on the routed block corrects (below).
 - Before global routing, a leaf whose registers span more than 45 um (half perimeter) is cut at the widest gap between them, and the far group gets a copy of the leaf buffer fed from the same net. On run 15's tree 9 leaves qualified, the longest spanning 78.7 um with 85 to 96 ps of clock slew at TT on its global route; after the split and a new global route no clock pin read over 50 ps at TT (the same estimate).
 - A clock gate whose registers arrive more than 30 ps before the mean of all registers at SS gets one to four BUFx12 in series ahead of its clock pin, as many as bring them nearest the mean. The tree builder balances the gates, which it treats as macros, against the free registers only coarsely, and run 16's global route had gated groups from 77 ps before to 32 ps after the mean. Its one setup miss at sign-off (-1.2 ps) ran from a free register into a gate clocked 186 ps earlier. On run 16's placed block, 10 gates took buffers and the stored global route met setup by 36.4 ps, against -23.4 ps (run 17).
 
@@ -223,7 +223,7 @@ The repair margins come from timing run 11's block on its stored global route an
 
 The last misses are repaired on the routed block from its extraction (`flow/eco.tcl`), without moving a wire. A cell on a path under 5 ps of setup slack takes its SLVT twin, which has the same outline and pins, and a cell on a path under 8 ps of hold slack takes its next slower twin where its setup slack allows. The clock is then adjusted by the same kind of swap on clock buffers, which moves the arrival of every register below a buffer by a few ps. First, the buffers above a port register more than 55 ps from the mean arrival at SS take a faster twin when it is late, and a slower one when it is early, because the tree stage judges that distance on placement parasitics and the routed leaves of the east ring column came out up to 70 ps late (run 19). Then, where a path has no data cell left to swap (in run 19 the worst hold path was all RVT), one of the three nearest buffers above its launching or capturing register is swapped. Each clock swap is kept only if no other check drops under its margin at either corner, no register or SRAM clock pin exceeds 60 ps of slew and, for the hold and setup swaps, no port register lies below the buffer. Inserting cells on the routed block was tried twice (runs 11 and 13) and stopped both times in detailed routing with DRT-1231 on a pin of an unchanged register, so the default repair inserts none (`ECO_REPAIR=2` does).
 
-The lookup read of run 16 took 239.8 ps in the SRAM, 197.4 ps in wires and 298.3 ps in logic on bank 0, with 354.5 ps of slack at SS, and had 525.4 ps of slack on bank 1 (`scripts/lookup_read.sh`). In run 11 the wire was 323.6 ps on bank 0, most of it the SRAM output net into the way channel (289.5 ps). Both are far over the 10 ps of the budget above, and the read still meets its cycle.
+The lookup read of run 19 took 239.8 ps in the SRAM, 142.0 ps in wires and 259.5 ps in logic on bank 0, with 510.2 ps of slack at SS, and had 589.9 ps of slack on bank 1 (`scripts/lookup_read.sh`). In run 11 the wire was 323.6 ps on bank 0, most of it the SRAM output net into the way channel (289.5 ps). Both are far over the 10 ps of the budget above, and the read still meets its cycle.
 
 The first clock tree (run 7 in runs/) needed 4,910 hold cells, against 3,000 in the plan's estimate, and gave 62,056 instances. With the LVT tree, the SRAM clock lead and the chains ordered by clock gate (run 8), it needed 1,185 and gave 57,629. Global routing keeps a reserve of 0.15 on M6 and 0.25 on the other signal layers. The kit has no antenna rules, so the flow runs no antenna repair, and the sign-off antenna check stands.
 
