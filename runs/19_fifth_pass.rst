@@ -165,3 +165,9 @@ sign-off, and the second redid the repair and every later stage with the fixes a
 1722477 would build the same block, since the stages up to routing had the same inputs, but that has not
 been run. The head of main also names the chain nets apart in the tree stage (fa49d1a), so a `make signoff`
 there rebuilds from the tree stage on, and its block has not been built.
+
+After the sign-off step, `signoff run signoff/snoop_filter.toml --release` ran once in the same clone on the
+same database, beside the read-back of the hand-off views and a `make ci` in another clone::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS snoop_filter: 30 passed; not applicable: frozen, antenna, rebuilt, levels

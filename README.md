@@ -8,7 +8,7 @@ Run 19's placed block (`make floorplan-image`): the ring columns at the west and
 
 ## Release 1.0
 
-The block is signed off. Run 19's sign-off step at 1722477 ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. The figures below come from that run unless the row names another, and runs/signoff.csv was written by it (runs/19_fifth_pass.rst).
+The block is signed off. Run 19's sign-off step at 1722477 ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 19's clone at 1722477 on its database after the sign-off step) also ended SIGNOFF PASS, with 30 checks passed, the record check among them against runs/signoff.csv, and nothing open. The figures below come from that run unless the row names another, and runs/signoff.csv was written by it (runs/19_fifth_pass.rst).
 
 Run 19 was built in one clone of main with `build/` linked to an empty folder, by two invocations of `make signoff`. The first, from 837b77c (fast-forwarded to 2ec6b82 during synthesis, which changed only the repair stage), ran every stage and ended SIGNOFF FAIL on a netlist whose clock delay nets had the names of their buffers, on 83 late port registers and on one hold path at FF. The second, at 1722477, redid the repair stage with those fixes and every stage after it, and signed off. A single invocation from a fresh clone has not been run at that commit. The head of main also names those nets apart in the tree stage (fa49d1a), so `make signoff` at the head rebuilds from the tree stage on, and that block has not been built.
 
@@ -36,15 +36,15 @@ Run 19 was built in one clone of main with `build/` linked to an empty folder, b
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 19 signs off with SIGNOFF PASS, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 19 and see every response at the latency that the reference model predicts. `make ci` passed from a fresh clone with an empty HOME at 2ec6b82 in 14.4 minutes, beside run 19's detailed route. Later commits change the repair and tree stages, which CI does not run, and documents.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 19 signs off with SIGNOFF PASS, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 19 and see every response at the latency that the reference model predicts. `make ci` passed from a fresh clone with an empty HOME at 17a53d0 in 11.2 minutes, beside the release run. Later commits change only documents.
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
 Open:
 
 - The signed-off block came from two invocations of `make signoff` in one clone (see above). One invocation from a fresh clone at the head of main has not been run, and the head's tree stage names the clock delay nets apart, so its block differs from run 19's in those names at least.
-- The release run (`signoff run signoff/snoop_filter.toml --release`) on run 19's database had not finished when this README was written.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in run 19.
+- The timing models' earliest output arrivals are up to 19.3 ps later than the block's own at SS (runs/19_handoff_readback.rst), so their output hold is optimistic by that much. The models are estimates in any case, since the SRAM has a typical view only.
 
 ## Building and testing
 
