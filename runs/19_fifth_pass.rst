@@ -164,7 +164,7 @@ the one invocation that the closure asks for: the first ran every stage from an 
 sign-off, and the second redid the repair and every later stage with the fixes above. A fresh clone of
 1722477 would build the same block, since the stages up to routing had the same inputs, but that has not
 been run. The head of main also names the chain nets apart in the tree stage (fa49d1a), so a `make signoff`
-there rebuilds from the tree stage on, and its block has not been built.
+there rebuilds from the tree stage on, and its block has not been built. The tree stage of fa49d1a, run once on run 19's placed block on twelve threads, wrote the same log as run 19's apart from run times and memory, and a database that differs in the chain net names; the later stages were not run on it.
 
 After the sign-off step, `signoff run signoff/snoop_filter.toml --release` ran once in the same clone on the
 same database, beside the read-back of the hand-off views and a `make ci` in another clone::
