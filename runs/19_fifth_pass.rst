@@ -3,8 +3,8 @@ Fifth pass
 
 Run 19 is one `make signoff` in a fresh clone of main at 837b77c, with `build/` linked to an empty folder, on
 twelve threads. During synthesis the clone was fast-forwarded to 2ec6b82, which changed only the repair stage
-(the clock leaf swaps, below), an input of no earlier stage. The clone thus built the block of run 17 (the clock
-gates balanced against the mean arrival), and the flow reached the sign-off step in 3 h 10 min. That
+(the clock leaf swaps, below), an input of no earlier stage. Its tree stage was that of run 17, which
+balances the clock gates against the mean arrival, and the flow reached the sign-off step in 3 h 10 min. That
 invocation ended SIGNOFF FAIL. A second `make signoff` in the same clone, fast-forwarded to 1722477, found every
 stage up to routing unchanged by its content stamps and redid the repair stage, the final stage, the hand-off
 views, the sign-off step and the own checks (see Second invocation).
@@ -65,8 +65,8 @@ It had three causes.
 
 - 83 of 1,965 port registers of `mesh_clk` lay more than 58.8 ps after the mean arrival at SS. They are the
   output registers of the east ring column (six leaves of 12), the egress credit counters and two head
-  registers of the ingress. The tree stage judges them on placement parasitics, where each stood under its
-  55 ps margin::
+  registers of the ingress. The tree stage judges them on placement parasitics, and gives a BUFx12 of its own
+  only to a port register more than 55 ps late there::
 
       fail port_skew/func/SS/mesh_clk: 0.068631 ns (at most 0.0588), u_egress.snp_credits_q[0]$_SDFF_PN0_/CLK at 0.4568, mean 0.3882; 83 of 1965 port registers over
 
@@ -113,7 +113,7 @@ Second invocation
 
 The second `make signoff` ran in the same clone at 1722477, with signoff/pending emptied, and redid only the
 stages whose inputs had changed: the extraction and repair, the final stage, the hand-off views, the sign-off
-step and the own checks (1 h 5 min in all). The repair read as on the copy. With the chain nets renamed, the
+step and the own checks (38 min in all, from 16:31 to 17:09 UTC). The repair read as on the copy. With the chain nets renamed, the
 extraction before the repair read setup -11.6 ps at SS and hold -9.8 ps at FF, 1.1 ps and 0.1 ps from the
 partly annotated figures of the first invocation::
 
@@ -123,12 +123,13 @@ partly annotated figures of the first invocation::
     extract: 5_4_eco_after slow setup WNS 30.8 TNS 0.0, hold WNS 27.0 TNS 0.0 (ps)
     extract: 5_4_eco_after fast setup WNS 264.2 TNS 0.0, hold WNS 0.9 TNS 0.0 (ps)
 
-Its sign-off step passed every check::
+Its sign-off step passed every check. The last line of its log and three items of its report.json (item name,
+then its text) were::
 
-    pass hold/func/FF: 0.000872 ns (at least 0), u_regs.u_mesh.entry_data[61]$_SDFF_PP0_/QN to u_arbiter.op_l[39]$_SDFF_PP0_/SI
-    pass port_skew/func/SS/mesh_clk: 0.053327 ns (at most 0.0588), u_ingress.g_head_bank[0].bank_valid_q$_SDFFE_PP0P_/CLK at 0.4414, mean 0.3881; 0 of 1965 port registers over
-    pass slew/func/SS: 0 pins over; worst _67121_/B 0.3022 ns (at most 0.32)
     SIGNOFF PASS snoop_filter: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    hold/func/FF: 0.000872 ns (at least 0), u_regs.u_mesh.entry_data[61]$_SDFF_PP0_/QN to u_arbiter.op_l[39]$_SDFF_PP0_/SI
+    port_skew/func/SS/mesh_clk: 0.053327 ns (at most 0.0588), u_ingress.g_head_bank[0].bank_valid_q$_SDFFE_PP0P_/CLK at 0.4414, mean 0.3881; 0 of 1965 port registers over
+    slew/func/SS: 0 pins over; worst _67121_/B 0.3022 ns (at most 0.32)
 
 and so did the own checks on the same database::
 
