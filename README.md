@@ -8,7 +8,7 @@ Run 19's placed block (`make floorplan-image`): the ring columns at the west and
 
 ## Release 1.0
 
-The block is signed off. Run 19's sign-off step at 1722477 ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 19's clone at 1722477 on its database after the sign-off step) also ended SIGNOFF PASS, with 30 checks passed, the record check among them against runs/signoff.csv, and nothing open. The figures below come from that run unless the row names another, and runs/signoff.csv was written by it (runs/19_fifth_pass.rst).
+The block is signed off. Run 19's sign-off step at 1722477 ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 19's clone at 1722477 on its database after the sign-off step) also ended SIGNOFF PASS, with 30 checks passed, the record check among them against runs/signoff.csv, and nothing open. The figures below come from run 19's sign-off step at 1722477 unless the row names another, and runs/signoff.csv was written by it (runs/19_fifth_pass.rst).
 
 Run 19 was built in one clone of main with `build/` linked to an empty folder, by two invocations of `make signoff`. The first, from 837b77c (fast-forwarded to 2ec6b82 during synthesis, which changed only the repair stage), ran every stage and ended SIGNOFF FAIL on a netlist whose clock delay nets had the names of their buffers, on 83 late port registers and on one hold path at FF. The second, at 1722477, redid the repair stage with those fixes and every stage after it, and signed off. A single invocation from a fresh clone has not been run at that commit. The head of main also names those nets apart in the tree stage (fa49d1a), so `make signoff` at the head rebuilds from the tree stage on, and that block has not been built.
 
