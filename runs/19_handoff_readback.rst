@@ -60,7 +60,7 @@ port                 corner block setup  model setup  block hold  model hold
 
 The port delays of the block were counted from a register at 334.2 (`mesh_clk`) and 168.5 (`hclk`) at SS, and 208.1 and 100.4 at FF, so the model's setup slack is about the block's less that clock arrival. Read from the clock port, `ring_out_data[100]` misses its 650 ps output budget by 103.0 ps at SS through the model, and the model requires a hold of 265.5 after the clock at the port of `req_flit[17]` and 169.4 at `ring_in_data[100]` (SS). The parent's own clock latency to its registers at these ports must cover both, as the integration notes state.
 
-At the outputs the latest data arrives at the same time in both readings (503.6 and 503.3 at `snp_flit[40]`, SS), but the earliest arrives later in the model than in the block: 451.2 against 431.9 at `snp_flit[40]` and 536.8 against 521.4 at `ring_out_data[100]` (SS), and 9.7 ps later at `snp_flit[40]` at FF. In run 16's read-back the two readings agreed within 0.2 ps. The model holds one delay table for each arc, and its earliest arrival is its latest under the 0.95 early and 1.05 late derates of the constraints (503.3 x 0.95 / 1.05 = 455.4 against 451.2, the fall table being 3 ps faster), while the block's earliest path at these ports is 3% to 5% faster than its latest under the same derates. Why the block's early path parts from its late path here, and not in run 16, has not been found. Run 19's repair moved clock buffers above output registers of the east ring column and the egress to SLVT twins, which run 16 did not have, but whether these two ports lie below them has not been checked. Until it is found, the model's output hold is optimistic by up to 19.3 ps at these ports.
+At the outputs the latest data arrives at the same time in both readings (503.6 and 503.3 at `snp_flit[40]`, SS), but the earliest arrives later in the model than in the block: 451.2 against 431.9 at `snp_flit[40]` and 536.8 against 521.4 at `ring_out_data[100]` (SS), and 9.7 ps later at `snp_flit[40]` at FF. In run 16's read-back the two readings agreed within 0.2 ps. The model holds one delay table for each arc, and its earliest arrival is its latest under the 0.95 early and 1.05 late derates of the constraints (503.3 x 0.95 / 1.05 = 455.4 against 451.2, the fall table being 3 ps faster), while the block's earliest path at these ports is 3% to 5% faster than its latest under the same derates. A report of both paths to `snp_flit[40]` on the same database, under the func constraints with their input driver (so 48 ps later throughout), shows the early path falling at the port and the late path rising, and the clock at the output register at 354.4 ps early against 409.6 ps late. With the 0.95 and 1.05 derates taken out, that is still 17 ps apart, because the early analysis also carries faster slews down the nine cells of the tree. The model's one table for each arc agrees with the late analysis and cannot hold that difference. Why run 16's readings agreed has not been found. Run 19's repair moved clock buffers above output registers of the east ring column and the egress to SLVT twins, which run 16 did not have, but whether these two ports lie below them has not been checked. Until it is found, the model's output hold is optimistic by up to 19.3 ps at these ports.
 
 Netlist
 -------
