@@ -146,4 +146,4 @@ Sign-off and estimates
 
 Run 19's sign-off passed every check in both modes at SS, TT and FF, with hold met by 0.9 ps at FF on one scan link and setup by 30.8 ps at SS. That block was built by two invocations of `make signoff` in one clone, and a single invocation at the head of main has not been run (see the README).
 
-The timing models are estimates. The sign-off does not read them, and the arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate. The same holds for the slack of any path through an SRAM, and the SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too. Run 19's read-back timed the block with the flow's own cell views and counted its port delays from registers at 334.2 ps (SS) and 208.1 ps (FF) on `mesh_clk`, and 168.5 ps and 100.4 ps on `hclk`, below the sign-off's mean arrivals in the clock table. Runs 11 and 16 showed the same gap, and the difference has not been explained. In the same read-back the earliest output arrivals of the models came out later than the block's, by up to 19.3 ps at `snp_flit[40]` at SS, where run 16's agreed, so the models' output hold is optimistic by that much until the cause is found. The abstract was read in a trial floorplan rather than in the tile, and the models were compared with the block at five ports only.
+The timing models are estimates. The sign-off does not read them, and the arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate. The same holds for the slack of any path through an SRAM, and the SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too. Run 19's read-back timed the block with the flow's own cell views and counted its port delays from registers at 334.2 ps (SS) and 208.1 ps (FF) on `mesh_clk`, and 168.5 ps and 100.4 ps on `hclk`, below the sign-off's mean arrivals in the clock table. Runs 11 and 16 showed the same gap, and the difference has not been explained. In the same read-back the earliest output arrivals of the models came out later than the block's, by up to 19.3 ps at `snp_flit[40]` at SS, so the models' output hold is optimistic by that much. Each model arc has one table, which agrees with the block's late analysis, while the block's early clock path is faster than its late one by more than the derates (runs/19_handoff_readback.rst). Run 16's read-back showed no such difference, for a reason not yet found. The abstract was read in a trial floorplan rather than in the tile, and the models were compared with the block at five ports only.

@@ -44,7 +44,7 @@ Open:
 
 - The signed-off block came from two invocations of `make signoff` in one clone (see above). One invocation from a fresh clone at the head of main has not been run, and the head's tree stage names the clock delay nets apart, so its block differs from run 19's in those names at least. That tree stage, run on run 19's placed block, wrote the same log as run 19's apart from run times (runs/19_fifth_pass.rst).
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in run 19.
-- The timing models' earliest output arrivals are up to 19.3 ps later than the block's own at SS (runs/19_handoff_readback.rst), so their output hold is optimistic by that much. The models are estimates in any case, since the SRAM has a typical view only.
+- The timing models' earliest output arrivals are up to 19.3 ps later than the block's own at SS, so their output hold is optimistic by that much. Each model arc has one table, from the late analysis, and the block's early clock path is faster than its late one by more than the derates (runs/19_handoff_readback.rst). The models are estimates in any case, since the SRAM has a typical view only.
 
 ## Building and testing
 
