@@ -31,6 +31,36 @@ reading() {
   grep -qE "$pattern" "$log" || missing "$name: no lines read, see $log"
 }
 
+# model less block at every port: earliest and latest output arrival, input setup and hold slack, with the widest port of each
+compare_ports() {
+  awk -v corner="$1" -v reference="$2" '
+    FNR == NR { block[$1] = $3 " " $4; next }
+    !($1 in block) { print "ports " corner ": " $1 " not in the block reading"; next }
+    {
+      split(block[$1], value, " ")
+      kind = $2
+      count[kind]++
+      for (i = 1; i <= 2; i++) {
+        difference = $(i + 2) - value[i]
+        key = kind i
+        if (!(key in low) || difference < low[key]) { low[key] = difference; lowport[key] = $1 }
+        if (!(key in high) || difference > high[key]) { high[key] = difference; highport[key] = $1 }
+      }
+    }
+    END {
+      split("earliest arrival,latest arrival,setup slack,hold slack", label, ",")
+      for (k = 1; k <= 2; k++) {
+        kind = k == 1 ? "output" : "input"
+        line = sprintf("ports %s: against the %s, %d %ss, model less block:", corner, reference, count[kind], kind)
+        for (i = 1; i <= 2; i++) {
+          key = kind i
+          line = line sprintf(" %s %.1f (%s) to %.1f (%s)%s", label[(k - 1) * 2 + i], low[key], lowport[key], high[key], highport[key], i == 1 ? "," : "")
+        }
+        print line
+      }
+    }' "$3" "$4"
+}
+
 liberty_list() {
   env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -s -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/build/pnr" PNR_DIR="$PWD/build/pnr" "print-$1" 2>/dev/null |
@@ -62,6 +92,12 @@ for corner in slow fast; do
   export READBACK_SRAM_LIB="$(printf '%s\n' $libraries | grep '/fakeram_256x128\.lib$')"
   reading "block_$corner" "^block $corner:" env READBACK_STEP=block openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl
   reading "model_$corner" "^model $corner:" env READBACK_STEP=model sta -no_init -no_splash -exit scripts/handoff_readback.tcl
+  for reference in block nominal; do
+    files="$READBACK_OUT/ports_${reference}_$corner.txt $READBACK_OUT/ports_model_$corner.txt"
+    for file in $files; do [ -s "$file" ] || missing "no port figures in $file"; done
+    [ "$failed" -eq 0 ] || continue
+    compare_ports "$corner" "$reference" $files
+  done
 done
 
 # parasitics and constraints on the netlist, slow corner

@@ -59,6 +59,35 @@ proc timed_ports {} {
   return $timed
 }
 
+# every timed port counted from its clock port, one line a port: "name output earliest latest" arrival
+# or "name input setup hold" slack, with the inputs' delays set to 0 so that block and model compare alike
+# A path found is read before the next search, which frees it.
+proc port_figures {file timed} {
+  set out [open $file w]
+  set inputs {}
+  foreach entry $timed {
+    lassign $entry name setup hold
+    set port [get_ports $name]
+    if {[get_property $port direction] eq "output"} {
+      set arrivals {}
+      foreach side {min max} {
+        set path [lindex [find_timing_paths -to $port -path_delay $side] 0]
+        if {$path ne ""} { lappend arrivals [format %.1f [get_property [lindex [get_property $path points] end] arrival]] }
+      }
+      if {[llength $arrivals] == 2} { puts $out "$name output $arrivals" }
+    } elseif {$setup && $hold} {
+      set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+      lappend inputs $name [get_name [get_property $path startpoint_clock]]
+    }
+  }
+  foreach {name clock} $inputs { set_input_delay -clock [get_clocks $clock] 0 [get_ports $name] }
+  foreach {name clock} $inputs {
+    set slacks [lmap side {max min} { format %.1f [get_property [lindex [find_timing_paths -from [get_ports $name] -path_delay $side] 0] slack] }]
+    puts $out "$name input $slacks"
+  }
+  close $out
+}
+
 switch $step {
   abstract {
     # one instance of the abstract in a test floorplan
@@ -158,6 +187,15 @@ switch $step {
       puts [format "block %s: %s port delays from %s, mean clock arrival %.1f" $corner $clock $pin [mean_clock_arrival $clock]]
     }
     foreach port $named { puts "block $corner: [format %-18s $port][port_paths $port]" }
+
+    # every port, with the derates of the constraints and without them
+    port_figures $output/ports_block_$corner.txt $timed
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram_256x128]
+    set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram_256x128]
+    port_figures $output/ports_nominal_$corner.txt $timed
+    puts "block $corner: port figures written"
   }
 
   model {
@@ -213,6 +251,8 @@ switch $step {
     set extra [lmap port [dict keys $arcs] { if {$port in $names} continue; set port }]
     puts [string trim "model $corner: [llength $extra] ports with an arc that the block does not time [lrange $extra 0 9]"]
     foreach port $named { puts "model $corner: [format %-18s $port][port_paths $port]" }
+    port_figures $output/ports_model_$corner.txt $timed
+    puts "model $corner: port figures written"
   }
 
   pins {
