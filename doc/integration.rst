@@ -1,7 +1,7 @@
 Snoop filter slice: integration notes
 =====================================
 
-The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 19, whose sign-off step at 1722477 ended SIGNOFF PASS (`make signoff`, runs/19_fifth_pass.rst).
+The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 20, one `make signoff` from a fresh clone at 03ccac2 that ended SIGNOFF PASS (runs/20_single_invocation.rst).
 
 Hand-off views
 --------------
@@ -21,7 +21,7 @@ scan chains          `scan_chains.txt`                                          
 
 The timing models are written from the func constraints without the input driving cell, because the model otherwise counts the driver into every arc and the parent times its own driver.
 
-Run 19's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`scripts/handoff_readback.sh`, which `make handoff-readback` runs, runs/19_handoff_readback.rst). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and both constraint files read without a warning.
+Run 20's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`scripts/handoff_readback.sh`, which `make handoff-readback` runs, runs/20_handoff_readback.rst). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and both constraint files read without a warning.
 
 Pin order
 ---------
@@ -42,7 +42,7 @@ Because each `ring_in` bit and its `ring_out` bit are at the same height, slices
 Clocks, resets and straps
 -------------------------
 
-`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,642 on `mesh_clk` and 198 on `hclk`) and skew (latest less earliest arrival) at each port, from run 19's sign-off timing with its own extraction, in ps.
+`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,642 on `mesh_clk` and 198 on `hclk`) and skew (latest less earliest arrival) at each port, from run 20's sign-off timing with its own extraction, in ps. They include the BUFx2 driving cell that the block's constraints put on every input, the clock ports among them. Driven by the parent's tree instead, the mean arrival is 334.2 ps at SS and 208.1 ps at FF on `mesh_clk`, and 168.5 ps and 100.4 ps on `hclk` (runs/20_handoff_readback.rst), and the timing models, which are written without that driver, count from there.
 
 ========== ====== ========= ======== ======== ====== ==========================
 clock      corner insertion earliest latest   skew   port registers from mean
@@ -53,9 +53,9 @@ clock      corner insertion earliest latest   skew   port registers from mean
 `hclk`     FF     110.6     101.8    117.6    15.8   8.8 (limit 200)
 ========== ====== ========= ======== ======== ====== ==========================
 
-The last column is the largest distance from the mean of the registers that drive or capture a port (1,965 on `mesh_clk` and 182 on `hclk`), measured from the mean of all registers. The limit is 5% of the period, and every port register is within it in run 19. The nearest to the limit is `u_ingress.g_head_bank[0].bank_valid_q`, 53.3 ps after the mean at SS. The repair on the routed block brought 83 port registers of the east ring column and the egress inside the limit by moving twelve clock buffers to faster twins.
+The last column is the largest distance from the mean of the registers that drive or capture a port (1,965 on `mesh_clk` and 182 on `hclk`), measured from the mean of all registers. The limit is 5% of the period, and every port register is within it in run 20. The nearest to the limit is `u_ingress.g_head_bank[0].bank_valid_q`, 53.3 ps after the mean at SS. The repair on the routed block moved twelve clock buffers above port registers of the east ring column and the egress to faster twins, since the routed leaves there came out up to 68.6 ps late (run 19).
 
-The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB-Lite and `err_irq`, each against its clock) count from the clock at a register of the block near the mean arrival, not from the clock port. The parent must therefore treat each clock port of the block as a clock sink with the insertion delay above inside it, and balance its tree so that its own registers at the block's ports are clocked at the same time as the block's registers. The budgets then hold as they stand. The Liberty models time their arcs from the clock port, so if the parent clocks the port together with its own registers, the outputs of the block lose about the insertion delay of setup and the inputs as much of hold. In run 19's read-back at SS, `ring_out_data[100]` missed setup by 103.0 ps through the model against 241.4 ps of slack in the block, and `req_flit[17]` and `ring_in_data[100]` needed a hold of 265.5 ps and 169.4 ps after the clock at the port, which the parent's own clock latency must cover.
+The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB-Lite and `err_irq`, each against its clock) count from the clock at a register of the block near the mean arrival, not from the clock port. The parent must therefore treat each clock port of the block as a clock sink with the insertion delay above inside it, and balance its tree so that its own registers at the block's ports are clocked at the same time as the block's registers. The budgets then hold as they stand. The Liberty models time their arcs from the clock port, so if the parent clocks the port together with its own registers, the outputs of the block lose about the insertion delay of setup and the inputs as much of hold. In run 20's read-back at SS, `ring_out_data[100]` missed setup by 103.0 ps through the model against 241.4 ps of slack in the block, and `req_flit[17]` and `ring_in_data[100]` needed a hold of 265.5 ps and 169.4 ps after the clock at the port, which the parent's own clock latency must cover.
 
 `mesh_rst_n` and `slice_id` have no port budget. Inside the block they are bounded to one mesh period (1.176 ns) from their pins and have no hold check, so the parent times them as asynchronous inputs.
 
@@ -90,7 +90,7 @@ Test
 
 In scan shift, `scan_mode` and `scan_en` are 1 and both clocks run at 10 ns from the tester. Chains 0 to 14 are on `mesh_clk` and chain 15 on `hclk`. The scan flip-flops have only an inverting output, so a chain inverts at every flip-flop, and scan_chains.txt gives each chain's length and order. While `scan_mode` is 0, `scan_out` is 0.
 
-Chain n runs from `scan_in[n]` to `scan_out[n]`, and every pin of the chains, `scan_en` and `scan_mode` is on the south edge. Run 19's chains hold 7,836 flip-flops. The four flip-flops of the two reset synchronizers are not scanned.
+Chain n runs from `scan_in[n]` to `scan_out[n]`, and every pin of the chains, `scan_en` and `scan_mode` is on the south edge. Run 20's chains hold 7,836 flip-flops. The four flip-flops of the two reset synchronizers are not scanned.
 
 ================================== ========== ===========
 chains                             clock      flip-flops
@@ -100,7 +100,7 @@ chains                             clock      flip-flops
 15                                 `hclk`     196
 ================================== ========== ===========
 
-In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 19). `scan_mode` also bypasses each reset synchronizer to its port. The functional constraints hold `scan_en`, `scan_mode` and all of `scan_in` at 0, so outside the tester the chip must hold them there.
+In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. The functional constraints hold `scan_en`, `scan_mode` and all of `scan_in` at 0, so outside the tester the chip must hold them there.
 
 Power
 -----
@@ -116,10 +116,10 @@ pin    use    strap left edges
 
 The abstract obstructs the whole block on M1 to M9, so the parent connects to the straps and routes nothing of its own over the block.
 
-The static drop is held to 3% of 0.7 V per rail, from the chip's supply to the block's cells, and the chip's drop to the M9 straps adds to the block's own. Run 19's sign-off measured the block's own drop with ideal supplies on the straps, and it leaves the rest of the 3% to the chip.
+The static drop is held to 3% of 0.7 V per rail, from the chip's supply to the block's cells, and the chip's drop to the M9 straps adds to the block's own. Run 20's sign-off measured the block's own drop with ideal supplies on the straps, and it leaves the rest of the 3% to the chip.
 
 ====== =================== ===================
-rail   block (run 19)      left to the chip
+rail   block (run 20)      left to the chip
 ====== =================== ===================
 VDD    0.75% (5.25 mV)     2.25% (15.7 mV)
 VSS    0.92% (6.46 mV)     2.08% (14.5 mV)
@@ -127,7 +127,7 @@ VSS    0.92% (6.46 mV)     2.08% (14.5 mV)
 
 The block's figures are at the power below, in which each SRAM is charged 1.5 mW (`power.macro_mw` of signoff/snoop_filter.limits.toml) on top of the 2.43 mW of its Liberty view at the workload, 3.93 mW in all.
 
-Run 19's power was taken at the sign-off corner (TT, func mode, 0.7 V) from the activity of the `test=workload` bench run (3,246.9 ns, 168.6 nJ) with `mesh_clk` at 1.176 ns and `hclk` at 4 ns.
+Run 20's power was taken at the sign-off corner (TT, func mode, 0.7 V) from the activity of the `test=workload` bench run (3,246.9 ns, 168.6 nJ) with `mesh_clk` at 1.176 ns and `hclk` at 4 ns.
 
 =============== ========
 group           mW
@@ -144,6 +144,17 @@ Of the total, 1.12 mW is leakage. The activity comes from a simulation without c
 Sign-off and estimates
 ----------------------
 
-Run 19's sign-off passed every check in both modes at SS, TT and FF, with hold met by 0.9 ps at FF on one scan link and setup by 30.8 ps at SS. That block was built by two invocations of `make signoff` in one clone, and a single invocation at the head of main has not been run (see the README).
+Run 20's sign-off passed every check in both modes at SS, TT and FF, with hold met by 0.9 ps at FF on one scan link and setup by 30.8 ps at SS.
 
-The timing models are estimates. The sign-off does not read them, and the arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate. The same holds for the slack of any path through an SRAM, and the SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too. Run 19's read-back timed the block with the flow's own cell views and counted its port delays from registers at 334.2 ps (SS) and 208.1 ps (FF) on `mesh_clk`, and 168.5 ps and 100.4 ps on `hclk`, below the sign-off's mean arrivals in the clock table. Runs 11 and 16 showed the same gap, and the difference has not been explained. In the same read-back the earliest output arrivals of the models came out later than the block's, by up to 19.3 ps at `snp_flit[40]` at SS, so the models' output hold is optimistic by that much. Each model arc has one table, which agrees with the block's late analysis, while the block's early clock path is faster than its late one by more than the derates (runs/19_handoff_readback.rst). Run 16's read-back showed no such difference, for a reason not yet found. The abstract was read in a trial floorplan rather than in the tile, and the models were compared with the block at five ports only.
+The timing models are estimates, and the sign-off does not read them. The arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate, and the same holds for the slack of any path through an SRAM. The SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too.
+
+The models hold the block's nominal timing, without the derates of its constraints, and the read-back of run 20 compared them with the block at every port it times (runs/20_handoff_readback.rst). At the outputs the parent's own derates apply to the model's arcs, and the latest arrival comes within 2.9 ps of the block's. The input arcs are setup and hold checks, which those derates do not touch, so the model is optimistic at every input by the derates of the block's own paths. The earliest output arrival is later in the model than in the block, because the block's early analysis takes the lower end of the Liberty pin capacitance ranges and the model has one table for each arc. Until the models carry these, the parent must time the block's ports with the margins below added to its own uncertainty, in ps.
+
+====== ============ =========== ============
+corner input setup  input hold  output hold
+====== ============ =========== ============
+SS     43.8         37.5        21.1
+FF     22.7         20.6        10.5
+====== ============ =========== ============
+
+The abstract was read in a trial floorplan rather than in the tile.

@@ -219,11 +219,11 @@ response counter               7 bits, because a recall can target all 64 cores
 repair margins                 80 ps of setup and 15 ps of hold on global-route parasitics, 25% of slew and capacitance (run 12)
 ============================== ================================================================================================
 
-The repair margins come from timing run 11's block on its stored global route and after extraction, endpoint by endpoint (runs/12_calibration.rst). With 80 ps, no more than 5 endpoints that met on the global route missed once extracted, and most of that difference is the estimate of the clock nets, which puts the capture clock 41 ps and the launch clock 36 ps late on average. Hold at the fast corner lost at most 14.4 ps, and a repair to 240 ps of slew left no pin over the 320 ps limit. Fitting each layer's resistance and capacitance to the extracted totals made the estimate worse, so the layer values stay as the kit gives them. The repair in the route stage ends with legalization and an incremental route, which on run 11 left the stored route 100 ps worse than the repair's last figure, so a second round repairs on the stored route. It keeps every pin in place, by sizing and hold buffers only, because an incremental route detours the nets that it reroutes (run 14), and on run 15 the stored route then met setup by 24.7 ps and hold by 13.5 ps. In run 19 the stored route met hold by 9.9 ps at FF and the extraction then read -9.8 ps, a loss of 19.7 ps, more than the 15 ps margin covers, so the repair on the routed block closes what remains.
+The repair margins come from timing run 11's block on its stored global route and after extraction, endpoint by endpoint (runs/12_calibration.rst). With 80 ps, no more than 5 endpoints that met on the global route missed once extracted, and most of that difference is the estimate of the clock nets, which puts the capture clock 41 ps and the launch clock 36 ps late on average. Hold at the fast corner lost at most 14.4 ps, and a repair to 240 ps of slew left no pin over the 320 ps limit. Fitting each layer's resistance and capacitance to the extracted totals made the estimate worse, so the layer values stay as the kit gives them. The repair in the route stage ends with legalization and an incremental route, which on run 11 left the stored route 100 ps worse than the repair's last figure, so a second round repairs on the stored route. It keeps every pin in place, by sizing and hold buffers only, because an incremental route detours the nets that it reroutes (run 14), and on run 15 the stored route then met setup by 24.7 ps and hold by 13.5 ps. In runs 19 and 20 the stored route met hold by 9.9 ps at FF and the extraction then read -9.8 ps, a loss of 19.7 ps, more than the 15 ps margin covers, so the repair on the routed block closes what remains.
 
 The last misses are repaired on the routed block from its extraction (`flow/eco.tcl`), without moving a wire. A cell on a path under 5 ps of setup slack takes its SLVT twin, which has the same outline and pins, and a cell on a path under 8 ps of hold slack takes its next slower twin where its setup slack allows. The clock is then adjusted by the same kind of swap on clock buffers, which moves the arrival of every register below a buffer by a few ps. First, the buffers above a port register more than 55 ps from the mean arrival at SS take a faster twin when it is late, and a slower one when it is early, because the tree stage judges that distance on placement parasitics and the routed leaves of the east ring column came out up to 70 ps late (run 19). Then, where a path has no data cell left to swap (in run 19 the worst hold path was all RVT), one of the three nearest buffers above its launching or capturing register is swapped. Each clock swap is kept only if no other check drops under its margin at either corner, no register or SRAM clock pin exceeds 60 ps of slew and, for the hold and setup swaps, no port register lies below the buffer. Inserting cells on the routed block was tried twice (runs 11 and 13) and stopped both times in detailed routing with DRT-1231 on a pin of an unchanged register, so the default repair inserts none (`ECO_REPAIR=2` does).
 
-The lookup read of run 19 took 239.8 ps in the SRAM, 142.0 ps in wires and 259.5 ps in logic on bank 0, with 510.2 ps of slack at SS, and had 589.9 ps of slack on bank 1 (`scripts/lookup_read.sh`). In run 11 the wire was 323.6 ps on bank 0, most of it the SRAM output net into the way channel (289.5 ps). Both are far over the 10 ps of the budget above, and the read still meets its cycle.
+The lookup read of the released block (run 20, as run 19) took 239.8 ps in the SRAM, 142.0 ps in wires and 259.5 ps in logic on bank 0, with 510.2 ps of slack at SS, and had 589.9 ps of slack on bank 1 (`scripts/lookup_read.sh`). In run 11 the wire was 323.6 ps on bank 0, most of it the SRAM output net into the way channel (289.5 ps). Both are far over the 10 ps of the budget above, and the read still meets its cycle.
 
 The first clock tree (run 7 in runs/) needed 4,910 hold cells, against 3,000 in the plan's estimate, and gave 62,056 instances. With the LVT tree, the SRAM clock lead and the chains ordered by clock gate (run 8), it needed 1,185 and gave 57,629. Global routing keeps a reserve of 0.15 on M6 and 0.25 on the other signal layers. The kit has no antenna rules, so the flow runs no antenna repair, and the sign-off antenna check stands.
 

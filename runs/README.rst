@@ -32,6 +32,7 @@ run record                              stage reached   WNS    TNS      hold   o
 17  `17_gate_balance.rst`_              global route    +36.4  0        +9.9   0        n/a n/a
 18  none                                global route    n/a    n/a      n/a    n/a      n/a n/a
 19  `19_fifth_pass.rst`_                GDS, sign-off   +30.8  0        +0.9   0        0   19,756
+20  `20_single_invocation.rst`_         GDS, sign-off   +30.8  0        +0.9   0        0   19,756
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -52,9 +53,11 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _16_fourth_pass.rst: 16_fourth_pass.rst
 .. _17_gate_balance.rst: 17_gate_balance.rst
 .. _19_fifth_pass.rst: 19_fifth_pass.rst
+.. _20_single_invocation.rst: 20_single_invocation.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst
+.. _20_handoff_readback.rst: 20_handoff_readback.rst
 
 Run 8 was stopped in its first detailed-route iteration, so its WNS is the tree stage's, on placement
 parasitics. Run 9's WNS, TNS and hold are read on its extracted routed block, at SS for setup and at FF for
@@ -63,9 +66,9 @@ and its overflow is the global router's after 25 of its 30 extra iterations. Run
 sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair stage. Run 12 built nothing:
 it timed run 11's block on its stored global route and after extraction, to set the repair margins. Run 13
 was the repair stage on a copy of run 11's routed block, stopped by the detailed router. Run 14's figures are
-its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are its sign-off run's at d538930, hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are their stored global routes', hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, hold the worst of both corners. The hand-off views
-of runs 11, 16 and 19 were read back once by the tools that take them (`11_handoff_readback.rst`_, `16_handoff_readback.rst`_,
-`19_handoff_readback.rst`_).
+its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are its sign-off run's at d538930, hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are their stored global routes', hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. The hand-off views
+of runs 11, 16, 19 and 20 were read back once by the tools that take them (`11_handoff_readback.rst`_, `16_handoff_readback.rst`_,
+`19_handoff_readback.rst`_, `20_handoff_readback.rst`_).
 
 CI flow
 -------

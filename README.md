@@ -2,49 +2,46 @@
 
 The snoop filter slice tracks which private L2 caches of a 64-core server processor hold each line of one address-hashed sixty-fourth of memory, for the line's data and its allocation tags. It holds 4,096 directory entries (8 ways by 512 sets, two banks) in eight 256x128 SRAMs, serves one request per cycle from the mesh when requests alternate between the banks, sends snoops and completions within six cycles, and passes the 576-bit mesh data ring through two register stages. The block is `snoop_filter`, in SystemVerilog, implemented on ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![floorplan](runs/19_floorplan.png)
+![floorplan](runs/20_floorplan.png)
 
-Run 19's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
+Run 20's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
 
 ## Release 1.0
 
-The block is signed off. Run 19's sign-off step at 1722477 ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 19's clone at 1722477 on its database after the sign-off step) also ended SIGNOFF PASS, with 30 checks passed, the record check among them against runs/signoff.csv, and nothing open. The figures below come from run 19's sign-off step at 1722477 unless the row names another, and runs/signoff.csv was written by it (runs/19_fifth_pass.rst).
-
-Run 19 was built in one clone of main with `build/` linked to an empty folder, by two invocations of `make signoff`. The first, from 837b77c (fast-forwarded to 2ec6b82 during synthesis, which changed only the repair stage), ran every stage and ended SIGNOFF FAIL on a netlist whose clock delay nets had the names of their buffers, on 83 late port registers and on one hold path at FF. The second, at 1722477, redid the repair stage with those fixes and every stage after it, and signed off. A single invocation from a fresh clone has not been run at that commit. The head of main also names those nets apart in the tree stage (fa49d1a), so `make signoff` at the head rebuilds from the tree stage on, and that block has not been built.
+The block is signed off. Run 20, one `make signoff` from a fresh clone of main at 03ccac2 with `build/` linked to an empty folder, ran every stage in 2 h 57 min and ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. runs/signoff.csv was written by its record step. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 20's clone on its database after the sign-off step) also ended SIGNOFF PASS, with 30 checks passed, the record check among them against runs/signoff.csv, and nothing open. The figures below come from run 20's sign-off step at 03ccac2 unless the row names another (runs/20_single_invocation.rst). They equal those of run 19, which had reached a block of the same placement, routing and timing by two invocations in one clone.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | +30.8 ps (`u_lookup1.g_channel[1].g_way[0].syndrome_q[0]` to `u_update1.new_entry_w[36]`) | run 19, sign-off at 1722477 |
-| setup in shift | WNS >= 0 | +369.4 ps at SS | run 19, sign-off at 1722477 |
-| hold at SS and FF, both modes | >= 0 | +0.9 ps at FF, +27.0 ps at SS | run 19, sign-off at 1722477 |
-| slew and capacitance | Liberty limits | 0 pins over (worst slew 302.2 ps against 320 ps at SS), 0 over the capacitance limit; every port has its buffer | run 19, sign-off at 1722477 |
-| clock slew and port register skew | 60 ps at TT; 58.8 ps | 28.3 ps; 53.3 ps at SS (`mesh_clk`), 9.6 ps (`hclk`) | run 19, sign-off at 1722477 |
-| scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation of all 16 passes (9,284 bits) | run 19, `scripts/scan_shift.sh` at 1722477 |
-| netlist against RTL, and against the synthesized netlist | every register equal | the rtl comparison and equivalence pass | run 19, sign-off at 1722477 |
-| uncontended latency, accept to first flit | <= 6 cycles | 6 on the RTL; the gate-level runs of both netlists pass the same test | bench `+test=latency`, run 19's sign-off at 1722477 |
-| sustained rate, alternating banks | 100% | 100% | bench `+test=workload`, run 19's sign-off at 1722477 |
-| burst of misses into full sets (`bench_recall_burst_requests_pct`) | 100% | 100% | bench `+test=recall`, run 19's sign-off at 1722477 |
-| one-cycle lookup read (SRAM, wire, 8-way compare, hit encode) | one cycle | +510.2 ps at SS on bank 0 (239.8 ps SRAM, 142.0 ps wire, 259.5 ps logic), +589.9 ps on bank 1 | run 19, `scripts/lookup_read.sh` at 1722477 |
-| placed instances | estimate about 50,000 (`TXN_ENTRIES` 12 to 24); plan corrected at RTL freeze to 61,000 at `TXN_ENTRIES` = 12, within 5% | 60,916 instances with taps and end caps (55,405 standard cells, sign-off's count), with `TXN_ENTRIES` = 12 | run 19, `scripts/check_size.sh` at 1722477; the plan's Placed size; runs/txn_entries.rst |
-| die area (`die_area_um2`), fixed at RTL freeze | 39,200 um2 (280 by 140 um) | 39,200 um2 | run 19, sign-off at 1722477 |
-| start utilization | 50% | 52.1% on the 280 by 140 um die (cells 8,521 um2, SRAMs 11,236 um2) | run 19, sign-off at 1722477 |
-| SLVT share | <= 25% of cells | 9.3% | run 19, `scripts/check_size.sh` at 1722477 |
-| static IR drop per rail, 1.5 mW per SRAM | <= 3% | 0.92% on VSS (6.5 mV), 0.75% on VDD, at 51.9 mW | run 19, sign-off at 1722477 |
-| withdrawn 256x256 macro | none in any netlist or database | none (floorplan check and sign-off) | run 19, sign-off at 1722477 |
-| routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations, DRC and LVS pass | run 19, sign-off at 1722477 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% lines, 98.6% branches; 27 of 30, 19 of 20 | run 19, sign-off at 1722477 |
+| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | +30.8 ps (`u_lookup1.g_channel[1].g_way[0].syndrome_q[0]` to `u_update1.new_entry_w[36]`) | run 20, sign-off at 03ccac2 |
+| setup in shift | WNS >= 0 | +369.4 ps at SS | run 20, sign-off at 03ccac2 |
+| hold at SS and FF, both modes | >= 0 | +0.9 ps at FF, +27.0 ps at SS | run 20, sign-off at 03ccac2 |
+| slew and capacitance | Liberty limits | 0 pins over (worst slew 302.2 ps against 320 ps at SS), 0 over the capacitance limit; every port has its buffer | run 20, sign-off at 03ccac2 |
+| clock slew and port register skew | 60 ps at TT; 58.8 ps | 28.3 ps; 53.3 ps at SS (`mesh_clk`), 9.6 ps (`hclk`) | run 20, sign-off at 03ccac2 |
+| scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation of all 16 passes (9,284 bits) | run 20, `scripts/scan_shift.sh` at 03ccac2 |
+| netlist against RTL, and against the synthesized netlist | every register equal | the rtl comparison and equivalence pass | run 20, sign-off at 03ccac2 |
+| uncontended latency, accept to first flit | <= 6 cycles | 6 on the RTL; the gate-level runs of both netlists pass the same test | bench `+test=latency`, run 20's sign-off at 03ccac2 |
+| sustained rate, alternating banks | 100% | 100% | bench `+test=workload`, run 20's sign-off at 03ccac2 |
+| burst of misses into full sets (`bench_recall_burst_requests_pct`) | 100% | 100% | bench `+test=recall`, run 20's sign-off at 03ccac2 |
+| one-cycle lookup read (SRAM, wire, 8-way compare, hit encode) | one cycle | +510.2 ps at SS on bank 0 (239.8 ps SRAM, 142.0 ps wire, 259.5 ps logic), +589.9 ps on bank 1 | run 20, `scripts/lookup_read.sh` at 03ccac2 |
+| placed instances | estimate about 50,000 (`TXN_ENTRIES` 12 to 24); plan corrected at RTL freeze to 61,000 at `TXN_ENTRIES` = 12, within 5% | 60,916 instances with taps and end caps (55,405 standard cells, sign-off's count), with `TXN_ENTRIES` = 12 | run 20, `scripts/check_size.sh` at 03ccac2; the plan's Placed size; runs/txn_entries.rst |
+| die area (`die_area_um2`), fixed at RTL freeze | 39,200 um2 (280 by 140 um) | 39,200 um2 | run 20, sign-off at 03ccac2 |
+| start utilization | 50% | 52.1% on the 280 by 140 um die (cells 8,521 um2, SRAMs 11,236 um2) | run 20, sign-off at 03ccac2 |
+| SLVT share | <= 25% of cells | 9.3% | run 20, `scripts/check_size.sh` at 03ccac2 |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | 0.92% on VSS (6.5 mV), 0.75% on VDD, at 51.9 mW | run 20, sign-off at 03ccac2 |
+| withdrawn 256x256 macro | none in any netlist or database | none (floorplan check and sign-off) | run 20, sign-off at 03ccac2 |
+| routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations, DRC and LVS pass | run 20, sign-off at 03ccac2 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% lines, 98.6% branches; 27 of 30, 19 of 20 | run 20, sign-off at 03ccac2 |
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 19 signs off with SIGNOFF PASS, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 19 and see every response at the latency that the reference model predicts. `make ci` passed from a fresh clone with an empty HOME at 17a53d0 in 11.2 minutes, beside the release run. Later commits change only documents.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Run 20's hand-off views were read back by the tools that take them (runs/20_handoff_readback.rst). `make ci` passed from a fresh clone with an empty HOME at 17a53d0 in 11.2 minutes, and later commits up to 03ccac2 change only documents. Commits after 03ccac2 change documents and the read-back script only.
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
 Open:
 
-- The signed-off block came from two invocations of `make signoff` in one clone (see above). One invocation from a fresh clone at the head of main has not been run, and the head's tree stage names the clock delay nets apart, so its block differs from run 19's in those names at least. That tree stage, run on run 19's placed block, wrote the same log as run 19's apart from run times (runs/19_fifth_pass.rst).
-- Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in run 19.
-- The timing models' earliest output arrivals are up to 19.3 ps later than the block's own at SS, so their output hold is optimistic by that much. Each model arc has one table, from the late analysis, and the block's early clock path is faster than its late one by more than the derates (runs/19_handoff_readback.rst). The models are estimates in any case, since the SRAM has a typical view only.
+- The timing models hold the block's nominal timing, without the 5% derates of its constraints. Their input setup and hold checks are therefore optimistic by up to 43.8 ps and 37.5 ps at SS (22.7 ps and 20.6 ps at FF), and their earliest output arrivals are up to 21.1 ps late at SS (10.5 ps at FF), because the block's early analysis takes the lower end of the Liberty pin capacitance ranges. The integration notes give these as margins that the parent must add until the models carry them (runs/20_handoff_readback.rst). The models are estimates in any case, since the SRAM has a typical view only.
+- Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
 
 ## Building and testing
 
