@@ -34,7 +34,7 @@ The block is signed off. Run 20, one `make signoff` from a fresh clone of main a
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Run 20's hand-off views were read back by the tools that take them (runs/20_handoff_readback.rst). `make ci` passed from a fresh clone with an empty HOME at 17a53d0 in 11.2 minutes, and later commits up to 03ccac2 change only documents. Commits after 03ccac2 change documents and the read-back script only.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Run 20's hand-off views were read back by the tools that take them (runs/20_handoff_readback.rst). `make ci` passed from a fresh clone with an empty HOME at 9ba0ed6 in 8.0 minutes. The commits after 03ccac2, from which the figures come, change documents and the read-back script only.
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
