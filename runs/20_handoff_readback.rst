@@ -63,7 +63,7 @@ port                 corner block setup  model setup  block hold  model hold
 The registers that the read-back's port delays count from arrive at a mean of 334.2 (`mesh_clk`) and 168.5
 (`hclk`) at SS, and 208.1 and 100.4 at FF, below the sign-off's 388.1, 192.3, 227.9 and 110.6. The difference
 is the BUFx2 driving cell that the constraints put on every input, the clock ports among them, and that the
-views leave out. `mean_clock_arrival` of the sign-off command's SDC helper, read in OpenROAD sessions of their
+views leave out. `mean_clock_arrival` of the sign-off command's SDC procedures (`/opt/signoff/sdc.tcl`), read in OpenROAD sessions of their
 own on run 20's database and hand-off SPEF under the func constraints with and without that driver (outside
 the read-back script), gives the sign-off's figures and the read-back's:
 
