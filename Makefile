@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/snoop_filter.toml
 JOBS ?= 8
 
-.PHONY: ci ci-function ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback
+.PHONY: ci ci-function ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
 
 # continuous integration
 ci: ci-function ci-place ci-early ci-floorplan
@@ -33,6 +33,22 @@ signoff: final handoff
 # each hand-off view read once by the tool that takes it, for the run record
 handoff-readback: handoff
 	scripts/handoff_readback.sh $(HANDOFF_DIR) $(PNR_RESULTS)/6_final.odb
+
+# the read-back must fail on nominal models in place of the corrected ones, and say so for each corner: by default
+# the writer's own, or any others named by BAD_MODELS with % for the corner; it reads the views of the last make handoff
+READBACK_BAD := $(CURDIR)/build/handoff_readback/bad
+BAD_MODELS ?= $(PNR_RESULTS)/handoff_nominal_%.lib
+handoff-readback-bad:
+	rm -rf $(READBACK_BAD) && mkdir -p $(READBACK_BAD)/$(PNR_VARIANT)
+	for view in $(HANDOFF_DIR)/*; do ln -s $$view $(READBACK_BAD)/$(PNR_VARIANT)/; done
+	for corner in slow fast; do for end in late early; do \
+	  rm $(READBACK_BAD)/$(PNR_VARIANT)/snoop_filter_$${corner}_$$end.lib; \
+	  cp $(subst %,$$corner,$(BAD_MODELS)) $(READBACK_BAD)/$(PNR_VARIANT)/snoop_filter_$${corner}_$$end.lib; \
+	done; done
+	! READBACK_ONLY=models READBACK_OUT=$(READBACK_BAD)/readback scripts/handoff_readback.sh $(READBACK_BAD)/$(PNR_VARIANT) $(PNR_RESULTS)/6_final.odb \
+		> $(READBACK_BAD)/check.log 2>&1
+	grep -E '^(ports|readback)' $(READBACK_BAD)/check.log
+	while read -r expected; do grep -qF -- "$$expected" $(READBACK_BAD)/check.log || { echo "not caught: $$expected"; exit 1; }; done < tests/cases/handoff/expected.txt
 
 # project checks beside the sign-off command
 ci-floorplan: ci-size

@@ -211,3 +211,28 @@ The other three cases held, with the following findings.
      - medium
      - `RECALL_ENTRIES` equals `TXN_ENTRIES`, with recall ids 32 + r in a six-bit id field. The C-stage match grows to 24 lines at 12 entries.
      - recall burst in `+test=recall` (`FIGURE recall_burst_requests_pct`)
+
+Findings on the hand-off views
+------------------------------
+
+Two cases were worked through the hand-off views of release 1.0 after its read-back, as the parent would read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-33
+     - One timing model holds one table for each output arc. At `snp_flit[40]` at SS the block's derated latest arrival is 502.4 ps and its earliest 431.0 ps, from different paths and different ends of the Liberty capacitance ranges. A table at the latest end leaves the parent's hold check at that output optimistic by 71 ps, one at the earliest end its setup check.
+     - high
+     - A late and an early model for each corner, read by the parent with `read_liberty -max` and `-min`, each corrected to the block's derated analysis at every port, clock and edge (the plan, Hand-off timing views).
+     - `make handoff-readback`, models against the block at both ends and both corners; `make handoff-readback-bad` on the nominal models
+   * - DR-34
+     - The constraints place the port budgets at the register nearest the mean clock arrival, which a procedure of the sign-off installation finds at each corner. The parent has no such file, and the register differs between SS and FF. In shift, the kit's clock gates carry a `when` condition on their clock arc that OpenSTA reads as no edge while `scan_en` holds SE at 1, so a session with the kit's Liberty loses the gated registers and picks another register at SS (`u_arbiter.issue_start[6]` instead of `u_egress.g_snp_entry[1].entry_q[77]`).
+     - medium
+     - A constraint view for each mode and corner, with the register written out, found on copies of the kit's clock gate libraries whose clock arcs drop the condition (the plan, Hand-off timing views; integration notes).
+     - `make handoff-readback`, each view alone on the netlist against the project's constraints on the database

@@ -11,15 +11,21 @@ view                 file (after `make handoff`, in `build/pnr/handoff/<variant>
 ==================== ================================================================ ================================================================
 layout               `snoop_filter.gds`                                               M1 to M9, filler cells included
 abstract             `snoop_filter.lef`                                               pins on M4 (west, east) and M5 (north, south), supply pins on M9
-timing model         `snoop_filter_slow.lib`, `snoop_filter_fast.lib`                 SS and FF, each written in a session of its own
+timing models        `snoop_filter_slow_late.lib`, `snoop_filter_slow_early.lib`,     late and early at SS and FF, with the block's own derates
+                     `snoop_filter_fast_late.lib`, `snoop_filter_fast_early.lib`
 netlist              `snoop_filter.v`                                                 with scan flip-flops and chains
 parasitics           `snoop_filter.spef`                                              one extraction, read at both corners
-constraints          `snoop_filter.func.sdc`, `snoop_filter.shift.sdc`                as signed off
+constraints          `snoop_filter.func.slow.sdc`, `snoop_filter.func.fast.sdc`,      each mode at SS and FF, with nothing else to source
+                     `snoop_filter.shift.slow.sdc`, `snoop_filter.shift.fast.sdc`
 pin order            `pin_order.txt`                                                  written by flow/pin_order.tcl
 scan chains          `scan_chains.txt`                                                written by flow/scan_stitch.tcl
 ==================== ================================================================ ================================================================
 
-The timing models are written from the func constraints without the input driving cell, because the model otherwise counts the driver into every arc and the parent times its own driver.
+At each corner the parent reads the late model for its max analysis and the early model for its min analysis, for example `read_liberty -max snoop_filter_slow_late.lib` and `read_liberty -min snoop_filter_slow_early.lib`. Both models hold the same setup and hold checks. The late model's output delays give the block's latest arrival and the early model's its earliest. Each arc already contains the block's own variation (5% early and late on its cells and nets, 10% on the SRAMs), so the parent's derates must stay off the model cell, and must apply to everything else as usual, the nets to the block's pins and the clock tree up to its clock ports among them. After its global derates the parent therefore sets `set_timing_derate -cell_delay -early 1.0` and `set_timing_derate -cell_delay -late 1.0` on `[get_lib_cells snoop_filter_*/snoop_filter]`, and puts no `-cell_check` derate on it. The models count every arc from the block's clock port without a driver there, since the parent times its own clock driver. The output tables are indexed by the parent's load.
+
+`mesh_rst_n` and `slice_id` have setup checks only. They reproduce the block's bound of one mesh period when the parent times them as the block does (`set_max_delay 1176 -ignore_clock_latency` from the port, and no hold check), and mean nothing otherwise.
+
+Each constraint view is the block's own constraints for one mode at one corner, with the register that the port budgets count from written out, the driving cell (BUFx2) and the load (4 fF) of the sign-off, and nothing else to source. Times are in ps and loads in fF. The register differs between the corners, so each view serves its own corner only. The shift views count from the mean over all registers of a clock, the gated ones included. OpenSTA gives a kit clock gate no clock edge while `scan_en` holds its SE at 1, because the kit's Liberty makes the gate's clock arc conditional on `ENA + !ENA * SE`. The sign-off reads copies of the three SEQ libraries of each corner whose ten clock gate arcs drop that condition, and so do the hand-off stage and the read-back. A parent that times shift must do the same, or the gated registers lose their clock and the budgets count from another register.
 
 Run 20's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`scripts/handoff_readback.sh`, which `make handoff-readback` runs, runs/20_handoff_readback.rst). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and both constraint files read without a warning.
 
@@ -148,13 +154,6 @@ Run 20's sign-off passed every check in both modes at SS, TT and FF, with hold m
 
 The timing models are estimates, and the sign-off does not read them. The arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate, and the same holds for the slack of any path through an SRAM. The SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too.
 
-The models hold the block's nominal timing, without the derates of its constraints, and the read-back of run 20 compared them with the block at every port it times (runs/20_handoff_readback.rst). At the outputs the parent's own derates apply to the model's arcs, and the latest arrival comes within 2.9 ps of the block's. The input arcs are setup and hold checks, which those derates do not touch, so the model is optimistic at every input by the derates of the block's own paths. The earliest output arrival is later in the model than in the block, because the block's early analysis takes the lower end of the Liberty pin capacitance ranges and the model has one table for each arc. Until the models carry these, the parent must time the block's ports with the margins below added to its own uncertainty, in ps.
-
-====== ============ =========== ============
-corner input setup  input hold  output hold
-====== ============ =========== ============
-SS     43.8         37.5        21.1
-FF     22.7         20.6        10.5
-====== ============ =========== ============
+Run 21 read the models back against the block at every port that the block times, at both corners and both ends, with the parent's derates off the model cell as above. No check or arrival of the models differed from the block's by more than 0.1 ps (runs/21_corrected_views.rst). The correction is exact with no input driver and 4 fF on each output. Away from 4 fF the output tables follow the writer's nominal load dependence scaled by the block's late or early derate, since the output buffer that carries it is derated in the block. That scaling was not compared with the block. Each constraint view, read alone on the netlist and SPEF, gave the worst setup and hold of its mode and corner and the slack at the read-back's named ports exactly as the project's constraints on the database, which are the sign-off's figures.
 
 The abstract was read in a trial floorplan rather than in the tile.

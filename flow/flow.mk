@@ -143,19 +143,51 @@ $(PNR_RESULTS)/6_final.gds: $(PNR_STAMPS)/final.sum
 	$(ORFS) do-6_final.sdc do-6_report do-gds
 	touch $@ $(PNR_RESULTS)/6_final.odb
 
-# hand-off views: GDS, abstract, Liberty for each corner, netlist, parasitics, constraints, pin order and chains
+# hand-off views: GDS, abstract, late and early Liberty for each corner, netlist, parasitics, constraints for each
+# mode and corner, pin order and chains
 HANDOFF_DIR := $(PNR_DIR)/handoff/$(PNR_VARIANT)
+HANDOFF_SRAM_LIB := $(PNR_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+HANDOFF_LIBERTY := $(PNR_RESULTS)/handoff_liberty
+# the output load and the late and early derates of constraints/snoop_filter.func.sdc
+HANDOFF_LOAD := 4
+HANDOFF_DERATES := 1.05 0.95
+
+# The kit's clock gates pass their clock only under 'when ENA or SE', which OpenSTA reads as no edge at all while
+# scan_en holds SE at 1, so shift would lose the gated registers from the mean clock arrival. The copies drop
+# that condition from the clock arcs alone, ten in each file.
+ICG_ARC_CONDITION := awk '/timing_type : combinational/ { typed = 1; print; next } \
+	typed && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { typed = 0; dropped++; next } { typed = 0; print } \
+	END { if (dropped != 10) { print "handoff: " dropped " clock gate arcs found, not 10" > "/dev/stderr"; exit 1 } }'
 
 handoff: $(PNR_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	printf 'set ::clock_tree_built 1\nset ::timing_view 1\nsource $(CURDIR)/constraints/snoop_filter.func.sdc\n' > $(PNR_RESULTS)/handoff_view.sdc
-	$(call PNR_RUN,flow/handoff.tcl,handoff_slow) CORNERS=slow HANDOFF_DIR=$(HANDOFF_DIR)
-	$(call PNR_RUN,flow/handoff.tcl,handoff_fast) CORNERS=fast HANDOFF_DIR=$(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(PNR_LOGS)
+	rm -rf $(HANDOFF_LIBERTY) && mkdir -p $(HANDOFF_LIBERTY)
+	for library in $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*_nldm_220123.lib; do \
+	  $(ICG_ARC_CONDITION) $$library > $(HANDOFF_LIBERTY)/$$(basename $$library) || exit 1; \
+	done
+	for corner in slow fast; do \
+	  $(call PNR_RUN,flow/handoff.tcl,handoff_$$corner) CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
+	    HANDOFF_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc || exit 1; \
+	  HANDOFF_MODEL=$(PNR_RESULTS)/handoff_nominal_$$corner.lib HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
+	    HANDOFF_TOP=$(PNR_RESULTS)/handoff_top.v HANDOFF_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc \
+	    HANDOFF_PORTS=$(PNR_RESULTS)/handoff_ports.txt HANDOFF_FIGURES=$(PNR_RESULTS)/handoff_model_$$corner.txt \
+	    sta -no_init -no_splash -exit flow/handoff_model.tcl > $(PNR_LOGS)/handoff_model_$$corner.log 2>&1 || \
+	    { tail -20 $(PNR_LOGS)/handoff_model_$$corner.log; exit 1; }; \
+	  grep '^handoff' $(PNR_LOGS)/handoff_model_$$corner.log; \
+	  tclsh flow/handoff_correct.tcl $$corner $(PNR_RESULTS)/handoff_nominal_$$corner.lib \
+	    $(PNR_RESULTS)/handoff_block_$$corner.txt $(PNR_RESULTS)/handoff_model_$$corner.txt \
+	    $(HANDOFF_DIR)/snoop_filter_$${corner}_late.lib $(HANDOFF_DIR)/snoop_filter_$${corner}_early.lib \
+	    $(PNR_RESULTS)/handoff_corrections_$$corner.txt $(HANDOFF_LOAD) $(HANDOFF_DERATES) || exit 1; \
+	  for mode in func shift; do \
+	    $(call PNR_RUN,flow/handoff_sdc.tcl,handoff_sdc_$${mode}_$$corner) CORNERS=$$corner HANDOFF_MODE=$$mode \
+	      HANDOFF_SOURCE=$(CURDIR)/constraints/snoop_filter.$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) \
+	      HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) || exit 1; \
+	  done; \
+	done
 	cp $(PNR_RESULTS)/6_final.gds $(HANDOFF_DIR)/snoop_filter.gds
 	cp $(PNR_RESULTS)/6_final.v $(HANDOFF_DIR)/snoop_filter.v
 	cp $(PNR_RESULTS)/6_final.spef $(HANDOFF_DIR)/snoop_filter.spef
-	cp constraints/snoop_filter.func.sdc constraints/snoop_filter.shift.sdc $(HANDOFF_DIR)/
 	cp $(PNR_RESULTS)/pin_order.txt $(PNR_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 

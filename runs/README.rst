@@ -66,7 +66,7 @@ and its overflow is the global router's after 25 of its 30 extra iterations. Run
 sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair stage. Run 12 built nothing:
 it timed run 11's block on its stored global route and after extraction, to set the repair margins. Run 13
 was the repair stage on a copy of run 11's routed block, stopped by the detailed router. Run 14's figures are
-its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are its sign-off run's at d538930, hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are their stored global routes', hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. The hand-off views
+its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are those of its sign-off run at d538930, with hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are those of their stored global routes, with hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, with hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. The hand-off views
 of runs 11, 16, 19 and 20 were read back once by the tools that take them (`11_handoff_readback.rst`_, `16_handoff_readback.rst`_,
 `19_handoff_readback.rst`_, `20_handoff_readback.rst`_).
 

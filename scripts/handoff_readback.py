@@ -128,7 +128,83 @@ def way_map(netlist, rtl):
         state = "found" if re.search(pattern, source.get(file, "")) else "NOT FOUND"
         print(f"waymap: rtl {file}: {meaning}, {state}")
 
+GROUPS = (
+    ("north in", ("req_valid", "req_flit", "srsp_valid", "srsp_flit", "snp_credit", "cmp_credit")),
+    ("north out", ("req_credit", "srsp_credit", "snp_valid", "snp_flit", "cmp_valid", "cmp_flit")),
+    ("ring in", ("ring_in_data", "ring_in_side")),
+    ("ring out", ("ring_out_data", "ring_out_side")),
+    ("ahb in", ("hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hready", "hwdata")),
+    ("ahb out", ("hrdata", "hreadyout", "hresp", "err_irq")),
+    ("async in", ("mesh_rst_n", "slice_id")),
+)
+MEASURES = {"output": ("earliest arrival", "latest arrival"), "input": ("setup slack", "hold slack")}
+
+
+def group(port):
+    base = port.split("[", 1)[0]
+    for name, members in GROUPS:
+        if base in members:
+            return name
+    return "other"
+
+
+def figures(file):
+    found = {}
+    for line in Path(file).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 4 or fields[1] not in MEASURES:
+            raise SystemExit(f"ports: unparsed line in {file}: {line}")
+        found[fields[0]] = (fields[1], fields[2:])
+    return found
+
+
+# Each figure of the model against the block's, signed so that a positive error is optimistic for the
+# parent: a larger slack, a later earliest arrival or an earlier latest arrival.
+def ports(corner, label, judged, optimistic, pessimistic, block_file, model_file, unjudged_groups=""):
+    block = figures(block_file)
+    model = figures(model_file)
+    judged = judged.split(",")
+    optimistic = float(optimistic)
+    pessimistic = float(pessimistic)
+    errors = collections.defaultdict(list)
+    problems = []
+    for port in sorted(set(block) | set(model)):
+        if port not in block or port not in model:
+            problems.append(f"{port} only in the {'block' if port in block else 'model'}")
+            continue
+        kind, values = block[port]
+        if model[port][0] != kind:
+            problems.append(f"{port} is an {kind} in the block and an {model[port][0]} in the model")
+            continue
+        for measure, ours, theirs in zip(MEASURES[kind], model[port][1], values):
+            if (ours == "none") != (theirs == "none"):
+                problems.append(f"{port} {measure}: {ours} in the model, {theirs} in the block")
+                continue
+            if ours == "none":
+                continue
+            error = float(ours) - float(theirs)
+            if measure == "latest arrival":
+                error = -error
+            errors[(group(port), measure)].append((error, port))
+    bad = {"optimistic": 0, "pessimistic": 0}
+    for (name, measure), entries in sorted(errors.items()):
+        entries.sort()
+        median = entries[len(entries) // 2][0]
+        note = "" if measure.split()[0] in judged and name not in unjudged_groups.split(",") else ", not judged"
+        print(f"ports {corner}: {label}, {name} {measure}: {len(entries)} ports, most optimistic {entries[-1][0]:.1f} ({entries[-1][1]}),"
+              f" most pessimistic {entries[0][0]:.1f} ({entries[0][1]}), median {median:.1f}{note}")
+        if note:
+            continue
+        bad["optimistic"] += sum(1 for error, _ in entries if error > optimistic)
+        bad["pessimistic"] += sum(1 for error, _ in entries if error < -pessimistic)
+    for problem in problems:
+        print(f"ports {corner}: {label}, {problem}")
+    print(f"ports {corner}: {label}, {bad['optimistic']} figures optimistic by more than {optimistic:g} ps,"
+          f" {bad['pessimistic']} pessimistic by more than {pessimistic:g} ps, {len(problems)} ports unmatched")
+    if bad["optimistic"] or bad["pessimistic"] or problems:
+        raise SystemExit(1)
+
 
 if __name__ == "__main__":
     step, *arguments = sys.argv[1:]
-    {"gds": layout, "chains": chains, "waymap": way_map}[step](*arguments)
+    {"gds": layout, "chains": chains, "waymap": way_map, "ports": ports}[step](*arguments)

@@ -31,49 +31,32 @@ reading() {
   grep -qE "$pattern" "$log" || missing "$name: no lines read, see $log"
 }
 
-# model less block at every port: earliest and latest output arrival, input setup and hold slack, with the widest port of each
-compare_ports() {
-  awk -v corner="$1" -v reference="$2" '
-    FNR == NR { block[$1] = $3 " " $4; next }
-    !($1 in block) { print "ports " corner ": " $1 " not in the block reading"; next }
-    {
-      split(block[$1], value, " ")
-      kind = $2
-      count[kind]++
-      for (i = 1; i <= 2; i++) {
-        difference = $(i + 2) - value[i]
-        key = kind i
-        if (!(key in low) || difference < low[key]) { low[key] = difference; lowport[key] = $1 }
-        if (!(key in high) || difference > high[key]) { high[key] = difference; highport[key] = $1 }
-      }
-    }
-    END {
-      split("earliest arrival,latest arrival,setup slack,hold slack", label, ",")
-      for (k = 1; k <= 2; k++) {
-        kind = k == 1 ? "output" : "input"
-        line = sprintf("ports %s: against the %s, %d %ss, model less block:", corner, reference, count[kind], kind)
-        for (i = 1; i <= 2; i++) {
-          key = kind i
-          line = line sprintf(" %s %.1f (%s) to %.1f (%s)%s", label[(k - 1) * 2 + i], low[key], lowport[key], high[key], highport[key], i == 1 ? "," : "")
-        }
-        print line
-      }
-    }' "$3" "$4"
-}
-
 liberty_list() {
   env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -s -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$PWD/build/pnr" PNR_DIR="$PWD/build/pnr" "print-$1" 2>/dev/null |
     sed -n "s/^$1: //p"
 }
 
+# the corner's Liberty with the hand-off stage's copies of the clock gate libraries, as the constraint views
+# are written and as the sign-off times shift
+gate_liberty() {
+  for library in $(liberty_list "$1"); do
+    copy="$(dirname "$READBACK_ODB")/handoff_liberty/$(basename "$library")"
+    if [ -f "$copy" ]; then echo "$copy"; else echo "$library"; fi
+  done
+}
+
 # views present
-for view in snoop_filter.gds snoop_filter.lef snoop_filter_slow.lib snoop_filter_fast.lib snoop_filter.v snoop_filter.spef \
-  snoop_filter.func.sdc snoop_filter.shift.sdc pin_order.txt scan_chains.txt; do
+for view in snoop_filter.gds snoop_filter.lef snoop_filter_slow_late.lib snoop_filter_slow_early.lib snoop_filter_fast_late.lib \
+  snoop_filter_fast_early.lib snoop_filter.v snoop_filter.spef snoop_filter.func.slow.sdc snoop_filter.func.fast.sdc \
+  snoop_filter.shift.slow.sdc snoop_filter.shift.fast.sdc pin_order.txt scan_chains.txt; do
   [ -s "$handoff/$view" ] || missing "$view not in $handoff"
 done
 [ -s "$READBACK_ODB" ] || missing "no routed database $READBACK_ODB"
 echo "readback: $handoff, database $READBACK_ODB"
+
+# READBACK_ONLY=models reads the timing models alone
+if [ "${READBACK_ONLY:-}" != models ]; then
 
 # layout
 reading gds '^gds:' "$PYTHON_EXE" scripts/handoff_readback.py gds "$handoff/snoop_filter.gds"
@@ -84,21 +67,43 @@ reading abstract '^abstract:' env READBACK_STEP=abstract openroad -exit -no_init
 # pin order against the routed database
 reading pins '^pins:' env READBACK_STEP=pins openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl
 
-# timing models beside the block at the same corner
+fi
+
+# timing models beside the block at the same corner: the late and early models against the block's derated
+# analysis, and the writer's nominal model against the block without derates
+results=$(dirname "$READBACK_ODB")
 for corner in slow fast; do
   libraries=$(liberty_list "$(echo "$corner" | tr a-z A-Z)_LIB_FILES")
   [ -n "$libraries" ] || missing "no Liberty files for the $corner corner"
-  export READBACK_LIBS="$libraries" READBACK_CORNER="$corner"
+  export READBACK_LIBS="$libraries" READBACK_CORNER="$corner" READBACK_SDC="$PWD/constraints/snoop_filter.func.sdc"
   export READBACK_SRAM_LIB="$(printf '%s\n' $libraries | grep '/fakeram_256x128\.lib$')"
   reading "block_$corner" "^block $corner:" env READBACK_STEP=block openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl
-  reading "model_$corner" "^model $corner:" env READBACK_STEP=model sta -no_init -no_splash -exit scripts/handoff_readback.tcl
-  for reference in block nominal; do
-    files="$READBACK_OUT/ports_${reference}_$corner.txt $READBACK_OUT/ports_model_$corner.txt"
-    for file in $files; do [ -s "$file" ] || missing "no port figures in $file"; done
-    [ "$failed" -eq 0 ] || continue
-    compare_ports "$corner" "$reference" $files
+  reading "model_$corner" "^model $corner:" env READBACK_STEP=model READBACK_LABEL=model \
+    READBACK_LATE="$handoff/snoop_filter_${corner}_late.lib" READBACK_EARLY="$handoff/snoop_filter_${corner}_early.lib" \
+    sta -no_init -no_splash -exit scripts/handoff_readback.tcl
+  reading "writer_$corner" "^writer $corner:" env READBACK_STEP=model READBACK_LABEL=writer \
+    READBACK_LATE="$results/handoff_nominal_$corner.lib" READBACK_EARLY="$results/handoff_nominal_$corner.lib" \
+    sta -no_init -no_splash -exit scripts/handoff_readback.tcl
+  absent=0
+  for file in ports_block ports_nominal ports_model ports_writer; do
+    [ -s "$READBACK_OUT/${file}_$corner.txt" ] || { missing "no port figures in $READBACK_OUT/${file}_$corner.txt"; absent=1; }
   done
+  [ "$absent" -eq 0 ] || continue
+  python3 scripts/handoff_readback.py ports "$corner" "models against the block" setup,hold,latest,earliest 1 10 \
+    "$READBACK_OUT/ports_block_$corner.txt" "$READBACK_OUT/ports_model_$corner.txt" ||
+    missing "the $corner models differ from the block's derated analysis"
+  # The writer's latest arrivals came within 2.3 ps of the block's in run 21, and its checks of the asynchronous
+  # inputs keep the clock latency that their bound ignores, so those are shown only.
+  python3 scripts/handoff_readback.py ports "$corner" "writer against the block without derates" setup,hold,latest 3 3 \
+    "$READBACK_OUT/ports_nominal_$corner.txt" "$READBACK_OUT/ports_writer_$corner.txt" "async in" ||
+    missing "the $corner writer's model differs from the block's nominal analysis"
 done
+
+if [ "${READBACK_ONLY:-}" = models ]; then
+  [ "$failed" -eq 0 ] || { echo "readback: $failed readings or views missing"; exit 1; }
+  echo "readback: every model read"
+  exit 0
+fi
 
 # parasitics and constraints on the netlist, slow corner
 export READBACK_LIBS="$(liberty_list SLOW_LIB_FILES)"
@@ -106,13 +111,31 @@ reading spef '^Found .*annotated' env READBACK_STEP=spef sta -no_init -no_splash
 echo "spef: unannotated drivers by name"
 sed -n '/unannotated drivers/,/partially unannotated/p' "$READBACK_OUT/spef.log" | grep -v 'annotated drivers' |
   sed 's/[0-9][0-9]*/N/g' | sort | uniq -c
-for mode in func shift; do
-  log="$READBACK_OUT/constraints_$mode.log"
-  reading "constraints_$mode" '^constraints: read ' env READBACK_STEP=constraints READBACK_MODE=$mode \
-    sta -no_init -no_splash -exit scripts/handoff_readback.tcl
-  messages=$(sed -n "/^constraints: reading $mode/,\$p" "$log" | grep -cE '^(Warning|Error)')
-  echo "constraints: $mode, $messages warnings and errors"
-  sed -n "/^constraints: reading $mode/,\$p" "$log" | grep -E '^(Warning|Error)' | head -5
+
+# each constraint view alone on the netlist, against the project's constraints on the database
+for corner in slow fast; do
+  export READBACK_LIBS="$(gate_liberty "$(echo "$corner" | tr a-z A-Z)_LIB_FILES")" READBACK_CORNER="$corner"
+  copies=$(printf '%s\n' $READBACK_LIBS | grep -c '/handoff_liberty/')
+  [ "$copies" -eq 3 ] || missing "$copies clock gate libraries of the $corner corner in the hand-off stage's copies, not 3"
+  for mode in func shift; do
+    grep -q '^source' "$handoff/snoop_filter.$mode.$corner.sdc" && missing "snoop_filter.$mode.$corner.sdc sources another file"
+    label="constraints $mode $corner"
+    reading "view_${mode}_$corner" "^$label view:" env READBACK_STEP=constraints READBACK_MODE=$mode \
+      sta -no_init -no_splash -exit scripts/handoff_readback.tcl
+    log="$READBACK_OUT/view_${mode}_$corner.log"
+    messages=$(sed -n "/^$label: reading/,\$p" "$log" | grep -cE '^(Warning|Error)')
+    echo "$label: $messages warnings and errors in the view"
+    sed -n "/^$label: reading/,\$p" "$log" | grep -E '^(Warning|Error)' | head -5
+    reading "project_${mode}_$corner" "^$label project:" env READBACK_STEP=project READBACK_MODE=$mode \
+      openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl
+    view=$(grep "^$label view:" "$READBACK_OUT/view_${mode}_$corner.log" | sed 's/ view:/:/')
+    project=$(grep "^$label project:" "$READBACK_OUT/project_${mode}_$corner.log" | sed 's/ project:/:/')
+    if [ -n "$view" ] && [ "$view" = "$project" ]; then
+      echo "$label: the view's figures equal the project's constraints' on the database"
+    else
+      missing "$label: the view's figures differ from the project's constraints'"
+    fi
+  done
 done
 
 # netlist: scan cells and chains

@@ -60,11 +60,13 @@ proc timed_ports {} {
 }
 
 # every timed port counted from its clock port, one line a port: "name output earliest latest" arrival
-# or "name input setup hold" slack, with the inputs' delays set to 0 so that block and model compare alike
+# or "name input setup hold" slack (hold "none" where the port has no hold check), with the input delays of
+# clocked inputs set to 0, so that block and model compare alike
 # A path found is read before the next search, which frees it.
 proc port_figures {file timed} {
   set out [open $file w]
   set inputs {}
+  set clocked {}
   foreach entry $timed {
     lassign $entry name setup hold
     set port [get_ports $name]
@@ -75,17 +77,54 @@ proc port_figures {file timed} {
         if {$path ne ""} { lappend arrivals [format %.1f [get_property [lindex [get_property $path points] end] arrival]] }
       }
       if {[llength $arrivals] == 2} { puts $out "$name output $arrivals" }
-    } elseif {$setup && $hold} {
-      set path [lindex [find_timing_paths -from $port -path_delay max] 0]
-      lappend inputs $name [get_name [get_property $path startpoint_clock]]
+    } elseif {$setup} {
+      lappend inputs $name
+      if {$hold} {
+        set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+        lappend clocked $name [get_name [get_property $path startpoint_clock]]
+      }
     }
   }
-  foreach {name clock} $inputs { set_input_delay -clock [get_clocks $clock] 0 [get_ports $name] }
-  foreach {name clock} $inputs {
-    set slacks [lmap side {max min} { format %.1f [get_property [lindex [find_timing_paths -from [get_ports $name] -path_delay $side] 0] slack] }]
+  foreach {name clock} $clocked { set_input_delay -clock [get_clocks $clock] 0 [get_ports $name] }
+  set unclocked {}
+  foreach name $inputs {
+    set slacks {}
+    foreach side {max min} {
+      set slack 1e30
+      foreach clock [all_clocks] {
+        set path [lindex [find_timing_paths -from [get_ports $name] -to $clock -path_delay $side] 0]
+        if {$path ne ""} { set slack [expr {min($slack, [get_property $path slack])}] }
+      }
+      lappend slacks [expr {abs($slack) < 1e20 ? [format %.1f $slack] : "none"}]
+    }
     puts $out "$name input $slacks"
+
+    # a path that ends at no register, where case analysis stops it, has no check that a model can carry
+    set path [lindex [find_timing_paths -from [get_ports $name] -path_delay max] 0]
+    if {$path ne "" && [get_property $path endpoint_clock] in {"" NULL}} {
+      lappend unclocked [format "%s %.1f at %s" $name [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
   }
   close $out
+  return $unclocked
+}
+
+# the sign-off's analysis settings, and the parasitics read again, because a load set after the first reading
+# is not timed until then
+proc analysis_settings {spef} {
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+  read_spef $spef
+}
+
+# worst setup and hold, and the named ports, in ps
+proc mode_figures {label} {
+  foreach side {max min} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    puts [format "%s: worst %s slack %.1f" $label [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+  }
+  foreach port $::named { puts "$label: [format %-18s $port][port_paths $port]" }
 }
 
 switch $step {
@@ -172,7 +211,7 @@ switch $step {
     # the block's own timing on the extracted database
     read_libraries
     read_db $::env(READBACK_ODB)
-    source_constraints $handoff/snoop_filter.func.sdc
+    source_constraints constraints/snoop_filter.func.sdc
     read_spef $handoff/snoop_filter.spef
     set_propagated_clock [all_clocks]
     suppress_message STA 1010
@@ -188,8 +227,10 @@ switch $step {
     }
     foreach port $named { puts "block $corner: [format %-18s $port][port_paths $port]" }
 
-    # every port, with the derates of the constraints and without them
-    port_figures $output/ports_block_$corner.txt $timed
+    # every port, with the derates of the constraints and without them, against the registers of each clock
+    foreach entry [port_figures $output/ports_block_$corner.txt $timed] {
+      puts "block $corner: worst setup path from [lindex $entry 0] ends at an unclocked pin, slack [lrange $entry 1 end]"
+    }
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram_256x128]
@@ -199,11 +240,13 @@ switch $step {
   }
 
   model {
-    # the timing model, alone in a top of its own, under the block's constraints
-    read_liberty $handoff/snoop_filter_$::env(READBACK_CORNER).lib
+    # the late and early models, alone in a top of their own, read as the parent reads them
+    read_liberty -max $::env(READBACK_LATE)
+    read_liberty -min $::env(READBACK_EARLY)
     # the func constraints name the SRAM's Liberty cell for its derate
     read_liberty $::env(READBACK_SRAM_LIB)
-    set cell [get_lib_cells */snoop_filter]
+    set cells [get_lib_cells */snoop_filter]
+    set cell [lindex $cells 0]
     set declarations {}
     set connections {}
     foreach pin [get_lib_pins -of_objects $cell] {
@@ -215,14 +258,18 @@ switch $step {
       lappend declarations "  $direction $range$name;"
       lappend connections ".${name}(${name})"
     }
-    set top [open $output/model_top.v w]
+    set label $::env(READBACK_LABEL)
+    set top [open $output/${label}_top.v w]
     puts $top "module readback_top ([join [lmap connection $connections { regsub {^\.(\S+)\(.*} $connection {\1} }] {, }]);"
     puts $top [join $declarations \n]
     puts $top "  snoop_filter u_block ([join $connections {, }]);\nendmodule"
     close $top
-    read_verilog $output/model_top.v
+    read_verilog $output/${label}_top.v
     link_design readback_top
-    source_constraints $handoff/snoop_filter.func.sdc
+    source_constraints $::env(READBACK_SDC)
+    # the models hold the block's own variation, so the parent's derates stay off the model cell
+    set_timing_derate -cell_delay -early 1.0 $cells
+    set_timing_derate -cell_delay -late 1.0 $cells
     set corner $::env(READBACK_CORNER)
 
     # arcs of the model against the ports that the block times
@@ -244,15 +291,15 @@ switch $step {
         if {$wanted && ![dict exists $arcs $port $kind]} { lappend missing "$port $kind" }
       }
     }
-    puts "model $corner: [llength [$cell timing_arc_sets]] arc sets, [dict size $arcs] ports with an arc,\
+    puts "$label $corner: [llength [$cell timing_arc_sets]] arc sets, [dict size $arcs] ports with an arc,\
       [llength $timed] ports timed in the block, [llength $missing] of their checks without an arc"
-    foreach entry [lrange $missing 0 9] { puts "model $corner: no arc for $entry" }
+    foreach entry [lrange $missing 0 9] { puts "$label $corner: no arc for $entry" }
     set names [lmap entry $timed { lindex $entry 0 }]
     set extra [lmap port [dict keys $arcs] { if {$port in $names} continue; set port }]
-    puts [string trim "model $corner: [llength $extra] ports with an arc that the block does not time [lrange $extra 0 9]"]
-    foreach port $named { puts "model $corner: [format %-18s $port][port_paths $port]" }
-    port_figures $output/ports_model_$corner.txt $timed
-    puts "model $corner: port figures written"
+    puts [string trim "$label $corner: [llength $extra] ports with an arc that the block does not time [lrange $extra 0 9]"]
+    foreach port $named { puts "$label $corner: [format %-18s $port][port_paths $port]" }
+    port_figures $output/ports_${label}_$corner.txt $timed
+    puts "$label $corner: port figures written"
   }
 
   pins {
@@ -330,12 +377,28 @@ switch $step {
   }
 
   constraints {
-    # one mode on the netlist; every warning or error after the marker is counted by the caller
+    # a hand-off constraint view on the netlist and parasitics, in a session that sources nothing else
     read_libraries
     read_verilog $handoff/snoop_filter.v
     link_design snoop_filter
-    puts "constraints: reading $::env(READBACK_MODE)"
-    source $handoff/snoop_filter.$::env(READBACK_MODE).sdc
-    puts "constraints: read $::env(READBACK_MODE), clocks [join [lmap clock [all_clocks] { get_name $clock }] {, }]"
+    read_spef $handoff/snoop_filter.spef
+    set label "constraints $::env(READBACK_MODE) $::env(READBACK_CORNER)"
+    puts "$label: reading"
+    source $handoff/snoop_filter.$::env(READBACK_MODE).$::env(READBACK_CORNER).sdc
+    puts "$label: read, clocks [join [lmap clock [all_clocks] { get_name $clock }] {, }]"
+    analysis_settings $handoff/snoop_filter.spef
+    mode_figures "$label view"
+  }
+
+  project {
+    # the project's own constraints on the database, read as the sign-off reads them
+    read_libraries
+    read_db $::env(READBACK_ODB)
+    read_spef $handoff/snoop_filter.spef
+    set ::clock_tree_built 1
+    source constraints/snoop_filter.$::env(READBACK_MODE).sdc
+    set_propagated_clock [all_clocks]
+    analysis_settings $handoff/snoop_filter.spef
+    mode_figures "constraints $::env(READBACK_MODE) $::env(READBACK_CORNER) project"
   }
 }
