@@ -1,10 +1,10 @@
 SIGNOFF_CONFIG := signoff/snoop_filter.toml
 JOBS ?= 8
 
-.PHONY: ci ci-function ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
+.PHONY: ci ci-function eco-source eco-function ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
 
 # continuous integration
-ci: ci-function ci-place ci-early ci-floorplan
+ci: ci-function eco-function ci-place ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -29,6 +29,20 @@ signoff: final handoff
 	exit $$status
 
 -include flow/flow.mk
+
+# release 1.1: the corrected-error interrupt mask, an ECO on release 1.0's database
+# Its RTL, bench, model and documents are release 1.0's with eco/ce_irq_mask.patch applied, in a copy.
+ECO_SOURCE := build/eco/source
+ECO_CONFIG := signoff/snoop_filter_eco.toml
+
+eco-source:
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -a rtl tb model doc $(ECO_SOURCE)/
+	patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/ce_irq_mask.patch
+	python3 eco/design_json.py $(ECO_SOURCE) > build/eco/design.json
+
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
 
 # each hand-off view read once by the tool that takes it, for the run record
 handoff-readback: handoff

@@ -236,3 +236,68 @@ Two cases were worked through the hand-off views of release 1.0 after its read-b
      - medium
      - A constraint view for each mode and corner, with the register written out, found on copies of the kit's clock gate libraries whose clock arcs drop the condition (the plan, Hand-off timing views; integration notes).
      - `make handoff-readback`, each view alone on the netlist against the project's constraints on the database
+
+Findings on the corrected-error interrupt mask
+----------------------------------------------
+
+Release 1.1 adds `CTRL.CE_IRQ_MASK`, a second synchronized error level and the precedence of flags 1 to 7 in `ERR_FIRST`, as a change to release 1.0's database. Before its RTL was written, a review that had no part in the change read the change of the interface document against the requirements and the released RTL. Its findings were put into the interface document before the RTL, and each has a test in the bench of the patched copy (eco/ce_irq_mask.patch). A reading of the plan for the ECO added the last four rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-35
+     - `INJECT` = 0x1005 makes way 0 of a set uncorrectable and way 1 correctable in one pass. The update unit reports the lowest corrected way whenever there is one, so `ERR_FIRST` would record the `UE` with way 1, and a clear of way 1 leaves the poisoned way 0 in place.
+     - high
+     - The update unit reports the lowest uncorrectable way when there is one (`err_way_w` in sf_update.sv), and the record takes the location of the flag it records.
+     - `+test=ecc`, one pass with both kinds, the uncorrectable way below and above the corrected one
+   * - DR-36
+     - The record holds a `CE`, and a later cycle raises `UE` in W and `REQ_PARITY` in C. "The first later error of flags 1 to 7" does not say which of the two replaces it.
+     - medium
+     - The first later cycle with any of flags 1 to 7 replaces the record with the lowest-numbered of them and its location, and sets the overflow bit.
+     - `+test=ecc`, a parity and opcode error replacing a held `CE`
+   * - DR-37
+     - A clear of the last flag: the mesh domain drops the level and raises its acknowledge at one edge, so `err_irq` falls no later than the edge that ends the write's data phase. The draft said it could stay high for a few cycles after the write.
+     - medium
+     - The timing table gives the clear as "the edge that ends the write's data phase, or earlier".
+     - the bench's `err_irq` check, which allows a clear at any edge of the data phase and no later
+   * - DR-38
+     - `err_irq` is 1 and `mesh_rst_n` falls. The Resets section clears the mesh error registers after the initialization, which reads as `err_irq` high for about 260 mesh cycles, while the synchronizers' reset clears it within three `hclk` edges.
+     - medium
+     - The interface document states when a mesh reset and a fabric reset clear `err_irq` and `STATUS.ERR_PENDING`.
+     - `+test=mesh_reset` and `+test=fabric_reset` with the mask set
+   * - DR-39
+     - An error raised in cycle n changes `ERR_FLAGS` at the end of cycle n + 1, so a latency counted from the end of cycle n can reach the fifth `hclk` edge.
+     - low
+     - The document places the flag change at the end of cycle n + 1 and counts the latency from there.
+     - the bench's `err_irq` check, to the edge
+   * - DR-40
+     - With `CE` alone set the two levels differ for as long as the flag stays, and two `CTRL` writes of 3 then 1 pull `err_irq` low for one cycle. The draft said the levels differ for one cycle and `err_irq` never changes for a single cycle.
+     - low
+     - `err_irq` follows one level at a time, chosen by the mask, and the document says when the levels can differ.
+     - `+test=registers`, `CTRL` written 1, 3, 2, 1 and 0 with a `CE` pending
+   * - DR-41
+     - The mask hides corrected errors, so a handler no longer clears a `CE` record. A later uncorrectable error would only set the overflow bit, and the handler would read the corrected error's location and search 4,096 entries for the poisoned way.
+     - medium
+     - Flags 1 to 7 take precedence over `CE` in `ERR_FIRST`, and a held `CE` is replaced by the first later error of flags 1 to 7 with its location.
+     - `+test=ecc`, a `CE` followed by a `UE`, both in one pass, and the reverse order
+   * - DR-42
+     - The new cells go into the register block, where the only path with 0.9 ps of hold at FF starts (`u_regs.u_mesh.entry_data[61]`). A new cell against that path's cells, or a reroute of its nets, can take the 0.9 ps.
+     - high
+     - The ECO places no cell against that path's cells and reroutes only the changed nets, and release 1.0's in-place repair runs on the extracted result.
+     - the ECO's sign-off run, hold at FF in both modes, not yet run
+   * - DR-43
+     - Copied cones keep none of the database's gate names, so they duplicate live logic, and a ceiling on added cells set from a hand count of the change would be missed by the copy.
+     - medium
+     - The ceiling comes from the cones as copied, after the cuts at nets proven equal, and is derived in the plan before the final run.
+     - the `cells_added` goal of the ECO's sign-off configuration, not yet run
+   * - DR-44
+     - The gates of the old cones that drive nothing after the change are removed, and the frozen placement check counts a removed cell as moved.
+     - low
+     - Each removed gate is listed under the `[frozen]` exceptions with its reason.
+     - the `frozen` check of the ECO's sign-off configuration, not yet run
