@@ -48,13 +48,15 @@ proc numbers {line} {
   return [list $head [lmap value [split $text ,] { string trim $value }] $tail]
 }
 
-# a table's value at the constraints' load, by the writer's own linear interpolation between its points
+# a table's value at the load of the comparison, by the writer's own linear interpolation between its points
+# The timer adds the output pin's own capacitance to the load on its net.
 proc at_load {index values} {
+  set load [expr {$::load + $::pin_capacitance}]
   set last [expr {[llength $index] - 2}]
-  for {set i 0} {$i < $last && [lindex $index $i+1] < $::load} {incr i} {}
+  for {set i 0} {$i < $last && [lindex $index $i+1] < $load} {incr i} {}
   lassign [lrange $index $i $i+1] x0 x1
   lassign [lrange $values $i $i+1] y0 y1
-  return [expr {$y0 + ($y1 - $y0) * ($::load - $x0) / ($x1 - $x0)}]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
 proc shifted {line offset {index {}} {derate 1.0}} {
@@ -72,6 +74,7 @@ close $handle
 set outputs {late {} early {}}
 set log [open $changes w]
 set pin ""
+set pin_capacitance 0.0
 set related ""
 set type ""
 set table ""
@@ -85,6 +88,8 @@ foreach line $lines {
   } elseif {[regexp {^\s*pin\("?([^")]+)"?\) \{} $line -> pin]} {
     set related ""
     set type ""
+    set pin_capacitance 0.0
+  } elseif {[regexp {^\s*capacitance : ([0-9.eE+-]+);} $line -> pin_capacitance]} {
   } elseif {[regexp {^\s*timing\(\) \{} $line]} {
     set related ""
     set type ""
