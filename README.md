@@ -6,9 +6,11 @@ The snoop filter slice tracks which private L2 caches of a 64-core server proces
 
 Run 20's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
 
-## Release 1.0
+## Release 1.0.1
 
-The block is signed off. Run 20, one `make signoff` from a fresh clone of main at 03ccac2 with `build/` linked to an empty folder, ran every stage in 2 h 57 min and ended SIGNOFF PASS with 29 checks passed in both modes (`func` and `shift`) at SS, TT and FF, and every own check passed on the same database. runs/signoff.csv was written by its record step. The release run (`signoff run signoff/snoop_filter.toml --release`, in run 20's clone on its database after the sign-off step) also ended SIGNOFF PASS, with 30 checks passed, the record check among them against runs/signoff.csv, and nothing open. The figures below come from run 20's sign-off step at 03ccac2 unless the row names another (runs/20_single_invocation.rst). They equal those of run 19, which had reached a block of the same placement, routing and timing by two invocations in one clone.
+The block is signed off. Release 1.0.1 is release 1.0's layout, netlist, parasitics and GDS with new timing models and constraint views, which the chip can use as delivered. The timing models are now a late and an early model for each of SS and FF, corrected to the block's own analysis with its derates, and the constraint views are one for each mode and corner, with the register that the port budgets count from written out and nothing else to source (doc/integration.rst). Run 21 built them with `make handoff` on run 20's database in a clone of main at e47c03c, and its read-back found no model check or arrival more than 0.1 ps from the block's at any timed port of either corner at either end, and every constraint view's figures equal to those of the project's own constraints (runs/21_corrected_views.rst). The layout did not change: the GDS, abstract, netlist, SPEF, pin order and scan chains that run 21 wrote are byte for byte release 1.0's. The release run (`signoff run signoff/snoop_filter.toml --release`) in run 21's clone on that database ended SIGNOFF PASS as before, with 30 checks passed, the record check among them, and nothing open.
+
+The figures below come from run 20's sign-off step at 03ccac2 unless the row names another (runs/20_single_invocation.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -32,15 +34,22 @@ The block is signed off. Run 20, one `make signoff` from a fresh clone of main a
 | routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations, DRC and LVS pass | run 20, sign-off at 03ccac2 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1% lines, 98.6% branches; 27 of 30, 19 of 20 | run 20, sign-off at 03ccac2 |
 
+## Release history
+
+| release | content | sign-off |
+|---|---|---|
+| 1.0.1 | release 1.0's layout with late and early timing models for SS and FF corrected to the block's derated analysis, and constraint views for each mode and corner that need no other file (run 21 at e47c03c) | release run on run 20's database at 214d509: SIGNOFF PASS, 30 checks, nothing open |
+| 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
+
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Run 20's hand-off views were read back by the tools that take them (runs/20_handoff_readback.rst). `make ci` passed from a fresh clone with an empty HOME at 9ba0ed6 in 8.0 minutes. The commits after 03ccac2, from which the figures come, change documents and the read-back script only.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Release 1.0.1's hand-off views were built from run 20's database and read back (run 21): the late and early models agree with the block's derated analysis to 0.1 ps at every timed port, and each constraint view alone gives the sign-off's worst slack and the same port slacks as the project's constraints. `make ci` passed from a fresh clone with an empty HOME at 2f63e41 in 15.9 minutes, with other jobs on the machine.
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
 Open:
 
-- The timing models hold the block's nominal timing, without the 5% derates of its constraints. Their input setup and hold checks are therefore optimistic by up to 43.8 ps and 37.5 ps at SS (22.7 ps and 20.6 ps at FF), and their earliest output arrivals are up to 21.1 ps late at SS (10.5 ps at FF), because the block's early analysis takes the lower end of the Liberty pin capacitance ranges. The integration notes give these as margins that the parent must add until the models carry them (runs/20_handoff_readback.rst). The models are estimates in any case, since the SRAM has a typical view only.
+- The timing models are estimates, since the SRAM has a typical view only, and their output tables away from the constraints' 4 fF load were not compared with the block.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
 
 ## Building and testing
@@ -55,8 +64,10 @@ It runs the sign-off command on the lock, the design description, the bench, cov
 |---|---|
 | `make model` | builds and runs the Murphi models of the protocol and the pipeline (needs Debian's `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each redone only when the contents of its inputs change |
-| `make handoff` | GDS, abstract, Liberty for SS and FF (one corner a session), netlist, parasitics, constraints, pin order and scan chains |
-| `make handoff-readback` | each hand-off view read once by the tool that takes it, for the run record |
+| `make handoff` | GDS, abstract, late and early Liberty for SS and FF corrected to the block's derated analysis, netlist, parasitics, constraints for each mode and corner, pin order and scan chains |
+| `make handoff-readback` | each hand-off view read once by the tool that takes it, the models and constraint views compared with the block, for the run record |
+| `make handoff-readback-bad` | the read-back on nominal models, which must fail (`BAD_MODELS=folder/snoop_filter_%.lib` names others) |
+| `make eco-source`, `eco-function` | release 1.1's RTL, bench, model and documents as eco/ce_irq_mask.patch on a copy, and its function checks |
 | `make trial-route`, `placement-image`, `floorplan-image`, `layout-image` | congestion estimate, pictures of the placed block (by unit, and labelled for this README) and of the routed block |
 | `scripts/xcheck.sh` | four-state reset check in Icarus |
 | `scripts/scan_shift.sh` | scan shift simulation of every chain |
