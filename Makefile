@@ -44,6 +44,8 @@ eco-source:
 eco-function: eco-source
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
 
+-include eco/eco.mk
+
 # each hand-off view read once by the tool that takes it, for the run record
 handoff-readback: handoff
 	scripts/handoff_readback.sh $(HANDOFF_DIR) $(PNR_RESULTS)/6_final.odb

@@ -290,14 +290,14 @@ Release 1.1 adds `CTRL.CE_IRQ_MASK`, a second synchronized error level and the p
      - The new cells go into the register block, where the only path with 0.9 ps of hold at FF starts (`u_regs.u_mesh.entry_data[61]`). A new cell against that path's cells, or a reroute of its nets, can take the 0.9 ps.
      - high
      - The ECO places no cell against that path's cells and reroutes only the changed nets, and release 1.0's in-place repair runs on the extracted result.
-     - the ECO's sign-off run, hold at FF in both modes, not yet run
+     - the ECO's sign-off run: hold at FF +3.3 ps in run 22's trial, which rerouted none of the path's nets
    * - DR-43
      - Copied cones keep none of the database's gate names, so they duplicate live logic, and a ceiling on added cells set from a hand count of the change would be missed by the copy.
      - medium
      - The ceiling comes from the cones as copied, after the cuts at nets proven equal, and is derived in the plan before the final run.
-     - the `cells_added` goal of the ECO's sign-off configuration, not yet run
+     - the `cells_added` goal of the ECO's sign-off configuration (167 added in run 22's trial)
    * - DR-44
      - The gates of the old cones that drive nothing after the change are removed, and the frozen placement check counts a removed cell as moved.
      - low
      - Each removed gate is listed under the `[frozen]` exceptions with its reason.
-     - the `frozen` check of the ECO's sign-off configuration, not yet run
+     - the `frozen` check of the ECO's sign-off configuration, which listed the 130 removed gates in run 22's trial before they were excepted

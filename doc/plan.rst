@@ -258,6 +258,15 @@ An input whose worst path ends at a pin where case analysis stops it, rather tha
 
 The port budgets count from the register nearest the mean clock arrival, which the constraints find at each corner with a procedure of the sign-off installation. That register differs between the corners (`u_egress.g_snp_entry[1].entry_q[77]` for `mesh_clk` at SS, `u_txn_table.g_recall[3].line_q[38]` at FF), so the hand-off writes each mode at each corner with its registers named, and with the driving cell and load of the block's own constraints. In shift the mean counts the gated registers, which OpenSTA clocks only once the kit's clock gates lose the condition on their clock arc (integration notes), so the stage finds the registers on copies of the kit's clock gate libraries without it, as the sign-off reads them.
 
+Corrected-error interrupt mask
+------------------------------
+
+Release 1.1 adds `CTRL.CE_IRQ_MASK` (interface document, Error interrupt) as an ECO on release 1.0's final database: the RTL, bench, model and documents of the change are eco/ce_irq_mask.patch, and release 1.0's RTL and flow stay as they are. The patched RTL is synthesized as the flow synthesizes, and a proof between its netlist and release 1.0's finds the registers whose next state changed: 4 new (`u_regs.u_fabric.ce_irq_mask_q`, `u_regs.u_mesh.err_action` and the two stages of `u_regs.u_sync_err_action`) and 25 changed (`u_regs.u_mesh.first_q[16:0]`, `u_regs.u_fabric.err_irq`, `u_regs.u_fabric.hrdata[1]` through the `CTRL` read, and `err_way[2:0]` of both update units). Every other register, SRAM input, clock gate enable and output but `scan_out` was proved equal.
+
+The cones of those registers, back to register outputs and ports, are copied from the new netlist into the database. As copied they hold 432 gates (99 of them buffers) and the 4 flip-flops, 436 cells, which is the ceiling on added cells. Copied gates keep none of the database's names, so the copy is cut wherever a net of the cone was proved equal to a net that the database already has (by random simulation for candidates, then a Yosys miter solved by ABC for each pair: 149 of 159 candidates proved, 86 cuts used, among them six register output inverters and the `CTRL` write decode). That leaves 163 gates and 4 scan flip-flops to add, and 130 gates of the old cones drive nothing and are removed. The ECO's sign-off configuration holds it to these figures: no cell of release 1.0 moved, at most 436 cells added and at most the 130 gates of the old cones removed. The cells of the update units' `err_way` cones go beside those registers in the north band, since their inputs come from the way channels of the banks, and the rest beside the register block at the south edge. No existing cell moves. The new flip-flops take the nearest leaf of their clock tree and join chain 7 (`err_action`, `mesh_clk`) and chain 15 (the three on `hclk`), each inside its chain, so no chain ends on a synchronizer's first stage.
+
+Only the new and changed nets are routed, in windows cut out of the block around each group of new cells, and written back; every other wire stays. The detailed route of the whole block after inserting cells had stopped twice with DRT-1231 on a pin of an unchanged net (runs 11 and 13), after about 30 minutes and 26 GB, and a window route of a trial edit ended with no violation in 8 minutes and 3.9 GB.
+
 Verification
 ------------
 

@@ -34,6 +34,7 @@ run record                              stage reached   WNS    TNS      hold   o
 19  `19_fifth_pass.rst`_                GDS, sign-off   +30.8  0        +0.9   0        0   19,756
 20  `20_single_invocation.rst`_         GDS, sign-off   +30.8  0        +0.9   0        0   19,756
 21  `21_corrected_views.rst`_           hand-off views  +30.8  0        +0.9   0        0   19,756
+22  `22_eco_trial.rst`_                 ECO, sign-off   +3.4   0        +3.3   0        1   n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -56,6 +57,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _19_fifth_pass.rst: 19_fifth_pass.rst
 .. _20_single_invocation.rst: 20_single_invocation.rst
 .. _21_corrected_views.rst: 21_corrected_views.rst
+.. _22_eco_trial.rst: 22_eco_trial.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst
@@ -68,7 +70,7 @@ and its overflow is the global router's after 25 of its 30 extra iterations. Run
 sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair stage. Run 12 built nothing:
 it timed run 11's block on its stored global route and after extraction, to set the repair margins. Run 13
 was the repair stage on a copy of run 11's routed block, stopped by the detailed router. Run 14's figures are
-its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are those of its sign-off run at d538930, with hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are those of their stored global routes, with hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, with hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. Run 21 built nothing of the flow: it wrote and read back the hand-off views of run 20's database with the hand-off stage of 214d509, and its figures are run 20's. The hand-off views
+its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are those of its sign-off run at d538930, with hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are those of their stored global routes, with hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, with hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. Run 21 built nothing of the flow: it wrote and read back the hand-off views of run 20's database with the hand-off stage of 214d509, and its figures are run 20's. Run 22 is the first trial of release 1.1's ECO on run 20's database, by hand in working copies; its figures are its sign-off run's, with DRC the routing check's count. The hand-off views
 of runs 11, 16, 19 and 20 were read back once by the tools that take them (`11_handoff_readback.rst`_, `16_handoff_readback.rst`_,
 `19_handoff_readback.rst`_, `20_handoff_readback.rst`_).
 

@@ -16,7 +16,37 @@ gds = "build/pnr/results/asap7/snoop_filter/$variant/6_final.gds"
 [frozen]
 start = "build/pnr/results/asap7/snoop_filter/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the corrected-error interrupt mask is added by new cells in free sites, with every cell of release 1.0 where it was"
+reason = "the corrected-error interrupt mask is added by new cells in free sites, with every cell of release 1.0 where it was, except the 130 gates of the old logic cones that the patch replaced"
+# the gates of the old cones, removed by the patch
+except = [
+  "_73023_", "_73026_", "_73027_", "_73029_", "_73030_", "_73031_", "_73033_", "_73034_", "_73035_", "_73036_",
+  "_73037_", "_73038_", "_73039_", "_73040_", "_73041_", "_73042_", "_73043_", "_73044_", "_73045_", "_73046_",
+  "_73047_", "_73048_", "_73049_", "_73050_", "_73051_", "_73052_", "_73053_", "_73054_", "_73055_", "_73056_",
+  "_73057_", "_73058_", "_73060_", "_73061_", "_73062_", "_73063_", "_73064_", "_73065_", "_73066_", "_73068_",
+  "_73069_", "_73070_", "_73071_", "_73072_", "_73073_", "_73074_", "_73303_", "_73306_", "_73307_", "_73308_",
+  "_73309_", "_73310_", "_73311_", "_78666_", "_78667_", "_78668_", "_78669_", "_78670_", "_78671_", "_78672_",
+  "_78673_", "_78674_", "_78675_", "_78676_", "_78677_", "_78678_", "_78722_", "_78723_", "_78724_", "_78725_",
+  "_78726_", "_78800_", "_78804_", "_78806_", "_78807_", "_78808_", "_78809_", "_78810_", "_78811_", "_78812_",
+  "_78813_", "_78814_", "_78815_", "_78816_", "_78817_", "_78818_", "_78819_", "_79000_", "_79001_", "_79002_",
+  "_79003_", "_79004_", "_79005_", "_79006_", "_79007_", "_79008_", "_79009_", "_79010_", "_79011_", "_79012_",
+  "_79014_", "_79015_", "_79016_", "_79018_", "_79019_", "_79020_", "_79021_", "_79022_", "_79023_", "_79024_",
+  "_79025_", "_79026_", "_79027_", "_79028_", "_79029_", "_79030_", "_79031_", "_79048_", "_79049_", "_79050_",
+  "_79051_", "_79052_", "_79053_", "_79054_", "_83098_", "_83099_", "_83100_", "hold17780", "hold17781",
+  "hold17816",
+]
+
+# the ECO's own goals on the frozen figures, derived in the plan (Corrected-error interrupt mask)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 436
+
+[[goal]]
+figure = "cells_removed"
+max = 130
 
 [[mode]]
 name = "func"
