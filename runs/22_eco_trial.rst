@@ -2,7 +2,9 @@ Run 22: the corrected-error interrupt mask as an ECO, first trial
 =================================================================
 
 Run 22 applied release 1.1's change to a copy of release 1.0's final database (run 20's) by the scripts now in
-eco/, step by step by hand in working copies, and ran the ECO's sign-off configuration on the result. The steps
+eco/, step by step by hand in working copies of 2f63e41, and ran the ECO's sign-off configuration of 2f63e41 on
+the result. The scripts were committed unchanged at 5bddf4d, with eco/route_lists.tcl added there, which
+writes the three window lists that the trial used, line for line. The steps
 were those of eco/eco.mk (`eco-synth`, `eco-patch`, `eco-check`, `eco-route`, `eco-final`), but eco/eco.mk itself
 has not been run as one make invocation, and `make signoff` does not apply the ECO yet. Times are in ps.
 
@@ -76,7 +78,8 @@ record had not ended when this record was written, and the whole run has not bee
 Open
 ----
 
-- The corner spacing on M2 at (86.7, 87.4) um; the next step is a reroute of `_03633_` in a small window.
+- The corner spacing on M2 at (86.7, 87.4) um, listed in signoff/pending; the next step is a reroute of
+  `_03633_` in a small window.
 - Setup at SS is met by 3.4 ps on new loads of `u_update1`, which buffering of the new taps would relieve.
 - The ECO's own checks (scan shift with the new chain lengths, four-state reset, size, lookup read, floorplan)
   were run on the patched database only for the scan shift, not on the routed result.

@@ -51,7 +51,7 @@ Open:
 
 - The timing models are estimates, since the SRAM has a typical view only, and their output tables away from the constraints' 4 fF load were not compared with the block.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
-- Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy: `make eco-function` passes lock, design, bench (16 of 16, with runs for the mask and the record), coverage and mutants (27 of 30 and 19 of 20, release 1.0's four survivors), and the review of the change is in doc/design_review.rst. Its first trial (run 22, by hand with the scripts in eco/) added 167 cells and removed 130 with no cell of release 1.0 moved, routed the changed nets in three windows with no router violation, and met timing after the repair (+3.4 ps setup at SS, +3.3 ps hold at FF), but its sign-off still has one M2 corner spacing miss on a rerouted net, and its DRC, equivalence and mutant checks had not ended when it was recorded (runs/22_eco_trial.rst). eco/eco.mk has not run from end to end, `make signoff` does not apply the ECO yet, and the ECO's hand-off views were not built.
+- Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy: `make eco-function` passes lock, design, bench (16 of 16, with runs for the mask and the record), coverage and mutants (27 of 30 and 19 of 20, release 1.0's four survivors), and the review of the change is in doc/design_review.rst. Its first trial (run 22, by hand in working copies of 2f63e41 with the scripts committed at 5bddf4d) added 167 cells and removed 130 with no cell of release 1.0 moved, routed the changed nets in three windows with no router violation, and met timing after the repair (+3.4 ps setup at SS, +3.3 ps hold at FF), but its sign-off still has one M2 corner spacing miss on a rerouted net (in signoff/pending), and its DRC, equivalence and mutant checks had not ended when it was recorded (runs/22_eco_trial.rst). eco/eco.mk has not run from end to end, `make signoff` does not apply the ECO yet, and the ECO's hand-off views were not built.
 
 ## Building and testing
 
