@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/snoop_filter.toml
 JOBS ?= 8
 
-.PHONY: ci ci-function eco-source eco-function ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
+.PHONY: ci ci-function eco-source eco-function eco-handoff signoff-eco ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
 
 # continuous integration
 ci: ci-function eco-function ci-place ci-early ci-floorplan
@@ -26,6 +26,7 @@ signoff: final handoff
 	scripts/check_size.sh $(PNR_RESULTS)/6_final.odb || status=1; \
 	scripts/lookup_read.sh $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 -include flow/flow.mk
@@ -45,6 +46,25 @@ eco-function: eco-source
 	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
 
 -include eco/eco.mk
+
+# the ECO's sign-off and the project's own checks on its database, every one of them run even when one fails
+ECO_HANDOFF = $(MAKE) --no-print-directory PNR_VARIANT=eco HANDOFF_FROM=
+
+eco-handoff: $(ECO_RESULTS)/6_final.gds
+	$(ECO_HANDOFF) handoff
+
+signoff-eco: eco-final
+	status=0; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(ECO_HANDOFF) handoff-readback || status=1; \
+	signoff run $(ECO_CONFIG) -j $(JOBS) --record || status=1; \
+	SCAN_RESULTS=$(ECO_RESULTS) SCAN_ODB=$(ECO_RESULTS)/6_final.odb SCAN_OUT=build/eco/scan scripts/scan_shift.sh || status=1; \
+	XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/eco/xcheck scripts/xcheck.sh || status=1; \
+	scripts/check_size.sh $(ECO_RESULTS)/6_final.odb || status=1; \
+	LOOKUP_OUT=build/eco/lookup scripts/lookup_read.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
+	$(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan_eco) CHECK_RESULTS=$(ECO_RESULTS) \
+	  CHECK_FLOORPLAN=$(ECO_RELEASE)/2_floorplan.odb CHECK_PLACED=$(ECO_RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 # each hand-off view read once by the tool that takes it, for the run record
 handoff-readback: handoff

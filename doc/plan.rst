@@ -265,7 +265,9 @@ Release 1.1 adds `CTRL.CE_IRQ_MASK` (interface document, Error interrupt) as an 
 
 The cones of those registers, back to register outputs and ports, are copied from the new netlist into the database. As copied they hold 432 gates (99 of them buffers) and the 4 flip-flops, 436 cells, which is the ceiling on added cells. Copied gates keep none of the database's names, so the copy is cut wherever a net of the cone was proved equal to a net that the database already has (by random simulation for candidates, then a Yosys miter solved by ABC for each pair: 149 of 159 candidates proved, 86 cuts used, among them six register output inverters and the `CTRL` write decode). That leaves 163 gates and 4 scan flip-flops to add, and 130 gates of the old cones drive nothing and are removed. The ECO's sign-off configuration holds it to these figures: no cell of release 1.0 moved, at most 436 cells added and at most the 130 gates of the old cones removed. The cells of the update units' `err_way` cones go beside those registers in the north band, since their inputs come from the way channels of the banks, and the rest beside the register block at the south edge. No existing cell moves. The new flip-flops take the nearest leaf of their clock tree and join chain 7 (`err_action`, `mesh_clk`) and chain 15 (the three on `hclk`), each inside its chain, so no chain ends on a synchronizer's first stage.
 
-Only the new and changed nets are routed, in windows cut out of the block around each group of new cells, and written back; every other wire stays. The detailed route of the whole block after inserting cells had stopped twice with DRT-1231 on a pin of an unchanged net (runs 11 and 13), after about 30 minutes and 26 GB, and a window route of a trial edit ended with no violation in 8 minutes and 3.9 GB.
+Only the new and changed nets are routed, in windows cut out of the block around each group of new cells, and written back; every other wire stays. The detailed route of the whole block after inserting cells had stopped twice with DRT-1231 on a pin of an unchanged net (runs 11 and 13), after about 30 minutes and 26 GB, and a window route of a trial edit ended with no violation in 8 minutes and 3.9 GB. Nets whose M2 wires or low vias lie over a new cell are routed again with the changed nets, and every other net in reach of the window is held as fixed wire. The router counted no violation in any window of run 22, but the sign-off found one corner spacing on M2 between a net that the router had moved and a held net at the neighbouring pin of the same cell, so the two nets that it names (eco/reroute_nets.txt) are routed again together in a window of their own after the three windows.
+
+Release 1.0's repair stage then runs on the extracted result with the change of eco/repair.patch, which passes over a clock buffer that has no faster twin. `make signoff` applies the ECO after release 1.0's sign-off and runs the ECO's sign-off configuration, its hand-off views and read-back, and the project's own checks on the ECO's database (scan shift of every chain with the new lengths, four-state reset on the patched RTL, size, lookup read and floorplan).
 
 Verification
 ------------

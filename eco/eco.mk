@@ -14,16 +14,18 @@ ECO_HCLK_CHAIN := $(shell sed -n 's/^export SCAN_HCLK_CHAIN *= *//p' flow/place.
 .PHONY: eco-synth eco-patch eco-check eco-route eco-final
 
 # synthesis of the patched copy, also the netlist that the ECO's equivalence check compares with
+# The flow's own rules alone synthesize it, since this file's rule for the same database would call itself. The
+# synthesis stamp reruns it only when the patched sources change, and the database keeps its date otherwise.
 eco-synth: $(ECO_SYNTH)/1_synth.odb
 
-$(ECO_SYNTH)/1_synth.odb: eco/ce_irq_mask.patch | eco-source
-	$(MAKE) synth PNR_DIR=$(ECO_PNR) PNR_DESIGN_JSON=build/eco/design.json PNR_THREADS=$(ECO_THREADS)
+$(ECO_SYNTH)/1_synth.odb: FORCE | eco-source
+	$(MAKE) --no-print-directory -f flow/flow.mk synth PNR_DIR=$(ECO_PNR) PNR_DESIGN_JSON=build/eco/design.json PNR_THREADS=$(ECO_THREADS)
 	mkdir -p build/eco/synth
-	cp $(ECO_SYNTH)/1_2_yosys.v build/eco/synth/1_2_yosys.v
+	cp -p $(ECO_SYNTH)/1_2_yosys.v build/eco/synth/1_2_yosys.v
 
 # connections of release 1.0's synthesized and final databases and of the patched synthesis
 $(ECO_WORK)/dump/release_synth.txt: $(ECO_RELEASE)/1_synth.odb
-$(ECO_WORK)/dump/release_final.txt: $(ECO_RELEASE)/6_final.odb
+$(ECO_WORK)/dump/release_final.txt: $(ECO_RELEASE)/6_final.odb $(ECO_RELEASE)/6_final.gds
 $(ECO_WORK)/dump/eco_synth.txt: $(ECO_SYNTH)/1_synth.odb
 $(ECO_WORK)/dump/patched.txt: $(ECO_WORK)/patched/6_final.odb
 $(ECO_WORK)/dump/%.txt: eco/dump.tcl
@@ -62,26 +64,37 @@ eco-check: $(ECO_WORK)/dump/patched.txt $(ECO_WORK)/dump/eco_synth.txt $(ECO_WOR
 # the new and changed nets, routed in a window around each group of new cells and written back, every other
 # wire kept; the cells of the 0.9 ps hold path at FF (eco/hold_path_cells.txt) are kept clear. The register block
 # and u_update1 are routed from the patched block side by side, u_update0 on the register block's result, and
-# u_update1's wires are copied in last.
-eco-route: $(ECO_WORK)/routed/update1.odb
+# the wires that u_update1's window rerouted are copied in last.
+eco-route: $(ECO_WORK)/routed/rerouted.odb
 
 ECO_ROUTE = ECO_LEGALIZE=0 ECO_KEEP_CLEAR=eco/hold_path_cells.txt ECO_KEEP_CLEAR_UM=1 $(ECO_OPENROAD) eco/route_local.tcl
+ECO_ROUTE_SCRIPTS := eco/route_lists.tcl eco/route_local.tcl eco/wires.tcl eco/merge_wires.tcl
 
-$(ECO_WORK)/routed/update1.odb: $(ECO_WORK)/patched/6_final.odb eco/route_lists.tcl eco/route_local.tcl eco/wires.tcl eco/merge_wires.tcl
+$(ECO_WORK)/routed/update1.odb: $(ECO_WORK)/patched/6_final.odb $(ECO_ROUTE_SCRIPTS)
 	mkdir -p $(@D) $(ECO_WORK)/route_lists
 	ECO_DB=$< ECO_PLACED=$(ECO_WORK)/patched/placed.txt ECO_NETS=$(ECO_WORK)/patched/nets.txt ECO_LISTS=$(ECO_WORK)/route_lists \
 	  $(ECO_OPENROAD) eco/route_lists.tcl
+	{ ECO_DB=$< ECO_LIST=$(ECO_WORK)/route_lists/update1.txt ECO_RESULT=$(@D)/update1_alone.odb \
+	    ECO_REROUTED=$(@D)/update1_nets.txt $(ECO_ROUTE) > $(@D)/update1_alone.log 2>&1; echo $$? > $(@D)/update1_alone.status; } & \
 	ECO_DB=$< ECO_LIST=$(ECO_WORK)/route_lists/regs.txt ECO_RESULT=$(@D)/regs.odb $(ECO_ROUTE) > $(@D)/regs.log 2>&1 || \
-	  { tail -20 $(@D)/regs.log; exit 1; }
-	ECO_DB=$< ECO_LIST=$(ECO_WORK)/route_lists/update1.txt ECO_RESULT=$(@D)/update1_alone.odb $(ECO_ROUTE) > $(@D)/update1_alone.log 2>&1 || \
-	  { tail -20 $(@D)/update1_alone.log; exit 1; }
+	  { tail -20 $(@D)/regs.log; wait; exit 1; }; \
 	ECO_DB=$(@D)/regs.odb ECO_LIST=$(ECO_WORK)/route_lists/update0.txt ECO_RESULT=$(@D)/update0.odb $(ECO_ROUTE) > $(@D)/update0.log 2>&1 || \
-	  { tail -20 $(@D)/update0.log; exit 1; }
-	grep -h '^route_local' $(@D)/regs.log $(@D)/update1_alone.log $(@D)/update0.log
-	sed -n 's/^net //p' $(ECO_WORK)/route_lists/update1.txt > $(@D)/update1_nets.txt
+	  { tail -20 $(@D)/update0.log; wait; exit 1; }; \
+	wait; \
+	[ "$$(cat $(@D)/update1_alone.status)" = 0 ] || { tail -20 $(@D)/update1_alone.log; exit 1; }
+	grep -h '^route_local' $(@D)/regs.log $(@D)/update1_alone.log $(@D)/update0.log | grep -v '^route_local: new '
 	ECO_DB=$(@D)/update0.odb ECO_FROM=$(@D)/update1_alone.odb ECO_NETS=$(@D)/update1_nets.txt ECO_RESULT=$@ \
 	  $(ECO_OPENROAD) eco/merge_wires.tcl > $(@D)/update1.log 2>&1 || { tail -20 $(@D)/update1.log; exit 1; }
 	grep '^merge_wires' $(@D)/update1.log
+
+# The window routes end without a violation by the router's count, but run 22's sign-off found one corner
+# spacing on M2 between a moved net and a held one beside the same cell's pins. The nets of
+# eco/reroute_nets.txt are routed again together in a window of their own.
+$(ECO_WORK)/routed/rerouted.odb: $(ECO_WORK)/routed/update1.odb eco/reroute_nets.txt $(ECO_ROUTE_SCRIPTS)
+	sed 's/^/net /' eco/reroute_nets.txt > $(@D)/reroute.txt
+	ECO_DB=$< ECO_LIST=$(@D)/reroute.txt ECO_RESULT=$@ $(ECO_ROUTE) > $(@D)/rerouted.log 2>&1 || \
+	  { tail -20 $(@D)/rerouted.log; exit 1; }
+	grep '^route_local' $(@D)/rerouted.log
 
 # release 1.0's in-place repair and its extraction on the routed ECO, then its final report and GDS
 # Release 1.0's repair stage stops on a clock buffer that is already at the end of the threshold order, which the
@@ -91,7 +104,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/routed/update1.odb eco/repair.patch
+$(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/routed/rerouted.odb eco/repair.patch
 	mkdir -p $(ECO_RESULTS) $(PNR_DIR)/logs/asap7/snoop_filter/eco $(PNR_DIR)/reports/asap7/snoop_filter/eco
 	cp $< $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RELEASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc

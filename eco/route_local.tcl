@@ -82,6 +82,8 @@ if {[info exists ::env(ECO_KEEP_CLEAR)]} {
   set keep_clear_file [open $::env(ECO_KEEP_CLEAR)]
   set keep_clear [lmap name [split [string trim [read $keep_clear_file]] "\n"] { $block findInst $name }]
   close $keep_clear_file
+}
+if {[info exists keep_clear] && [llength $new_cells]} {
   set nearest 1e12
   foreach inst $new_cells {
     set box [$inst getBBox]
@@ -258,6 +260,11 @@ foreach line $moved { puts "route_local:   $line" }
 puts "route_local: filler cells changed: [llength $spacers]"
 foreach line $spacers { puts "route_local:   $line" }
 puts "route_local: nets rerouted: [dict size $routed]: [lsort [dict keys $routed]]"
+if {[info exists ::env(ECO_REROUTED)]} {
+  set rerouted_file [open $::env(ECO_REROUTED) w]
+  puts $rerouted_file [join [lsort [dict keys $routed]] \n]
+  close $rerouted_file
+}
 puts "route_local: router violations: $violations"
 odb::write_db $full $::env(ECO_RESULT)
 file delete $placed

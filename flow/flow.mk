@@ -159,7 +159,10 @@ ICG_ARC_CONDITION := awk '/timing_type : combinational/ { typed = 1; print; next
 	typed && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { typed = 0; dropped++; next } { typed = 0; print } \
 	END { if (dropped != 10) { print "handoff: " dropped " clock gate arcs found, not 10" > "/dev/stderr"; exit 1 } }'
 
-handoff: $(PNR_RESULTS)/6_final.gds
+# The ECO's final database is made by eco/eco.mk, which names itself no database to build from here.
+HANDOFF_FROM ?= $(PNR_RESULTS)/6_final.gds
+
+handoff: $(HANDOFF_FROM)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR) $(PNR_LOGS)
 	rm -rf $(HANDOFF_LIBERTY) && mkdir -p $(HANDOFF_LIBERTY)

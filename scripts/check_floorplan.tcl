@@ -35,7 +35,7 @@ if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_RO
 
 # start utilization, read from the floorplan before placement adds buffers
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db $results/2_floorplan.odb
+odb::read_db $start_db [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$results/2_floorplan.odb"}]
 set start_block [[$start_db getChip] getBlock]
 set dbu [expr {double([$start_block getDbUnitsPerMicron])}]
 set core [$start_block getCoreArea]

@@ -6,7 +6,8 @@ out=${XCHECK_OUT:-build/xcheck}
 mkdir -p "$out"
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
-files="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $*"
+design=${XCHECK_DESIGN:-design.json}
+files="$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") $*"
 
 # Icarus cannot read the RTL's SystemVerilog, so it runs the design after Yosys elaboration
 yosys -q -l "$out/yosys.log" -p "read_liberty -lib $lib/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib; \

@@ -1,0 +1,2 @@
+_03633_
+net9458
