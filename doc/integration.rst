@@ -108,6 +108,23 @@ chains                             clock      flip-flops
 
 In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. The functional constraints hold `scan_en`, `scan_mode` and all of `scan_in` at 0, so outside the tester the chip must hold them there.
 
+Corrected-error interrupt mask
+------------------------------
+
+Release 1.1 adds one register bit, `CTRL[1]` (`CE_IRQ_MASK`), by an ECO on release 1.0's routed block. No port, pin position, clock, budget or supply changes, and the abstract's outline and pins, the pin order and the set-and-way-to-macro map are release 1.0's. Its views are built by `make signoff` (or `make eco-handoff`) in `build/pnr/handoff/eco/`, and the figures of this document stay release 1.0's except where this section gives others.
+
+========== ============== ======= ========== ===== ==================================================================
+bit        name           clock   access     reset function
+========== ============== ======= ========== ===== ==================================================================
+`CTRL[0]`  `IRQ_EN`       `hclk`  read-write 0     `err_irq` enable, as in release 1.0
+`CTRL[1]`  `CE_IRQ_MASK`  `hclk`  read-write 0     corrected errors raise no interrupt; reset by `hresetn` only and
+                                                   kept through a mesh reset
+========== ============== ======= ========== ===== ==================================================================
+
+With the bit at 0, the slice raises `err_irq` as release 1.0 does, so firmware that writes `CTRL` as 0 or 1 needs no change. With it at 1, a corrected ECC error is counted in `ERR_COUNT` and sets `ERR_FLAGS.CE` and `STATUS.ERR_PENDING`, but raises no interrupt. `ERR_FIRST` gives the errors of flags 1 to 7 precedence over a corrected error, so a handler woken by an uncorrectable error reads that error's location even when a masked corrected error came first. Release 1.1's interface document, which `make eco-source` writes to build/eco/source/doc/, gives in its section Error interrupt the rule and the number of `hclk` cycles that `err_irq` takes to follow a flag, a clear and a write of the mask.
+
+The ECO adds four scan flip-flops: `u_regs.u_mesh.err_action` on `mesh_clk` in chain 7, and the mask and the two stages of the new synchronizer `u_regs.u_sync_err_action` on `hclk` in chain 15. Chain 7 then holds 510 flip-flops and chain 15 holds 199, 7,840 in all. The synchronizer's first stage lies inside chain 15, never at its end, and the order of every chain is in the release's scan_chains.txt.
+
 Power
 -----
 

@@ -107,7 +107,7 @@ eco-final: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/routed/rerouted.odb eco/repair.patch
 	mkdir -p $(ECO_RESULTS) $(PNR_DIR)/logs/asap7/snoop_filter/eco $(PNR_DIR)/reports/asap7/snoop_filter/eco
 	cp $< $(ECO_RESULTS)/5_route.odb
-	cp $(ECO_RELEASE)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_RELEASE)/5_route.sdc $(ECO_RELEASE)/flow.sdc $(ECO_RESULTS)/
 	cp $(ECO_RELEASE)/pin_order.txt $(ECO_RESULTS)/pin_order.txt
 	cp $(ECO_WORK)/patched/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp flow/eco.tcl $(ECO_WORK)/repair.tcl
