@@ -111,6 +111,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_WORK)/routed/rerouted.odb eco/repair.patch
 	cp $(ECO_RELEASE)/pin_order.txt $(ECO_RESULTS)/pin_order.txt
 	cp $(ECO_WORK)/patched/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	cp flow/eco.tcl $(ECO_WORK)/repair.tcl
+	cp flow/net_names.tcl $(ECO_WORK)/net_names.tcl
 	patch -s --no-backup-if-mismatch $(ECO_WORK)/repair.tcl < eco/repair.patch
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract_before EXTRACT_ODB=5_route.odb EXTRACT_NAME=5_4_eco_before
 	$(ECO_ORFS) run RUN_SCRIPT=$(ECO_WORK)/repair.tcl RUN_LOG_NAME_STEM=5_4_eco
