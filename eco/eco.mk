@@ -55,11 +55,15 @@ $(ECO_WORK)/patched/6_final.odb: $(ECO_WORK)/cones/plan.txt eco/patch.tcl
 
 # the patched logic against the patched synthesis, the cell functions that the proofs rest on, what the patch
 # changed in the database, and a shift through every chain
-eco-check: $(ECO_WORK)/dump/patched.txt $(ECO_WORK)/dump/eco_synth.txt $(ECO_WORK)/dump/release_final.txt $(ECO_WORK)/dump/release_synth.txt
+eco-check: $(ECO_WORK)/patched/nets.txt $(ECO_WORK)/dump/patched.txt $(ECO_WORK)/dump/eco_synth.txt $(ECO_WORK)/dump/release_final.txt $(ECO_WORK)/dump/release_synth.txt
 	$(ECO_CONES) prove $(ECO_WORK)/dump/eco_synth.txt $(ECO_WORK)/dump/patched.txt $(ECO_WORK)/cones/changes.txt $(ECO_WORK)/patched/equivalence | tee $(ECO_WORK)/patched/equivalence.log
 	$(ECO_CONES) cells $(ECO_WORK)/patched/cells $(ECO_WORK)/dump/release_synth.txt $(ECO_WORK)/dump/eco_synth.txt $(ECO_WORK)/dump/patched.txt
-	$(ECO_CONES) compare $(ECO_WORK)/dump/release_final.txt $(ECO_WORK)/dump/patched.txt $(ECO_WORK)/patched/nets.txt | tee $(ECO_WORK)/patched/compare.log
+	cat $(ECO_WORK)/patched/compare.log
 	SCAN_RESULTS=$(ECO_WORK)/patched SCAN_ODB=$(ECO_WORK)/patched/6_final.odb SCAN_OUT=$(ECO_WORK)/scan scripts/scan_shift.sh
+
+# what the patch changed in the database, and the nets that the route takes
+$(ECO_WORK)/patched/nets.txt: $(ECO_WORK)/dump/release_final.txt $(ECO_WORK)/dump/patched.txt eco/cones.py
+	$(ECO_CONES) compare $(ECO_WORK)/dump/release_final.txt $(ECO_WORK)/dump/patched.txt $@ | tee $(@D)/compare.log
 
 # the new and changed nets, routed in a window around each group of new cells and written back, every other
 # wire kept; the cells of the 0.9 ps hold path at FF (eco/hold_path_cells.txt) are kept clear. The register block
@@ -70,7 +74,7 @@ eco-route: $(ECO_WORK)/routed/rerouted.odb
 ECO_ROUTE = ECO_LEGALIZE=0 ECO_KEEP_CLEAR=eco/hold_path_cells.txt ECO_KEEP_CLEAR_UM=1 $(ECO_OPENROAD) eco/route_local.tcl
 ECO_ROUTE_SCRIPTS := eco/route_lists.tcl eco/route_local.tcl eco/wires.tcl eco/merge_wires.tcl
 
-$(ECO_WORK)/routed/update1.odb: $(ECO_WORK)/patched/6_final.odb $(ECO_ROUTE_SCRIPTS)
+$(ECO_WORK)/routed/update1.odb: $(ECO_WORK)/patched/6_final.odb $(ECO_WORK)/patched/nets.txt $(ECO_ROUTE_SCRIPTS)
 	mkdir -p $(@D) $(ECO_WORK)/route_lists
 	ECO_DB=$< ECO_PLACED=$(ECO_WORK)/patched/placed.txt ECO_NETS=$(ECO_WORK)/patched/nets.txt ECO_LISTS=$(ECO_WORK)/route_lists \
 	  $(ECO_OPENROAD) eco/route_lists.tcl

@@ -242,7 +242,7 @@ proc clock_port {iterm} {
   return ""
 }
 
-# the next flop on a chain, or the scan output it reaches, through any buffer tree that repair added
+# the next flop on a chain, or the scan output it reaches, through any buffer tree or hold cells that repair added
 proc next_in_chain {net} {
   set found {}
   set nets [list $net]
@@ -258,7 +258,7 @@ proc next_in_chain {net} {
         } elseif {[string match AND2* $master]} {
           set port [scan_output [[$inst findITerm Y] getNet]]
           if {$port ne ""} { lappend found [list out $port] }
-        } elseif {[string match BUF* $master]} {
+        } elseif {[string match BUF* $master] || [string match HB* $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
