@@ -15,3 +15,19 @@ snoop_filter,setup_slack_ns,0.030768
 snoop_filter,synth_cells,47725
 snoop_filter,timed_endpoints,35309
 snoop_filter,wire_length_um,764371
+snoop_filter_eco,bench_first_flit_latency_cycles,6
+snoop_filter_eco,bench_recall_burst_requests_pct,100
+snoop_filter_eco,bench_sustained_requests_pct,100
+snoop_filter_eco,cell_area_um2,8525.16
+snoop_filter_eco,core_area_um2,38257.2
+snoop_filter_eco,die_area_um2,39200
+snoop_filter_eco,excepted_endpoints,5662
+snoop_filter_eco,exceptions,17
+snoop_filter_eco,hold_slack_ns,0.00329
+snoop_filter_eco,max_delays_ns,1.176
+snoop_filter_eco,period_ns,1.176
+snoop_filter_eco,power_mw,51.9262
+snoop_filter_eco,setup_slack_ns,0.00337
+snoop_filter_eco,synth_cells,47469
+snoop_filter_eco,timed_endpoints,35325
+snoop_filter_eco,wire_length_um,765816

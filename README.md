@@ -51,7 +51,7 @@ Open:
 
 - The timing models are estimates, since the SRAM has a typical view only, and their output tables away from the constraints' 4 fF load were not compared with the block.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
-- Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy: `make eco-function` passes lock, design, bench (16 of 16, with runs for the mask and the record), coverage and mutants (27 of 30 and 19 of 20, release 1.0's four survivors), and the review of the change is in doc/design_review.rst. Its first trial (run 22, by hand in working copies of 2f63e41 with the scripts committed at 5bddf4d) added 167 cells and removed 130 with no cell of release 1.0 moved, routed the changed nets in three windows with no router violation, and met timing after the repair (+3.4 ps setup at SS, +3.3 ps hold at FF), but its sign-off still has one M2 corner spacing miss on a rerouted net (in signoff/pending), and its DRC, equivalence and mutant checks had not ended when it was recorded (runs/22_eco_trial.rst). eco/eco.mk has not run from end to end, `make signoff` does not apply the ECO yet, and the ECO's hand-off views were not built.
+- Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy (`make eco-function`: bench 16 of 16, mutants 27 of 30 and 19 of 20, release 1.0's four survivors), and eco/eco.mk now runs it from end to end (run 24, on a copy of run 20's database, eco/eco.mk at 1ca4c5e to 22d3296): 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted, setup +3.4 ps at SS and hold +3.3 ps at FF, and run 22's corner spacing cleared by a second local route of its two nets. Its sign-off passed every check but equiv, where the check's solver leaves 16 points of unchanged ECC trees undecided at patience 3 and 10 (signoff/pending, a fault of the check; the ECO stage's own proof decides all 9,935 endpoints and the rtl check passes). Its own checks (scan shift, four-state reset, size, lookup read, floorplan) pass, and its hand-off views were built by release 1.0.1's stage and read back within 0.1 ps (runs/24_eco_through_make.rst). Not done: the release run of the ECO's configuration, and one `make signoff` through both releases. Run 23 (a fresh clone, `make signoff`) signed off release 1.0 again with every own check passing, then stopped in the ECO's route on a missing rule, fixed at 22d3296 (runs/23_fresh_clone.rst). `make ci` passed from a fresh clone with an empty HOME at 22d3296 in 10.6 minutes.
 
 ## Building and testing
 
@@ -69,7 +69,7 @@ It runs the sign-off command on the lock, the design description, the bench, cov
 | `make handoff-readback` | each hand-off view read once by the tool that takes it, the models and constraint views compared with the block, for the run record |
 | `make handoff-readback-bad` | the read-back on nominal models, which must fail (`BAD_MODELS=folder/snoop_filter_%.lib` names others) |
 | `make eco-source`, `eco-function` | release 1.1's RTL, bench, model and documents as eco/ce_irq_mask.patch on a copy, and its function checks |
-| `make eco-synth`, `eco-patch`, `eco-check`, `eco-route`, `eco-final` | release 1.1's ECO on release 1.0's database (eco/eco.mk, not yet run from end to end) |
+| `make eco-synth`, `eco-patch`, `eco-check`, `eco-route`, `eco-final`, `eco-handoff`, `signoff-eco` | release 1.1's ECO on release 1.0's database (eco/eco.mk), its views, and its sign-off with the own checks; `make signoff` runs `signoff-eco` after release 1.0's |
 | `make trial-route`, `placement-image`, `floorplan-image`, `layout-image` | congestion estimate, pictures of the placed block (by unit, and labelled for this README) and of the routed block |
 | `scripts/xcheck.sh` | four-state reset check in Icarus |
 | `scripts/scan_shift.sh` | scan shift simulation of every chain |
