@@ -6,7 +6,7 @@ twelve threads. Twenty minutes in, during the global route, it was stopped and s
 after a fast-forward to 1ca4c5e, so that the same invocation would go on to the ECO. The commits between change
 only eco/, the Makefile's sign-off target and the hand-off target's prerequisite, no input of a flow stage, and
 the flow went on from the global route with no stage redone. Later fast-forwards (206e60b, 1a680c7) changed
-eco/eco.mk only. The ECO and a second sign-off ran on other jobs' time throughout.
+eco/eco.mk and the integration notes only. The ECO and a second sign-off ran on other jobs' time throughout.
 
 Release 1.0
 -----------
