@@ -11,6 +11,7 @@ export READBACK_ODB="${2:-$PWD/build/pnr/results/asap7/snoop_filter/$variant/6_f
 export READBACK_OUT="${READBACK_OUT:-$PWD/build/handoff_readback/$variant}"
 export READBACK_TECH_LEF="$PWD/build/pnr/platform/asap7/lef/asap7_tech_1x_201209.lef"
 mkdir -p "$READBACK_OUT"
+rm -f "$READBACK_OUT"/ports_*.txt
 failed=0
 
 missing() {
@@ -72,6 +73,12 @@ fi
 # timing models beside the block at the same corner: the late and early models against the block's derated
 # analysis, and the writer's nominal model against the block without derates
 results=$(dirname "$READBACK_ODB")
+
+# The models' output tables are corrected at the constraints' load, so the outputs are also compared at a light
+# and a heavy parent load, each between two points of the tables' index, which tests their interpolation too.
+export READBACK_LOADS="${READBACK_LOADS:-2 16}"
+export READBACK_SDC_LOAD=$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$/\1/p' constraints/snoop_filter.func.sdc)
+[ -n "$READBACK_SDC_LOAD" ] || missing "no output load in constraints/snoop_filter.func.sdc"
 for corner in slow fast; do
   libraries=$(liberty_list "$(echo "$corner" | tr a-z A-Z)_LIB_FILES")
   [ -n "$libraries" ] || missing "no Liberty files for the $corner corner"
@@ -81,7 +88,7 @@ for corner in slow fast; do
   reading "model_$corner" "^model $corner:" env READBACK_STEP=model READBACK_LABEL=model \
     READBACK_LATE="$handoff/snoop_filter_${corner}_late.lib" READBACK_EARLY="$handoff/snoop_filter_${corner}_early.lib" \
     sta -no_init -no_splash -exit scripts/handoff_readback.tcl
-  reading "writer_$corner" "^writer $corner:" env READBACK_STEP=model READBACK_LABEL=writer \
+  reading "writer_$corner" "^writer $corner:" env READBACK_STEP=model READBACK_LABEL=writer READBACK_LOADS= \
     READBACK_LATE="$results/handoff_nominal_$corner.lib" READBACK_EARLY="$results/handoff_nominal_$corner.lib" \
     sta -no_init -no_splash -exit scripts/handoff_readback.tcl
   absent=0
@@ -92,6 +99,15 @@ for corner in slow fast; do
   python3 scripts/handoff_readback.py ports "$corner" "models against the block" setup,hold,latest,earliest 1 10 \
     "$READBACK_OUT/ports_block_$corner.txt" "$READBACK_OUT/ports_model_$corner.txt" ||
     missing "the $corner models differ from the block's derated analysis"
+  for load in $READBACK_LOADS; do
+    if [ -s "$READBACK_OUT/ports_block_${corner}_${load}ff.txt" ] && [ -s "$READBACK_OUT/ports_model_${corner}_${load}ff.txt" ]; then
+      python3 scripts/handoff_readback.py ports "$corner" "models against the block at $load fF" latest,earliest 1 10 \
+        "$READBACK_OUT/ports_block_${corner}_${load}ff.txt" "$READBACK_OUT/ports_model_${corner}_${load}ff.txt" ||
+        missing "the $corner models differ from the block's derated analysis at $load fF"
+    else
+      missing "no output figures at $load fF in $READBACK_OUT"
+    fi
+  done
   # The writer's latest arrivals came within 2.3 ps of the block's in run 21, and its checks of the asynchronous
   # inputs keep the clock latency that their bound ignores, so those are shown only.
   python3 scripts/handoff_readback.py ports "$corner" "writer against the block without derates" setup,hold,latest 3 3 \

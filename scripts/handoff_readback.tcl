@@ -63,7 +63,7 @@ proc timed_ports {} {
 # or "name input setup hold" slack (hold "none" where the port has no hold check), with the input delays of
 # clocked inputs set to 0, so that block and model compare alike
 # A path found is read before the next search, which frees it.
-proc port_figures {file timed} {
+proc port_figures {file timed {outputs_only 0}} {
   set out [open $file w]
   set inputs {}
   set clocked {}
@@ -77,7 +77,7 @@ proc port_figures {file timed} {
         if {$path ne ""} { lappend arrivals [format %.1f [get_property [lindex [get_property $path points] end] arrival]] }
       }
       if {[llength $arrivals] == 2} { puts $out "$name output $arrivals" }
-    } elseif {$setup} {
+    } elseif {$setup && !$outputs_only} {
       lappend inputs $name
       if {$hold} {
         set path [lindex [find_timing_paths -from $port -path_delay max] 0]
@@ -231,6 +231,16 @@ switch $step {
     foreach entry [port_figures $output/ports_block_$corner.txt $timed] {
       puts "block $corner: worst setup path from [lindex $entry 0] ends at an unclocked pin, slack [lrange $entry 1 end]"
     }
+
+    # output arrivals at the parent's other loads, from the same tables of the models
+    foreach load $::env(READBACK_LOADS) {
+      set_load $load [all_outputs]
+      read_spef $handoff/snoop_filter.spef
+      port_figures $output/ports_block_${corner}_${load}ff.txt $timed 1
+      puts "block $corner: output figures at $load fF written"
+    }
+    set_load $::env(READBACK_SDC_LOAD) [all_outputs]
+    read_spef $handoff/snoop_filter.spef
     set_timing_derate -early 1.0
     set_timing_derate -late 1.0
     set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram_256x128]
@@ -300,6 +310,11 @@ switch $step {
     foreach port $named { puts "$label $corner: [format %-18s $port][port_paths $port]" }
     port_figures $output/ports_${label}_$corner.txt $timed
     puts "$label $corner: port figures written"
+    foreach load $::env(READBACK_LOADS) {
+      set_load $load [all_outputs]
+      port_figures $output/ports_${label}_${corner}_${load}ff.txt $timed 1
+      puts "$label $corner: output figures at $load fF written"
+    }
   }
 
   pins {
