@@ -8,7 +8,7 @@ Run 20's placed block (`make floorplan-image`): the ring columns at the west and
 
 ## Release 1.0.1
 
-The block is signed off. Release 1.0.1 is release 1.0's layout, netlist, parasitics and GDS with new timing models and constraint views, which the chip can use as delivered. The timing models are now a late and an early model for each of SS and FF, corrected to the block's own analysis with its derates, and the constraint views are one for each mode and corner, with the register that the port budgets count from written out and nothing else to source (doc/integration.rst). Run 21 built them with `make handoff` on run 20's database in a clone of main at e47c03c, and its read-back found no model check or arrival more than 0.1 ps from the block's at any timed port of either corner at either end, and every constraint view's figures equal to those of the project's own constraints (runs/21_corrected_views.rst). The layout did not change: the GDS, abstract, netlist, SPEF, pin order and scan chains that run 21 wrote are byte for byte release 1.0's. The release run (`signoff run signoff/snoop_filter.toml --release`) in run 21's clone on that database ended SIGNOFF PASS as before, with 30 checks passed, the record check among them, and nothing open.
+The block is signed off. Release 1.0.1 is release 1.0's layout, netlist, parasitics and GDS with new timing models and constraint views, which the chip can use as delivered. The timing models are now a late and an early model for each of SS and FF, corrected to the block's own analysis with its derates, and the constraint views are one for each mode and corner, with the register that the port budgets count from written out and nothing else to source (doc/integration.rst). Run 21 built them with `make handoff` on run 20's database in a clone of main at e47c03c, and its read-back found no model check or arrival more than 0.1 ps from the block's at any timed port of either corner at either end with the constraints' 4 fF on the outputs, and every constraint view's figures equal to those of the project's own constraints (runs/21_corrected_views.rst). The layout did not change: the GDS, abstract, netlist, SPEF, pin order and scan chains that run 21 wrote are byte for byte release 1.0's. The release run (`signoff run signoff/snoop_filter.toml --release`) in run 21's clone on that database ended SIGNOFF PASS as before, with 30 checks passed, the record check among them, and nothing open.
 
 The figures below come from run 20's sign-off step at 03ccac2 unless the row names another (runs/20_single_invocation.rst).
 
@@ -49,7 +49,7 @@ The RTL was frozen at f42e276. Every change since names its reason in its commit
 
 Open:
 
-- The timing models are estimates, since the SRAM has a typical view only, and their output tables away from the constraints' 4 fF load were not compared with the block.
+- The timing models are estimates, since the SRAM has a typical view only. Their output tables are exact at the constraints' 4 fF load only. `make handoff-readback` now also compares the output arrivals at 2 and 16 fF, and fails on release 1.0.1's views (run 25): at 16 fF the latest arrival is up to 7.0 ps early at SS and 8.7 ps at FF on ports with a long wire from the output buffer to the pin, whose resistance the writer's load dependence leaves out, and at 2 fF the earliest is up to 1.3 ps late at FF (signoff/pending). The integration notes give the parent 0.75 ps per fF of difference from 4 fF. Correcting each table point from the block's own analysis at that load would close it and was not attempted.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
 - Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy (`make eco-function`: bench 16 of 16, mutants 27 of 30 and 19 of 20, release 1.0's four survivors), and eco/eco.mk now runs it from end to end (run 24, on a copy of run 20's database, eco/eco.mk at 1ca4c5e to 22d3296): 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted, setup +3.4 ps at SS and hold +3.3 ps at FF, and run 22's corner spacing cleared by a second local route of its two nets. Its sign-off passed every check but equiv, where the check's solver leaves 16 points of unchanged ECC trees undecided at patience 3 and 10 (signoff/pending, a fault of the check; the ECO stage's own proof decides all 9,935 endpoints and the rtl check passes). Its own checks (scan shift, four-state reset, size, lookup read, floorplan) pass, and its hand-off views were built by release 1.0.1's stage and read back within 0.1 ps (runs/24_eco_through_make.rst). Not done: the release run of the ECO's configuration, and one `make signoff` through both releases. Run 23 (a fresh clone, `make signoff`) signed off release 1.0 again with every own check passing, then stopped in the ECO's route on a missing rule, fixed at 22d3296 (runs/23_fresh_clone.rst). `make ci` passed from a fresh clone with an empty HOME at 22d3296 in 10.6 minutes.
 
