@@ -148,9 +148,9 @@ $(PNR_RESULTS)/6_final.gds: $(PNR_STAMPS)/final.sum
 HANDOFF_DIR := $(PNR_DIR)/handoff/$(PNR_VARIANT)
 HANDOFF_SRAM_LIB := $(PNR_PLATFORM)/lib/NLDM/fakeram_256x128.lib
 HANDOFF_LIBERTY := $(PNR_RESULTS)/handoff_liberty
-# the output load and the late and early derates of constraints/snoop_filter.func.sdc
+# the output load of constraints/snoop_filter.func.sdc, and a heavier one for the growth of the output delays
 HANDOFF_LOAD := 4
-HANDOFF_DERATES := 1.05 0.95
+HANDOFF_SLOPE_LOAD := 24
 
 # The kit's clock gates pass their clock only under 'when ENA or SE', which OpenSTA reads as no edge at all while
 # scan_en holds SE at 1, so shift would lose the gated registers from the mean clock arrival. The copies drop
@@ -171,17 +171,19 @@ handoff: $(HANDOFF_FROM)
 	done
 	for corner in slow fast; do \
 	  $(call PNR_RUN,flow/handoff.tcl,handoff_$$corner) CORNERS=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-	    HANDOFF_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc || exit 1; \
+	    HANDOFF_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc HANDOFF_SLOPE_LOAD=$(HANDOFF_SLOPE_LOAD) || exit 1; \
 	  HANDOFF_MODEL=$(PNR_RESULTS)/handoff_nominal_$$corner.lib HANDOFF_SRAM_LIB=$(HANDOFF_SRAM_LIB) \
 	    HANDOFF_TOP=$(PNR_RESULTS)/handoff_top.v HANDOFF_SDC=$(CURDIR)/constraints/snoop_filter.func.sdc \
 	    HANDOFF_PORTS=$(PNR_RESULTS)/handoff_ports.txt HANDOFF_FIGURES=$(PNR_RESULTS)/handoff_model_$$corner.txt \
+	    HANDOFF_SLOPE_LOAD=$(HANDOFF_SLOPE_LOAD) HANDOFF_SLOPE_FIGURES=$(PNR_RESULTS)/handoff_model_$${corner}_slope.txt \
 	    sta -no_init -no_splash -exit flow/handoff_model.tcl > $(PNR_LOGS)/handoff_model_$$corner.log 2>&1 || \
 	    { tail -20 $(PNR_LOGS)/handoff_model_$$corner.log; exit 1; }; \
 	  grep '^handoff' $(PNR_LOGS)/handoff_model_$$corner.log; \
 	  tclsh flow/handoff_correct.tcl $$corner $(PNR_RESULTS)/handoff_nominal_$$corner.lib \
 	    $(PNR_RESULTS)/handoff_block_$$corner.txt $(PNR_RESULTS)/handoff_model_$$corner.txt \
 	    $(HANDOFF_DIR)/snoop_filter_$${corner}_late.lib $(HANDOFF_DIR)/snoop_filter_$${corner}_early.lib \
-	    $(PNR_RESULTS)/handoff_corrections_$$corner.txt $(HANDOFF_LOAD) $(HANDOFF_DERATES) || exit 1; \
+	    $(PNR_RESULTS)/handoff_corrections_$$corner.txt $(HANDOFF_LOAD) \
+	    $(PNR_RESULTS)/handoff_block_$${corner}_slope.txt $(PNR_RESULTS)/handoff_model_$${corner}_slope.txt || exit 1; \
 	  for mode in func shift; do \
 	    $(call PNR_RUN,flow/handoff_sdc.tcl,handoff_sdc_$${mode}_$$corner) CORNERS=$$corner HANDOFF_MODE=$$mode \
 	      HANDOFF_SOURCE=$(CURDIR)/constraints/snoop_filter.$$mode.sdc HANDOFF_DIR=$(HANDOFF_DIR) \

@@ -23,6 +23,13 @@ close $list
 set lines [write_port_timing $::env(RESULTS_DIR)/handoff_block_$corner.txt $ports]
 puts "handoff: $corner, [llength $ports] ports timed, $lines figures of the block written"
 
+# the outputs again at a heavier load, for the growth of each arrival with the load
+set outputs [lsearch -all -inline -index 1 $ports output]
+set_load $::env(HANDOFF_SLOPE_LOAD) [all_outputs]
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set lines [write_port_timing $::env(RESULTS_DIR)/handoff_block_${corner}_slope.txt $outputs]
+puts "handoff: $corner, $lines output figures of the block at $::env(HANDOFF_SLOPE_LOAD) fF written"
+
 # the writer's model holds nominal delays, so it is only the start of the corrected models
 # Its output tables are indexed by the parent's load, so the constraints' own load comes off first, and the
 # parasitics are read again for the timer to see it.

@@ -1,11 +1,13 @@
 # The timing model writer gives nominal delays and one table per arc. Each arc of its model is moved here by
 # the difference between the block's derated analysis and the writer's model at that port, clock and edge:
 # checks in both models, output delays to the latest arrival in the late model and the earliest in the early one.
-# An output delay grows with the load through the block's own output buffer, which the block derates, so the
-# part of each output table above or below the constraints' load is scaled by the late or early derate.
-lassign $argv corner nominal block_file model_file late early changes load late_derate early_derate
-if {$early_derate eq ""} {
-  puts stderr "usage: tclsh flow/handoff_correct.tcl CORNER NOMINAL_LIB BLOCK_FIGURES MODEL_FIGURES LATE_LIB EARLY_LIB CHANGES LOAD LATE_DERATE EARLY_DERATE"
+# An output delay grows with the load through the block's output buffer, which the block derates, and through
+# the wire from it to the pin, whose resistance the writer's table leaves out. The part of each output table
+# above or below the constraints' load is therefore scaled by the block's growth over the writer's between that
+# load and a heavier one, at that port, clock, edge and end.
+lassign $argv corner nominal block_file model_file late early changes load block_slope_file model_slope_file
+if {$model_slope_file eq ""} {
+  puts stderr "usage: tclsh flow/handoff_correct.tcl CORNER NOMINAL_LIB BLOCK_FIGURES MODEL_FIGURES LATE_LIB EARLY_LIB CHANGES LOAD BLOCK_SLOPE_FIGURES MODEL_SLOPE_FIGURES"
   exit 2
 }
 
@@ -22,6 +24,8 @@ proc read_figures {file} {
 }
 set block [read_figures $block_file]
 set model [read_figures $model_file]
+set block_slope [read_figures $block_slope_file]
+set model_slope [read_figures $model_slope_file]
 
 # the figure that each table of each timing type follows, and the sign of a check against a slack
 set follows {
@@ -39,6 +43,17 @@ proc offset {port clock kind edge} {
   set difference [expr {[dict get $::block $key] - [dict get $::model $key]}]
   # a later arrival adds to the delay, a smaller slack to the check
   return [expr {$kind in {setup hold} ? -$difference : $difference}]
+}
+
+proc growth {port clock kind edge} {
+  set key [list $port $clock $kind $edge]
+  foreach side {block model block_slope model_slope} {
+    if {![dict exists [set ::$side] $key]} { error "handoff: no $side figure for $key" }
+  }
+  set block [expr {[dict get $::block_slope $key] - [dict get $::block $key]}]
+  set model [expr {[dict get $::model_slope $key] - [dict get $::model $key]}]
+  if {$model <= 0.0 || $block <= 0.0} { error "handoff: arrival at $key does not grow with the load (block $block, model $model)" }
+  return [expr {$block / $model}]
 }
 
 proc numbers {line} {
@@ -59,11 +74,11 @@ proc at_load {index values} {
   return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
 }
 
-proc shifted {line offset {index {}} {derate 1.0}} {
+proc shifted {line offset {index {}} {scale 1.0}} {
   lassign [numbers $line] head values tail
   set anchor [expr {[llength $index] ? [at_load $index $values] : 0.0}]
   if {[llength $index] && [llength $index] != [llength $values]} { error "handoff: table and index differ in length: $line" }
-  set values [lmap value $values { format %.5f [expr {$value + $offset + ($derate - 1.0) * ($value - $anchor)}] }]
+  set values [lmap value $values { format %.5f [expr {$value + $offset + ($scale - 1.0) * ($value - $anchor)}] }]
   return "$head[join $values ,]$tail"
 }
 
@@ -79,6 +94,7 @@ set related ""
 set type ""
 set table ""
 set counts {}
+set scales {}
 foreach line $lines {
   set late_line $line
   set early_line $line
@@ -107,14 +123,20 @@ foreach line $lines {
       if {[llength $figure] > 2} {
         set early_offset [offset $pin $related {*}[lrange $figure 2 3]]
         if {![llength $index]} { error "handoff: $pin $table of type $type has no load index" }
-        set late_line [shifted $line $late_offset $index $late_derate]
-        set early_line [shifted $line $early_offset $index $early_derate]
+        set late_scale [growth $pin $related {*}[lrange $figure 0 1]]
+        set early_scale [growth $pin $related {*}[lrange $figure 2 3]]
+        set late_line [shifted $line $late_offset $index $late_scale]
+        set early_line [shifted $line $early_offset $index $early_scale]
+        dict lappend scales late [list $late_scale $pin]
+        dict lappend scales early [list $early_scale $pin]
       } else {
         set early_offset $late_offset
+        set late_scale 1.0
+        set early_scale 1.0
         set late_line [shifted $line $late_offset]
         set early_line [shifted $line $early_offset]
       }
-      puts $log [format "%s %s %s %s late %+.3f early %+.3f" $pin $related $type $table $late_offset $early_offset]
+      puts $log [format "%s %s %s %s late %+.3f x%.3f early %+.3f x%.3f" $pin $related $type $table $late_offset $late_scale $early_offset $early_scale]
       dict lappend counts $type [list $late_offset $early_offset $pin]
     } elseif {$type ni $unchanged && $table ni {rise_transition fall_transition}} {
       error "handoff: $pin has a table $table of type $type that is not corrected"
@@ -142,5 +164,12 @@ dict for {type entries} $counts {
     puts [format "handoff: %s %s model, %d tables of %s moved by %+.1f (%s) to %+.1f (%s) ps" \
       $corner $side [llength $entries] $type $low $low_pin $high $high_pin]
   }
+}
+dict for {side entries} $scales {
+  set sorted [lsort -real -index 0 $entries]
+  lassign [lindex $sorted 0] low low_pin
+  lassign [lindex $sorted end] high high_pin
+  puts [format "handoff: %s %s model, %d output tables scaled with the load by %.3f (%s) to %.3f (%s)" \
+    $corner $side [llength $entries] $low $low_pin $high $high_pin]
 }
 puts "handoff: $corner, [llength [concat {*}[dict values $counts]]] tables corrected, listed in $changes"

@@ -34,3 +34,7 @@ set ports [split [string trim [read $handle]] \n]
 close $handle
 set lines [write_port_timing $::env(HANDOFF_FIGURES) $ports]
 puts "handoff: [llength $ports] ports of the model timed, $lines figures written"
+
+set_load $::env(HANDOFF_SLOPE_LOAD) [all_outputs]
+set lines [write_port_timing $::env(HANDOFF_SLOPE_FIGURES) [lsearch -all -inline -index 1 $ports output]]
+puts "handoff: $lines output figures of the model at $::env(HANDOFF_SLOPE_LOAD) fF written"

@@ -74,8 +74,9 @@ fi
 # analysis, and the writer's nominal model against the block without derates
 results=$(dirname "$READBACK_ODB")
 
-# The models' output tables are corrected at the constraints' load, so the outputs are also compared at a light
-# and a heavy parent load, each between two points of the tables' index, which tests their interpolation too.
+# The hand-off stage fits the models' output tables to the block at the constraints' load and at 24 fF, so the
+# outputs are also compared at a light and a heavy parent load away from both, each between two points of the
+# tables' index, which tests their interpolation too.
 export READBACK_LOADS="${READBACK_LOADS:-2 16}"
 export READBACK_SDC_LOAD=$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$/\1/p' constraints/snoop_filter.func.sdc)
 [ -n "$READBACK_SDC_LOAD" ] || missing "no output load in constraints/snoop_filter.func.sdc"
