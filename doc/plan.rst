@@ -252,7 +252,7 @@ Hand-off timing views
 
 The parent times the block through Liberty models, one for the late and one for the early analysis at each of SS and FF, and through constraint views that need no other file. OpenROAD's `write_timing_model` writes the model cell from the block's analysis in one session a corner, but it has no option for derates (only the scene, library and cell name), and its arcs come out nominal even from a session that holds the derates of the constraints: in run 20's read-back the writer's input checks agreed with the block timed without derates to 0.1 ps, and were optimistic by up to 43.8 ps against the block with them. It also writes one table for each output arc, while an output's latest and earliest arrivals come from different paths and from different ends of the Liberty capacitance ranges (`snp_flit[40]` at SS: 503.6 ps latest and 431.9 ps earliest in the block's derated analysis). No single table serves the parent's setup and hold together.
 
-The hand-off stage therefore corrects the writer's model from the block's own analysis (flow/handoff_correct.tcl). The block is read as the sign-off reads it: Liberty, database, the func constraints without the input driver, then the parasitics. Every port that the block times is timed there with the block's derates, from the edge at its clock port, for each clock and edge: the earliest and latest arrival at an output, and the setup and hold slack at an input with its input delay set to 0. The writer then runs in the same session, with the constraints' 4 fF taken off the outputs, because its output tables are indexed by the parent's load and would otherwise count the 4 fF twice. The writer's model is timed alone in a top of its own under the same constraints, with no derate on the model cell. Each arc's tables move by the difference at its port, clock and edge: setup and hold checks in both models, output delays to the latest arrival in the late model and to the earliest in the early one. Away from the constraints' 4 fF, each output table's change with the load is scaled by the late or early derate, because it comes from the block's own output buffer, which the block derates. Transition tables and the clock tree arcs stay as written. The correction is exact at the conditions of the comparison (no input driver, 4 fF on each output).
+The hand-off stage therefore corrects the writer's model from the block's own analysis (flow/handoff_correct.tcl). The block is read as the sign-off reads it: Liberty, database, the func constraints without the input driver, then the parasitics. Every port that the block times is timed there with the block's derates, from the edge at its clock port, for each clock and edge: the earliest and latest arrival at an output, and the setup and hold slack at an input with its input delay set to 0. The writer then runs in the same session, with the constraints' 4 fF taken off the outputs, because its output tables are indexed by the parent's load and would otherwise count the 4 fF twice. The writer's model is timed alone in a top of its own under the same constraints, with no derate on the model cell. Each arc's tables move by the difference at its port, clock and edge: setup and hold checks in both models, output delays to the latest arrival in the late model and to the earliest in the early one. Away from the constraints' 4 fF, each output table's change with the load is scaled by the block's own growth of that arrival between 4 fF and 24 fF over the writer's, at its port, clock, edge and end. The writer takes an output delay from the output buffer's table at the total load and leaves out the resistance of the wire from the buffer to the pin, and the block derates the buffer, so the growth in the block is 0.96 to 2.6 times the writer's at SS and up to 4.6 times at FF (`ring_out_data[322]`, 1.19 kohm of wire, run 25). Release 1.0.1's stage scaled the tables by the derate alone, and its models were up to 8.7 ps early at 16 fF. Transition tables and the clock tree arcs stay as written. The correction is exact at the conditions of the comparison (no input driver, 4 fF on each output) and at 24 fF, and the read-back compares the outputs at 2 and 16 fF as well.
 
 An input whose worst path ends at a pin where case analysis stops it, rather than at a register, has no check that a model can carry. `mesh_rst_n` is the one such port: its worst path in the block ends at the input of the reset bypass gate, whose other input `scan_mode` holds constant, with 1,147.1 ps of its 1,176 ps bound left at SS. The models and their comparison with the block therefore take the checks at registers.
 
