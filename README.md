@@ -49,7 +49,7 @@ The RTL was frozen at f42e276. Every change since names its reason in its commit
 
 Open:
 
-- The timing models are estimates, since the SRAM has a typical view only. Their output tables are exact at the constraints' 4 fF load only. `make handoff-readback` now also compares the output arrivals at 2 and 16 fF, and fails on release 1.0.1's views (run 25): at 16 fF the latest arrival is up to 7.0 ps early at SS and 8.7 ps at FF on ports with a long wire from the output buffer to the pin, whose resistance the writer's load dependence leaves out, and at 2 fF the earliest is up to 1.3 ps late at FF (signoff/pending). The integration notes give the parent 0.75 ps per fF of difference from 4 fF. Correcting each table point from the block's own analysis at that load would close it and was not attempted.
+- The timing models are estimates, since the SRAM has a typical view only. Release 1.0.1's output tables are exact at the constraints' 4 fF load only: read back at 2 and 16 fF on run 25, they were up to 8.7 ps early at 16 fF on ports with a long wire from the output buffer to the pin, whose resistance the writer leaves out, and the integration notes give a parent that keeps them 0.75 ps per fF of difference from 4 fF. The hand-off stage now fits each output table to the block at 4 and 24 fF (e510ac4), and its models of run 25's release database were within 0.8 ps of the block at 2 and 16 fF at both corners (runs/25_fresh_clone_both_releases.rst). Those models are not released.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
 - Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy (`make eco-function`: bench 16 of 16, mutants 27 of 30 and 19 of 20, release 1.0's four survivors), and eco/eco.mk now runs it from end to end (run 24, on a copy of run 20's database, eco/eco.mk at 1ca4c5e to 22d3296): 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted, setup +3.4 ps at SS and hold +3.3 ps at FF, and run 22's corner spacing cleared by a second local route of its two nets. Its sign-off passed every check but equiv, where the check's solver leaves 16 points of unchanged ECC trees undecided at patience 3 and 10 (signoff/pending, a fault of the check; the ECO stage's own proof decides all 9,935 endpoints and the rtl check passes). Its own checks (scan shift, four-state reset, size, lookup read, floorplan) pass, and its hand-off views were built by release 1.0.1's stage and read back within 0.1 ps (runs/24_eco_through_make.rst). Not done: the release run of the ECO's configuration, and one `make signoff` through both releases. Run 23 (a fresh clone, `make signoff`) signed off release 1.0 again with every own check passing, then stopped in the ECO's route on a missing rule, fixed at 22d3296 (runs/23_fresh_clone.rst). `make ci` passed from a fresh clone with an empty HOME at 22d3296 in 10.6 minutes.
 
