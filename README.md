@@ -6,9 +6,9 @@ The snoop filter slice tracks which private L2 caches of a 64-core server proces
 
 Run 20's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
 
-## Release 1.0.1
+## Release 1.0.2
 
-The block is signed off. Release 1.0.1 is release 1.0's layout, netlist, parasitics and GDS with new timing models and constraint views, which the chip can use as delivered. The timing models are now a late and an early model for each of SS and FF, corrected to the block's own analysis with its derates, and the constraint views are one for each mode and corner, with the register that the port budgets count from written out and nothing else to source (doc/integration.rst). Run 21 built them with `make handoff` on run 20's database in a clone of main at e47c03c, and its read-back found no model check or arrival more than 0.1 ps from the block's at any timed port of either corner at either end with the constraints' 4 fF on the outputs, and every constraint view's figures equal to those of the project's own constraints (runs/21_corrected_views.rst). The layout did not change: the GDS, abstract, netlist, SPEF, pin order and scan chains that run 21 wrote are byte for byte release 1.0's. The release run (`signoff run signoff/snoop_filter.toml --release`) in run 21's clone on that database ended SIGNOFF PASS as before, with 30 checks passed, the record check among them, and nothing open.
+The block is signed off. Release 1.0.2 is release 1.0's design with timing models whose output tables also follow the block away from the constraints' 4 fF load. Release 1.0.1's models took that load dependence from the timing model writer, which leaves out the wire from each output buffer to its pin, and were up to 8.7 ps early at 16 fF. The hand-off stage at e510ac4 fits each output table to the block at 4 and 24 fF (doc/plan.rst, Hand-off timing views). Run 25 rebuilt release 1.0 with one `make signoff` in a fresh clone of 59adc77 on a new machine, with every sign-off and own-check figure equal to run 20's, and the stage at e510ac4 wrote the views from its database. Read back, the models agree with the block's derated analysis within 0.1 ps at every timed port with 4 fF on the outputs, and within 0.8 ps at every timed output at 2 and 16 fF, at SS and FF. The netlist, constraint views and abstract are byte for byte those of the hand-off stage of 59adc77 on the same database. The release run (`signoff run signoff/snoop_filter.toml --release`) in run 25's clone on its database ended SIGNOFF PASS with 30 checks passed and nothing open (runs/25_fresh_clone_both_releases.rst).
 
 The figures below come from run 20's sign-off step at 03ccac2 unless the row names another (runs/20_single_invocation.rst).
 
@@ -38,18 +38,19 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 | release | content | sign-off |
 |---|---|---|
+| 1.0.2 | release 1.0 rebuilt by run 25 (59adc77), timing models whose output tables are fitted to the block at 4 and 24 fF (e510ac4) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 | 1.0.1 | release 1.0's layout with late and early timing models for SS and FF corrected to the block's derated analysis, and constraint views for each mode and corner that need no other file (run 21 at e47c03c) | release run on run 20's database at 214d509: SIGNOFF PASS, 30 checks, nothing open |
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 
 ## Status
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Release 1.0.1's hand-off views were built from run 20's database and read back (run 21): the late and early models agree with the block's derated analysis to 0.1 ps at every timed port, and each constraint view alone gives the sign-off's worst slack and the same port slacks as the project's constraints. `make ci`, which now also runs the function checks of release 1.1's configuration, passed from a fresh clone with an empty HOME at 5bddf4d in 13.0 minutes, with other jobs on the machine.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Release 1.0.1's hand-off views were built from run 20's database and read back (run 21): the late and early models agree with the block's derated analysis to 0.1 ps at every timed port, and each constraint view alone gives the sign-off's worst slack and the same port slacks as the project's constraints. Run 25 rebuilt release 1.0 with one `make signoff` in a fresh clone on a new machine with the same figures, and release 1.0.2's models, fitted at two loads, agree with the block within 0.8 ps at 2 and 16 fF. `make ci`, which now also runs the function checks of release 1.1's configuration, passed from a fresh clone with an empty HOME at 5bddf4d in 13.0 minutes, with other jobs on the machine.
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
 Open:
 
-- The timing models are estimates, since the SRAM has a typical view only. Release 1.0.1's output tables are exact at the constraints' 4 fF load only: read back at 2 and 16 fF on run 25, they were up to 8.7 ps early at 16 fF on ports with a long wire from the output buffer to the pin, whose resistance the writer leaves out, and the integration notes give a parent that keeps them 0.75 ps per fF of difference from 4 fF. The hand-off stage now fits each output table to the block at 4 and 24 fF (e510ac4), and its models of run 25's release database were within 0.8 ps of the block at 2 and 16 fF at both corners (runs/25_fresh_clone_both_releases.rst). Those models are not released.
+- The timing models are estimates, since the SRAM has a typical view only. Release 1.0.1's output tables are exact at the constraints' 4 fF load only (up to 8.7 ps early at 16 fF, run 25), and the integration notes give a parent that keeps them 0.75 ps per fF of difference from 4 fF. Release 1.0.2's were compared with the block at 2, 4 and 16 fF only, and are fitted at 4 and 24 fF.
 - Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
 - Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Its function is closed on the patched copy (`make eco-function`: bench 16 of 16, mutants 27 of 30 and 19 of 20, release 1.0's four survivors), and eco/eco.mk now runs it from end to end (run 24, on a copy of run 20's database, eco/eco.mk at 1ca4c5e to 22d3296): 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted, setup +3.4 ps at SS and hold +3.3 ps at FF, and run 22's corner spacing cleared by a second local route of its two nets. Its sign-off passed every check but equiv, where the check's solver leaves 16 points of unchanged ECC trees undecided at patience 3 and 10 (signoff/pending, a fault of the check; the ECO stage's own proof decides all 9,935 endpoints and the rtl check passes). Its own checks (scan shift, four-state reset, size, lookup read, floorplan) pass, and its hand-off views were built by release 1.0.1's stage and read back within 0.1 ps (runs/24_eco_through_make.rst). Not done: the release run of the ECO's configuration, and one `make signoff` through both releases. Run 23 (a fresh clone, `make signoff`) signed off release 1.0 again with every own check passing, then stopped in the ECO's route on a missing rule, fixed at 22d3296 (runs/23_fresh_clone.rst). `make ci` passed from a fresh clone with an empty HOME at 22d3296 in 10.6 minutes.
 
