@@ -171,6 +171,6 @@ Run 20's sign-off passed every check in both modes at SS, TT and FF, with hold m
 
 The timing models are estimates, and the sign-off does not read them. The arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate, and the same holds for the slack of any path through an SRAM. The SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too.
 
-Run 21 read the models back against the block at every port that the block times, at both corners and both ends, with the parent's derates off the model cell as above. No check or arrival of the models differed from the block's by more than 0.1 ps (runs/21_corrected_views.rst). The correction is exact with no input driver and 4 fF on each output. Release 1.0.1's output tables follow the writer's load dependence away from 4 fF, scaled by the block's derate. That dependence leaves out the resistance of the wire from the output buffer to the pin, so a port with a long wire there arrives later in the block than in the model as the load grows. Read back at 2 and 16 fF on run 25, which rebuilt release 1.0's database, release 1.0.1's models were up to 7.0 ps early at SS and 8.7 ps at FF at 16 fF (`ring_out_data[322]`, 1.19 kohm from its BUFx16f to the pin), and the earliest arrival up to 1.3 ps late at 2 fF. A parent that uses release 1.0.1's models at a load other than 4 fF must widen both output ends by 0.75 ps per fF of difference, the worst rate seen. The hand-off stage now fits each output table to the block at 4 and 24 fF. Its models of the same database were within 0.8 ps of the block at 2 and 16 fF at both corners and both ends (runs/25_fresh_clone_both_releases.rst). Loads above 24 fF were not compared. Each constraint view, read alone on the netlist and SPEF, gave the worst setup and hold of its mode and corner and the slack at the read-back's named ports exactly as the project's constraints on the database, which are the sign-off's figures.
+Run 21 read the models back against the block at every port that the block times, at both corners and both ends, with the parent's derates off the model cell as above. No check or arrival of the models differed from the block's by more than 0.1 ps (runs/21_corrected_views.rst). The correction is exact with no input driver and 4 fF on each output. Release 1.0.1's output tables follow the writer's load dependence away from 4 fF, scaled by the block's derate. That dependence leaves out the resistance of the wire from the output buffer to the pin, so a port with a long wire there arrives later in the block than in the model as the load grows. Read back at 2 and 16 fF on run 25, which rebuilt release 1.0's database, release 1.0.1's models were up to 7.0 ps early at SS and 8.7 ps at FF at 16 fF (`ring_out_data[322]`, 1.19 kohm from its BUFx16f to the pin), and the earliest arrival up to 1.3 ps late at 2 fF. A parent that uses release 1.0.1's models at a load other than 4 fF must widen both output ends by 0.75 ps per fF of difference, the worst rate seen. Release 1.0.2's models come from the hand-off stage that fits each output table to the block at 4 and 24 fF. Its models of the same database were within 0.8 ps of the block at 2 and 16 fF at both corners and both ends (runs/25_fresh_clone_both_releases.rst). Loads above 24 fF were not compared. Each constraint view, read alone on the netlist and SPEF, gave the worst setup and hold of its mode and corner and the slack at the read-back's named ports exactly as the project's constraints on the database, which are the sign-off's figures.
 
 The abstract was read in a trial floorplan rather than in the tile.
