@@ -50,15 +50,70 @@ in both. The stage at e510ac4 was run on run 25's release database in a separate
 constraint views and abstract came out byte for byte the same) and its models were read back at 2 and 16 fF,
 neither of which the stage fits:
 
-======================== ================================= =================================
-load                     SS, worst optimistic / pessimistic FF, worst optimistic / pessimistic
-======================== ================================= =================================
-2 fF, release 1.0.1's    +1.0 / -1.1                       +1.3 / -1.4
-2 fF, e510ac4            +0.4 / -0.4                       +0.2 / -0.3
-16 fF, release 1.0.1's   +7.0 / -6.5                       +8.7 / -7.8
-16 fF, e510ac4           +0.8 / -0.7                       +0.6 / -0.7
-======================== ================================= =================================
+======================== =================== ===================
+load and models          SS, worst (ps)      FF, worst (ps)
+======================== =================== ===================
+2 fF, release 1.0.1's    +1.0 / -1.1         +1.3 / -1.4
+2 fF, e510ac4            +0.4 / -0.4         +0.2 / -0.3
+16 fF, release 1.0.1's   +7.0 / -6.5         +8.7 / -7.8
+16 fF, e510ac4           +0.8 / -0.7         +0.6 / -0.7
+======================== =================== ===================
 
+Each figure is the model's most optimistic and most pessimistic error against the block over every timed
+output and both ends, a positive error being optimistic for the parent (a later earliest or an earlier latest
+arrival).
 At 4 fF the models stayed within 0.1 ps of the block, and the writer's comparison without derates passed as
 before.
 Loads above 24 fF were not compared.
+
+Release 1.1
+-----------
+
+The ECO followed release 1.0's own checks in the same invocation and matched run 24 line for line::
+
+    patch: 167 cells created, 4 of them flops, 25 register inputs moved
+    patch: 130 gates of the old cones removed
+    patch: 167 cells placed, no existing cell moved
+    route_local: nets rerouted: 2: _03633_ net9458
+    route_local: router violations: 0
+    eco: slow setup WNS 3.4 ps, hold WNS 26.6 ps
+    eco: fast setup WNS 264.2 ps, hold WNS 3.3 ps
+    prove: 9935 of 9935 endpoints equal
+
+The three window routes and the reroute of the two nets next to each other (692 s) ended with no router
+violation. The hand-off views, written by the stage of 59adc77, were read back with every view read. The
+ECO's sign-off then ended::
+
+    SIGNOFF OPEN snoop_filter_eco (not signed off): 28 passed; open: equiv; not applicable: antenna, rebuilt, levels, faults, record
+    OPEN  equiv        4 of 6 items passed, 478 s
+            error registers: 8 of 7844 registers' next states are undecided: u_lookup0.g_channel[1].g_way[1].parity_q, ...
+            error macros: 8 of 1112 macro inputs are undecided: u_lookup1.u_sram3.u_macro/wd_in[63], ...
+
+The equivalence check of signoff 1.6d, run again on a new machine, left the same 16 points undecided as in run
+24, and the row stays in signoff/pending as a fault of the check. Every other check passed, with the frozen
+figures of run 24: 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted. The own checks on the
+ECO's database passed::
+
+    SCAN PASS 16 chains, 9280 bits compared
+    XCHECK PASS
+    placed instances 60953 (fill excluded), planned about 61000 for 6_final.odb
+    SLVT cells 5246 of 55442 standard cells, 9.5%
+    u_lookup0 ... 511.2
+    u_lookup1 ... 598.0
+    check_floorplan: all targets met
+
+`make signoff` ended after 5 h 27 min. The ECO's release run (`signoff run signoff/snoop_filter_eco.toml
+--release`) in the same clone is recorded below.
+
+======================== ======== ======== ======== ======== ========= ===========
+                         SS setup SS hold  FF setup FF hold  shift SS  IR drop
+======================== ======== ======== ======== ======== ========= ===========
+release 1.0 (run 25)     +30.8    +27.0    +309.8   +0.9     +369.4    0.92%
+release 1.1 (run 25)     +3.4     +26.6    +310.6   +3.3     +367.0    0.92%
+======================== ======== ======== ======== ======== ========= ===========
+
+The hand-off stage at e510ac4 was also run on the ECO's database in a separate folder. Its models were within
+0.1 ps of the block at 4 fF, 0.4 ps at 2 fF and 0.8 ps at 16 fF at SS and FF, and the rest of its read-back
+passed. The picture is the ECO's routed block (runs/25_eco_layout.png, flow/layout_image.py).
+
+.. image:: 25_eco_layout.png

@@ -37,6 +37,7 @@ run record                              stage reached   WNS    TNS      hold   o
 22  `22_eco_trial.rst`_                 ECO, sign-off   +3.4   0        +3.3   0        1   n/a
 23  `23_fresh_clone.rst`_               GDS, sign-off   +30.8  0        +0.9   0        0   19,756
 24  `24_eco_through_make.rst`_          ECO, sign-off   +3.4   0        +3.3   0        0   n/a
+25  `25_fresh_clone_both_releases.rst`_ ECO, sign-off   +3.4   0        +3.3   0        0   19,761
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -62,6 +63,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _22_eco_trial.rst: 22_eco_trial.rst
 .. _23_fresh_clone.rst: 23_fresh_clone.rst
 .. _24_eco_through_make.rst: 24_eco_through_make.rst
+.. _25_fresh_clone_both_releases.rst: 25_fresh_clone_both_releases.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst
