@@ -102,8 +102,12 @@ ECO's database passed::
     u_lookup1 ... 598.0
     check_floorplan: all targets met
 
-`make signoff` ended after 5 h 27 min. The ECO's release run (`signoff run signoff/snoop_filter_eco.toml
---release`) in the same clone is recorded below.
+`make signoff` ended after 5 h 27 min. The ECO's release run in the same clone on the same database failed on
+the same item, since the release bars allow nothing open::
+
+    SIGNOFF FAIL snoop_filter_eco (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+The release run of release 1.0's configuration on run 25's database ended SIGNOFF PASS with 30 checks passed.
 
 ======================== ======== ======== ======== ======== ========= ===========
                          SS setup SS hold  FF setup FF hold  shift SS  IR drop
