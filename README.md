@@ -51,8 +51,8 @@ The RTL was frozen at f42e276. Every change since names its reason in its commit
 Open:
 
 - The timing models are estimates, since the SRAM has a typical view only. Release 1.0.1's output tables are exact at the constraints' 4 fF load only (up to 8.7 ps early at 16 fF, run 25), and the integration notes give a parent that keeps them 0.75 ps per fF of difference from 4 fF. Release 1.0.2's were compared with the block at 2, 4 and 16 fF only, and are fitted at 4 and 24 fF.
-- Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20.
-- Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Run 25 was one `make signoff` in a fresh clone of 59adc77 with `build/` linked to an empty folder, on a new machine, through both releases in 5 h 27 min. Release 1.0 ended SIGNOFF PASS with every own check passing. The ECO then ran from release 1.0's database with no step by hand: 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted with no router violation, setup +3.4 ps at SS and hold +3.3 ps at FF. Its hand-off views were written and read back, and its own checks (scan shift, four-state reset, size, lookup read, floorplan) passed. Its sign-off ended SIGNOFF OPEN with 28 checks passed and only equiv open: the check's solver leaves the same 16 points of unchanged ECC trees undecided as in run 24 (signoff/pending, a fault of the check), while the ECO stage's own proof decides all 9,935 endpoints and the rtl check passes. The release run of the ECO's configuration on the same database failed on that item alone, with 29 checks passed (runs/25_fresh_clone_both_releases.rst). Its function is closed on the patched copy (`make eco-function`: bench 16 of 16, mutants 27 of 30 and 19 of 20, release 1.0's four survivors).
+- Hold at FF is met by 0.9 ps on one scan link, after the repair moved eight clock buffers. The global route's 15 ps hold margin lost 19.7 ps to extraction in runs 19 and 20, and run 25 repeats the 0.9 ps.
+- Release 1.1 (`CTRL.CE_IRQ_MASK`, an ECO on release 1.0's database) is not signed off. Run 25 was one `make signoff` in a fresh clone of 59adc77 with `build/` linked to an empty folder, on a new machine, through both releases in 5 h 27 min. Release 1.0 ended SIGNOFF PASS with every own check passing. The ECO then ran from release 1.0's database with no step by hand: 167 cells added, 130 removed, 73 resized, none moved, 612 nets rerouted with no router violation, setup +3.4 ps at SS and hold +3.3 ps at FF. Its hand-off views were written by the hand-off stage of 59adc77 and read back (the stage at e510ac4, run on the ECO's database in a separate folder, gave models within 0.8 ps of the block at 2, 4 and 16 fF), and its own checks (scan shift, four-state reset, size, lookup read, floorplan) passed. Its sign-off ended SIGNOFF OPEN with 28 checks passed and only equiv open: the check's solver leaves the same 16 points of unchanged ECC trees undecided as in run 24 (signoff/pending, a fault of the check), while the ECO stage's own proof decides all 9,935 endpoints and the rtl check passes. The release run of the ECO's configuration on the same database failed on that item alone, with 29 checks passed (runs/25_fresh_clone_both_releases.rst). Its function is closed on the patched copy (`make eco-function`: bench 16 of 16, mutants 27 of 30 and 19 of 20, release 1.0's four survivors).
 
 ## Building and testing
 
