@@ -77,8 +77,10 @@ F900_CONFIG := signoff/snoop_filter_900.toml
 F900_VARIANT ?= f900
 F900_RESULTS = $(PNR_DIR)/results/asap7/snoop_filter/$(F900_VARIANT)
 # The grade's runs are on eight threads, and the flow repeats a run exactly only at the same count.
+# Its in-place repair on the routed block left 8 pins of one 107 um net over the slew limit in run 33, which no
+# threshold-voltage twin mends, so a second repair with new cells follows it (ECO_SECOND_REPAIR).
 F900 = $(MAKE) --no-print-directory PNR_VARIANT=$(F900_VARIANT) PNR_CONFIG=$(CURDIR)/flow/config_900.mk PNR_LATE_SETTINGS=flow/cts_900.mk PNR_THREADS=8 \
-	PNR_DESIGN_JSON=build/eco/design.json PNR_CONSTRAINTS=constraints/snoop_filter_900
+	PNR_DESIGN_JSON=build/eco/design.json PNR_CONSTRAINTS=constraints/snoop_filter_900 ECO_SECOND_REPAIR=2
 
 # any flow target for the grade, such as f900-global-route or f900-handoff
 f900-%: eco-source
@@ -90,7 +92,7 @@ signoff-900: eco-source floorplan
 	$(F900) final handoff
 	status=0; \
 	$(F900) handoff-readback || status=1; \
-	signoff run $(F900_CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(F900_CONFIG) -j $(JOBS) -D variant=$(F900_VARIANT) --out build/signoff/$(F900_VARIANT) || status=1; \
 	SCAN_RESULTS=$(F900_RESULTS) SCAN_ODB=$(F900_RESULTS)/6_final.odb SCAN_OUT=build/f900/scan scripts/scan_shift.sh || status=1; \
 	XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/f900/xcheck scripts/xcheck.sh || status=1; \
 	scripts/check_size.sh $(F900_RESULTS)/6_final.odb || status=1; \

@@ -1,5 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# the routed block and its extraction by default, or an earlier repair's result and its extraction
+foreach {name value} {ECO_FROM 5_route ECO_SPEF 5_4_eco_before.spef ECO_TO 5_4_eco} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { set ::env($name) $value }
+}
+load_design $::env(ECO_FROM).odb 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -10,8 +14,8 @@ source [file join [file dirname [info script]] net_names.tcl]
 puts "eco: [rename_clashing_nets] nets renamed apart from their instances"
 
 proc write_repaired_block {} {
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_TO).odb
+  orfs_write_sdc $::env(RESULTS_DIR)/$::env(ECO_TO).sdc
 }
 
 if {!$::env(ECO_REPAIR)} {
@@ -24,7 +28,7 @@ if {!$::env(ECO_REPAIR)} {
 # global-route parasitics as the source every move reroutes its nets, and the first iteration had not
 # ended after ten minutes.
 estimate_parasitics -placement
-foreach scene [sta::scenes] { read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco_before.spef }
+foreach scene [sta::scenes] { read_spef -corner $scene $::env(RESULTS_DIR)/$::env(ECO_SPEF) }
 
 set block [ord::get_db_block]
 

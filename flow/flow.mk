@@ -129,7 +129,9 @@ $(PNR_RESULTS)/5_route.odb: $(PNR_RESULTS)/5_1_grt.odb
 # timing repair on the extracted routed block, in place by default (flow/eco.mk), with an extraction after it
 ECO_REPAIR ?= 1
 export ECO_SRAM_NETS_REROUTE ?= 0
-$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)))
+# a second repair on the first one's extracted result, by the mode given (2 inserts cells and routes what they touch)
+ECO_SECOND_REPAIR ?= 0
+$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)$(if $(filter-out 0,$(ECO_SECOND_REPAIR)), ECO_SECOND_REPAIR=$(ECO_SECOND_REPAIR))))
 
 eco: $(PNR_RESULTS)/5_4_eco.odb
 
@@ -139,6 +141,10 @@ $(PNR_RESULTS)/5_4_eco.odb: $(PNR_STAMPS)/eco.sum
 	$(call PNR_RUN,flow/extract.tcl,5_4_extract_before) EXTRACT_ODB=5_route.odb EXTRACT_NAME=5_4_eco_before
 	$(call PNR_RUN,flow/eco.tcl,5_4_eco)
 	if [ "$(ECO_REPAIR)" != 0 ]; then $(call PNR_RUN,flow/extract.tcl,5_4_extract_after) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_after; fi
+	if [ "$(ECO_SECOND_REPAIR)" != 0 ]; then \
+	  $(call PNR_RUN,flow/eco.tcl,5_4_eco_second) ECO_REPAIR=$(ECO_SECOND_REPAIR) ECO_FROM=5_4_eco ECO_SPEF=5_4_eco_after.spef && \
+	  $(call PNR_RUN,flow/extract.tcl,5_4_extract_second) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_second; \
+	fi
 	touch $@
 
 # extraction, final report and GDS of the repaired block
