@@ -29,8 +29,9 @@ sdc = ["constraints/snoop_filter_900.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the sustained workload at the grade's mesh period
 [power]
-workload = "test=workload"
+workload = "test=workload period_ns=1.111"
 
 [[inserted]]
 hold = { scan_en = 0 }
