@@ -92,7 +92,7 @@ signoff-900: eco-source floorplan
 	$(F900) final handoff
 	status=0; \
 	$(F900) handoff-readback || status=1; \
-	signoff run $(F900_CONFIG) -j $(JOBS) -D variant=$(F900_VARIANT) --out build/signoff/$(F900_VARIANT) || status=1; \
+	signoff run $(F900_CONFIG) -j $(JOBS) -D variant=$(F900_VARIANT) --out build/signoff/$(F900_VARIANT) --record || status=1; \
 	SCAN_RESULTS=$(F900_RESULTS) SCAN_ODB=$(F900_RESULTS)/6_final.odb SCAN_OUT=build/f900/scan scripts/scan_shift.sh || status=1; \
 	XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/f900/xcheck scripts/xcheck.sh || status=1; \
 	scripts/check_size.sh $(F900_RESULTS)/6_final.odb || status=1; \
