@@ -13,12 +13,6 @@ export HOLD_SLACK_MARGIN = 25
 # repair on the extracted routed block
 export ECO_PORT_WINDOW_PS = 51.7
 
-# Lead of the ungated tree's registers over the gated ones at SS on placement parasitics, right after the tree is
-# built (post_cts.tcl). The later steps of the stage hang the SRAM clocks and late groups on the ungated tree's
-# upper nets: in run 31 its registers went from 8 ps after the gated ones there to 62 ps after them at the end of
-# the stage, and 86 ps on the global route. A lead of 54 ps leaves the two balanced at the end of the stage.
-export UNGATED_LEAD_PS = 54
-
 # Leaves of the ungated tree that arrive more than this after the mean at SS are fed from higher up (post_cts.tcl).
 # In run 28 the register block's leaves at the south end of the centre column arrived up to 154 ps after the mean
 # on the global route, and its worst paths, from the register block's command registers into bank 1's SRAM

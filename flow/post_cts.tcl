@@ -126,12 +126,8 @@ foreach net [$block getNets] {
 # registers arrive more than GATE_EARLY_PS before the mean gets up to four BUFx12 in series ahead of its clock
 # pin, as many as bring its registers nearest the mean.
 proc gate_registers {gate} {
-  return [registers_below [[$gate findITerm GCLK] getNet]]
-}
-
-proc registers_below {net} {
   set pins {}
-  set nets [list $net]
+  set nets [list [[$gate findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set next {}
     foreach net $nets {
@@ -168,93 +164,6 @@ foreach pin [all_registers -clock [get_clocks mesh_clk] -clock_pins] {
   if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
   lappend all_pins [get_full_name $pin]
 }
-
-# ungated tree against the gated branches
-# The tree builder starts the ungated tree with buffers in series (four in run 31, the 900 MHz grade, three of
-# them named delaybuf), and there its 1,878 registers, the ring columns among them, arrived on average 62 ps after
-# the gated ones at SS on placement parasitics and 86 ps after them on the global route, where the tree's long wires
-# across the block come out slower. With UNGATED_LEAD_PS set, buffers in series at the top of
-# the ungated tree are taken out, as many as bring its registers' mean nearest UNGATED_LEAD_PS ahead of the gated
-# registers' mean on placement parasitics, which leaves them balanced on the route. Unset, the tree stays as built.
-if {[info exists ::env(UNGATED_LEAD_PS)] && $::env(UNGATED_LEAD_PS) ne ""} {
-  set ungated_lead [expr {$::env(UNGATED_LEAD_PS)}]
-  set leaves [clock_leaves $::sram_clock_net]
-  if {![llength $leaves]} { error "post_cts: no leaf buffer found under [$::sram_clock_net getName]" }
-
-  # the series buffers from the clock port down to the ungated tree's first branch
-  set feeds [lreverse [feeds_above [lindex $leaves 0]]]
-  if {[lindex $feeds 0] ne $::sram_clock_net} { error "post_cts: the ungated tree does not start at [$::sram_clock_net getName]" }
-  set series {}
-  foreach net [lrange $feeds 1 end] {
-    set loads 0
-    foreach pin [$net getITerms] { if {![$pin isOutputSignal]} { incr loads } }
-    if {$loads != 1} {
-      set branch_net $net
-      break
-    }
-    lappend series [[$net getFirstOutput] getInst]
-  }
-  set branch [[$branch_net getFirstOutput] getInst]
-
-  set ungated_pins [registers_below $branch_net]
-  set ungated [dict create]
-  foreach pin $ungated_pins { dict set ungated $pin 1 }
-  set gated_pins [lmap pin $all_pins { if {[dict exists $ungated $pin]} continue; set pin }]
-  puts "post_cts: ungated tree of [llength $ungated_pins] registers below [llength $series] buffers in series, [llength $gated_pins] gated registers"
-
-  # the buffers that follow the port, in order, each bypassed in turn
-  set chain [concat $series [list $branch]]
-  set best_count 0
-  set best_error ""
-  for {set count 0} {$count < [llength $chain]} {incr count} {
-    foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
-      set input [$buffer findITerm A]
-      if {[$input getNet] ne "NULL"} { $input disconnect }
-    }
-    set input [[lindex $chain $count] findITerm A]
-    set original [$input getNet]
-    if {$count} {
-      $input disconnect
-      $input connect $::sram_clock_net
-    }
-    estimate_parasitics -placement
-    set offset [expr {[mean [register_arrivals $ungated_pins]] - [mean [register_arrivals $gated_pins]]}]
-    set error [expr {abs($offset + $ungated_lead)}]
-    puts [format "post_cts: %d series buffers out, ungated registers %.1f ps from the gated ones" $count $offset]
-    if {$best_error eq "" || $error < $best_error} {
-      set best_count $count
-      set best_error $error
-    }
-    if {$count} {
-      $input disconnect
-      $input connect $original
-    }
-  }
-
-  # the chosen number of buffers goes
-  for {set index 0} {$index < [llength $chain]} {incr index} {
-    set buffer [lindex $chain $index]
-    set input [$buffer findITerm A]
-    if {$index < $best_count} {
-      if {[$input getNet] ne "NULL"} { $input disconnect }
-      continue
-    }
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    if {$index == $best_count} {
-      $input connect $::sram_clock_net
-    } else {
-      $input connect [[[lindex $chain [expr {$index - 1}]] findITerm Y] getNet]
-    }
-  }
-  foreach buffer [lrange $chain 0 [expr {$best_count - 1}]] {
-    set output [[$buffer findITerm Y] getNet]
-    puts "post_cts: [$buffer getName] taken out of the ungated tree"
-    odb::dbInst_destroy $buffer
-    if {$output ne "NULL" && ![$output getITermCount]} { odb::dbNet_destroy $output }
-  }
-  estimate_parasitics -placement
-}
-
 set register_mean [mean [register_arrivals $all_pins]]
 set early_limit [expr {$::env(GATE_EARLY_PS)}]
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
