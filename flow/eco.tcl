@@ -487,7 +487,7 @@ for {set attempt 1} {1} {incr attempt} {
   } message]
   if {!$failed} break
   if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    set log [open $::env(LOG_DIR)/5_4_eco.log]
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
     foreach line [split [read $log] "\n"] { regexp {Pin (\S+) does not have access point} $line -> pin_name }
     close $log
   }
