@@ -87,9 +87,9 @@ f900-%: eco-source
 	$(F900) $*
 
 # the grade from a clean checkout, its sign-off and the own checks, every one of them run even when one fails;
-# release 1.0's floorplan is the start of the grade's frozen comparison
+# release 1.0's floorplan is the start of the grade's frozen comparison, and the read-back builds the views
 signoff-900: eco-source floorplan
-	$(F900) final handoff
+	$(F900) final
 	status=0; \
 	$(F900) handoff-readback || status=1; \
 	signoff run $(F900_CONFIG) -j $(JOBS) -D variant=$(F900_VARIANT) --out build/signoff/$(F900_VARIANT) --record || status=1; \
