@@ -103,7 +103,7 @@ signoff-900: eco-source floorplan
 
 # each hand-off view read once by the tool that takes it, for the run record
 handoff-readback: handoff
-	scripts/handoff_readback.sh $(HANDOFF_DIR) $(PNR_RESULTS)/6_final.odb
+	READBACK_CONSTRAINTS=$(PNR_CONSTRAINTS) scripts/handoff_readback.sh $(HANDOFF_DIR) $(PNR_RESULTS)/6_final.odb
 
 # the read-back must fail on nominal models in place of the corrected ones, and say so for each corner: by default
 # the writer's own, or any others named by BAD_MODELS with % for the corner; it reads the views of the last make handoff

@@ -78,12 +78,14 @@ results=$(dirname "$READBACK_ODB")
 # outputs are also compared at a light and a heavy parent load away from both, each between two points of the
 # tables' index, which tests their interpolation too.
 export READBACK_LOADS="${READBACK_LOADS:-2 16}"
-export READBACK_SDC_LOAD=$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$/\1/p' constraints/snoop_filter.func.sdc)
-[ -n "$READBACK_SDC_LOAD" ] || missing "no output load in constraints/snoop_filter.func.sdc"
+# the speed grade's constraints, NAME.func.sdc and NAME.shift.sdc
+export READBACK_CONSTRAINTS="${READBACK_CONSTRAINTS:-constraints/snoop_filter}"
+export READBACK_SDC_LOAD=$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$/\1/p' $READBACK_CONSTRAINTS.func.sdc)
+[ -n "$READBACK_SDC_LOAD" ] || missing "no output load in $READBACK_CONSTRAINTS.func.sdc"
 for corner in slow fast; do
   libraries=$(liberty_list "$(echo "$corner" | tr a-z A-Z)_LIB_FILES")
   [ -n "$libraries" ] || missing "no Liberty files for the $corner corner"
-  export READBACK_LIBS="$libraries" READBACK_CORNER="$corner" READBACK_SDC="$PWD/constraints/snoop_filter.func.sdc"
+  export READBACK_LIBS="$libraries" READBACK_CORNER="$corner" READBACK_SDC="$PWD/$READBACK_CONSTRAINTS.func.sdc"
   export READBACK_SRAM_LIB="$(printf '%s\n' $libraries | grep '/fakeram_256x128\.lib$')"
   reading "block_$corner" "^block $corner:" env READBACK_STEP=block openroad -exit -no_init -threads 2 scripts/handoff_readback.tcl
   reading "model_$corner" "^model $corner:" env READBACK_STEP=model READBACK_LABEL=model \

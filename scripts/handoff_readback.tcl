@@ -211,7 +211,7 @@ switch $step {
     # the block's own timing on the extracted database
     read_libraries
     read_db $::env(READBACK_ODB)
-    source_constraints constraints/snoop_filter.func.sdc
+    source_constraints $::env(READBACK_CONSTRAINTS).func.sdc
     read_spef $handoff/snoop_filter.spef
     set_propagated_clock [all_clocks]
     suppress_message STA 1010
@@ -411,7 +411,7 @@ switch $step {
     read_db $::env(READBACK_ODB)
     read_spef $handoff/snoop_filter.spef
     set ::clock_tree_built 1
-    source constraints/snoop_filter.$::env(READBACK_MODE).sdc
+    source $::env(READBACK_CONSTRAINTS).$::env(READBACK_MODE).sdc
     set_propagated_clock [all_clocks]
     analysis_settings $handoff/snoop_filter.spef
     mode_figures "constraints $::env(READBACK_MODE) $::env(READBACK_CORNER) project"
