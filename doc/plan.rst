@@ -314,9 +314,13 @@ The grade therefore needs about 100 ps at the stored route: the -67.5 ps of run 
 
 A swap on the routed block that costs FF hold is taken only if it leaves 8 ps of FF hold, because the tree and threshold-voltage changes are all made at or before the stored-route repair, where hold buffers can still go in.
 
-Runs 29 to 31 tried the tree's means (runs/, records 29 to 31). Hanging each late leaf on a net two levels up (run 29) put ten long branches on one trunk net and ended the global route with overflow. A BUFx12 of its own for each group of late leaves, at the group's middle and fed from one or two nets higher (runs 30 and 31), brought the register block 40 ps nearer the mean and the stored route from -67.5 ps to -29.8 ps (run 30) and -13.6 ps (run 31, which also keeps a group where no level helps), with no overflow. It costs the ring columns: the new buffers' long wires load two nets of the tree's second level, the east column's registers lie below one of them, and on a global route both columns arrived up to 75 to 81 ps after the mean, against the 55.5 ps that the sign-off allows a port register. The tree stage judges its levels on placement parasitics, where that lateness did not show. Isolating the trunk from each group by a second buffer beside the trunk net's driver (run 32) took part of that lateness off the ring columns but left the east column up to 75 ps late, overshot two groups by 30 ps and left the repair after the tree far more to do, so the stage went back to run 31's. What remains open is a tree that brings the register block to the mean without moving the ring columns, judged on a global route rather than on placement parasitics. No run of the grade has reached a routed database: run 30's detailed route was killed for want of memory beside two other runs.
+Runs 29 to 31 tried the tree's means (runs/, records 29 to 31). Hanging each late leaf on a net two levels up (run 29) put ten long branches on one trunk net and ended the global route with overflow. A BUFx12 of its own for each group of late leaves, at the group's middle and fed from one or two nets higher (runs 30 and 31), brought the register block 40 ps nearer the mean and the stored route from -67.5 ps to -29.8 ps (run 30) and -13.6 ps (run 31, which also keeps a group where no level helps), with no overflow. Feeding each group through a second buffer beside its feed net's driver (run 32) made the repair after the tree far worse, so the stage went back to run 31's.
 
-Size. Run 28 placed 64,242 instances at the stored route, 5.3% over the plan's 61,000 (Placed size), and the excess is the hold repair at 25 ps of margin: the stored route holds 5,636 hold buffers, 3,199 of them before a scan input, where release 1.0's flow, at 15 ps, needed 1,776 hold cells in all (run 11). The grade is held to the same plan and the miss stands until a run closes it: run 30's stored route held 64,036 instances, within 5%, and run 31's 64,083, 33 over.
+The ring columns were then read as late, up to 75 to 81 ps after the mean on a global route of run 31's own. Run 34's reading found the cause: the whole ungated tree, which clocks both ring columns, the register block's command registers and part of the transaction table, arrives 62 ps after the gated branches at the end of the tree stage and 86 ps after them on the route, below four buffers in series that the tree builder puts at its top. Taking two of them out (run 34) balanced the two trees, gained about 30 ps of setup at the stored route (+19.9 ps), and cost FF hold and one track of overflow by the east pins, so it was not taken (runs/34_grade_ungated_tree.rst).
+
+Run 33 took run 31's stored route through the detailed route and the in-place repair on the routed block. Routing and extraction took 53 ps (-66.9 ps at SS), and the in-place repair won it back with 80 SLVT twins and RVT clock buffers for bank 1's four SRAMs. On the sign-off's own extraction setup and hold are met at every corner (+6.4 ps at SS, +8.0 ps at FF), and the port register skew is 47.2 ps at SS against 55.5 ps: on extracted parasitics the ring columns lie within the limit, and the repair's port window moved three clock buffers for ten port registers outside 51.7 ps. What the in-place repair cannot mend is 8 pins of one 107 um net over the slew limit (up to 346 ps against 320 ps), whose driver is already SLVT, so the grade's flow follows it with a repair that inserts cells and routes what they touch (runs/33_grade_routed.rst).
+
+Size. Run 28 placed 64,242 instances at the stored route, 5.3% over the plan's 61,000 (Placed size), and the excess is the hold repair at 25 ps of margin: the stored route holds 5,636 hold buffers, 3,199 of them before a scan input, where release 1.0's flow, at 15 ps, needed 1,776 hold cells in all (run 11). The grade is held to the same plan and the miss stands until a run closes it: run 30's stored route held 64,036 instances, within 5%, and run 31's 64,083, 33 over, which run 33's routed block keeps, since the in-place repair inserts nothing.
 
 Verification
 ------------

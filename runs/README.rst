@@ -45,6 +45,9 @@ run record                              stage reached   WNS    TNS      hold   o
 30  `30_grade_leaf_buffers.rst`_        DR, killed      -29.8  n/a      +23.3  0        n/a n/a
 31  `31_grade_group_fix.rst`_           global route    -13.6  n/a      +18.5  0        n/a n/a
 32  `32_grade_tap_buffers.rst`_         tree            +13.0  n/a      +15.6  n/a      n/a n/a
+33  `33_grade_routed.rst`_              GDS, sign-off   +6.4   0        +8.0   0        0   n/a
+34  `34_grade_ungated_tree.rst`_        route, stopped  +15.5  n/a      +13.2  1        n/a n/a
+35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    0        n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -78,6 +81,9 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _30_grade_leaf_buffers.rst: 30_grade_leaf_buffers.rst
 .. _31_grade_group_fix.rst: 31_grade_group_fix.rst
 .. _32_grade_tap_buffers.rst: 32_grade_tap_buffers.rst
+.. _33_grade_routed.rst: 33_grade_routed.rst
+.. _34_grade_ungated_tree.rst: 34_grade_ungated_tree.rst
+.. _35_grade_second_repair.rst: 35_grade_second_repair.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst
