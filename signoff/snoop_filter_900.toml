@@ -31,7 +31,7 @@ name = "fakeram_256x128"
 
 # the sustained workload at the grade's mesh period
 [power]
-workload = "test=workload period_ns=1.111"
+workload = "+test=workload +period_ns=1.111"
 
 [[inserted]]
 hold = { scan_en = 0 }
