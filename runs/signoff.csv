@@ -15,6 +15,21 @@ snoop_filter,setup_slack_ns,0.030768
 snoop_filter,synth_cells,47725
 snoop_filter,timed_endpoints,35309
 snoop_filter,wire_length_um,764371
+snoop_filter_900,bench_first_flit_latency_cycles,6
+snoop_filter_900,bench_recall_burst_requests_pct,100
+snoop_filter_900,bench_sustained_requests_pct,100
+snoop_filter_900,cell_area_um2,8844.27
+snoop_filter_900,core_area_um2,38257.2
+snoop_filter_900,die_area_um2,39200
+snoop_filter_900,excepted_endpoints,5662
+snoop_filter_900,exceptions,17
+snoop_filter_900,hold_slack_ns,0.008034
+snoop_filter_900,max_delays_ns,1.111
+snoop_filter_900,period_ns,1.111
+snoop_filter_900,setup_slack_ns,0.00638
+snoop_filter_900,synth_cells,47469
+snoop_filter_900,timed_endpoints,35325
+snoop_filter_900,wire_length_um,754031
 snoop_filter_eco,bench_first_flit_latency_cycles,6
 snoop_filter_eco,bench_recall_burst_requests_pct,100
 snoop_filter_eco,bench_sustained_requests_pct,100
