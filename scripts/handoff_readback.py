@@ -80,7 +80,9 @@ def way_map(netlist, rtl):
             for bit, net in enumerate(reversed(pins["rd_out"])):
                 sram_bit[net] = (int(macro.group(1)), int(macro.group(2)), bit)
         elif cell.startswith("BUF") or cell.startswith("HB"):
-            buffers[pins["Y"][0]] = pins["A"][0]
+            # the clock tree's dummy loads drive nothing
+            if "Y" in pins:
+                buffers[pins["Y"][0]] = pins["A"][0]
         else:
             register = re.fullmatch(r"u_lookup(\d)\.g_channel\[(\d)\]\.g_way\[(\d)\]\.way_q\[(\d+)\]\$\S*", name)
             if register and "D" in pins:
