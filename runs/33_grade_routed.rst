@@ -74,6 +74,46 @@ Fixes
 - The grade's power workload runs at 1.111 ns (03c24cd).
 - `make signoff-900` passes `--record` (5ecf5ef).
 
-Not checked in this run: the project's own checks of `make signoff-900` (scan shift, four-state reset, lookup
-read, floorplan) and the hand-off views, which follow on the repaired database. `scripts/check_size.sh` on this
-database: 64,083 placed instances, 5.1% over the plan (SIZE FAIL by 33), 10.2% SLVT.
+The sign-off steps again
+------------------------
+
+The steps of `make signoff-900` then ran by hand on the same database (the second repair left out with
+`ECO_SECOND_REPAIR=0`, so that the stage's checksum described the in-place database; the final stage's input was
+unchanged and did not run again): the hand-off views, their read-back, the sign-off with `--record` and the
+configuration of 03c24cd, and the own checks::
+
+    SIGNOFF FAIL snoop_filter_900 (not signed off): 26 passed; failed: power, ir, electrical; not applicable: antenna, rebuilt, levels, faults, record
+    SCAN PASS 16 chains, 9280 bits compared
+    XCHECK PASS
+    SIZE miss: placed instances +5.1% from 61000, more than 5%
+    SLVT cells 5988 of 58572 standard cells, 10.2%
+    LOOKUP PASS
+    check_floorplan: all targets met
+
+Every sign-off figure repeated the first sign-off's. Power and IR drop failed because the workload was written
+without the plus signs of a run (`error run: power.workload: a run is a string such as "+test=reset +seed=1"`);
+written as `+test=workload +period_ns=1.111` (3693214), they were run again alone on the same database::
+
+    power total pass 54.34 mW on the run +test=workload +period_ns=1.111, mode func, corner TT
+    ir drop/VDD pass 0.78843 % (at most 3), 5.52 mV at clkbuf_leaf_108_mesh_clk_regs (275.076, 122.85)
+    ir drop/VSS pass 0.97214 % (at most 3), 6.81 mV at clkbuf_leaf_97_mesh_clk_regs (275.076, 135)
+
+So electrical is the block's one failing sign-off check, and the size its one failing own check. The lookup read
+has +471.7 ps on bank 0 and +436.4 ps on bank 1 (the plan expected about 445 ps).
+
+The first read-back of the views compared the constraint views with release 1.0's constraints at 1.176 ns and
+failed on the 65 ps between them; the read-back now takes the variant's constraints (2425cec) and was run again::
+
+    constraints func slow: the view's figures equal the project's constraints' on the database
+    ports slow: models against the block at 16 fF, 1 figures optimistic by more than 1 ps, 0 pessimistic by more than 10 ps, 0 ports unmatched
+    ports fast: writer against the block without derates, 3 figures optimistic by more than 3 ps, 0 pessimistic by more than 3 ps, 0 ports unmatched
+    readback: waymap stopped with status 1, see /work/main/build/handoff_readback/f900c_grade/waymap.log
+    readback: 5 readings or views missing
+
+Every constraint view now equals the project's constraints at both corners. The models miss their 1 ps tolerance
+at 16 fF at SS on one output (`ring_out_data[222]`, 1.1 ps early), and the writer's nominal model, from which
+they are corrected, is up to 4.5 ps early on the same output. The way map reading stopped on a BUFx12 dummy load
+of the clock tree (`clkload14`, no output); with the script fixed to skip such cells it traces all 1,024 way
+registers to the stated SRAM bits, run alone on the same netlist.
+
+Not run: the release run (`--release`), and `make signoff-900` from a fresh clone.
