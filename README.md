@@ -39,7 +39,7 @@ Release 1.2 is a faster grade of the slice, with `mesh_clk` at 1.111 ns in func,
 
 The sign-off of run 33's block, with the grade's configuration of 03c24cd, ended SIGNOFF FAIL with 26 checks passed and power, IR drop and electrical failed: the power workload was written in a form that the sign-off does not read. With that fixed (3693214), power and IR drop were run again on the same database (`--only power,ir`) and pass, so electrical is the one failing check of the sign-off. The release run (`--release`) was not run.
 
-The layout of run 33's block (`make layout-image` on its GDS):
+The layout of run 33's block (`flow/layout_image.py` on its GDS, as `make layout-image` runs it):
 
 ![900 MHz grade layout](runs/33_grade_layout.png)
 
