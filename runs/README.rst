@@ -45,9 +45,9 @@ run record                              stage reached   WNS    TNS      hold   o
 30  `30_grade_leaf_buffers.rst`_        DR, killed      -29.8  n/a      +23.3  0        n/a n/a
 31  `31_grade_group_fix.rst`_           global route    -13.6  n/a      +18.5  0        n/a n/a
 32  `32_grade_tap_buffers.rst`_         tree            +13.0  n/a      +15.6  n/a      n/a n/a
-33  `33_grade_routed.rst`_              GDS, sign-off   +6.4   0        +8.0   0        0   n/a
+33  `33_grade_routed.rst`_              GDS, sign-off   +6.4   0        +8.0   0        0   20,080
 34  `34_grade_ungated_tree.rst`_        route, stopped  +15.5  n/a      +13.2  1        n/a n/a
-35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    0        n/a n/a
+35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    n/a      n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst

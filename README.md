@@ -122,7 +122,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 The figures in this README come from the runs named beside them, each with its commit: releases 1.0 and 1.1 from runs 20, 25 and 27 (run 27 at ee45035 is the last to show both), the 900 MHz grade from runs 28 to 35 (run 33's block was built by the flow of 1e34640 and signed off with the configuration of 03c24cd and 3693214), and `make ci` from b75c1e5. Later commits change the documents, the run records, signoff/pending and the read-back's way map, none of which changes a stage of either release or a step of `make ci`.
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Release 1.0.1's hand-off views were built from run 20's database and read back (run 21): the late and early models agree with the block's derated analysis to 0.1 ps at every timed port, and each constraint view alone gives the sign-off's worst slack and the same port slacks as the project's constraints. Runs 25 and 27 rebuilt release 1.0 with one `make signoff` in a fresh clone on new machines with the same figures (run 27 at ee45035, after the 900 MHz grade's changes to shared flow files), and release 1.0.2's models, fitted at two loads, agree with the block within 0.8 ps at 2 and 16 fF. `make ci`, which also runs the function checks of release 1.1's configuration and the lock check of the 900 MHz grade, passed from a fresh clone with an empty HOME at b75c1e5 in 10.9 minutes (and at 488286d in 13.0 minutes). For release 1.1, the ECO stage's own proof, which stands in for the open equivalence item, fails as it must on three altered inputs (`make eco-check-bad`, run 26 at 11c0809), and release 1.1's views were written by the hand-off stage at ee45035 on the ECO's database and read back (run 27).
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench, the full-size RTL, the constraints for both modes, and the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Run 20 signs off with SIGNOFF PASS from one `make signoff` in a fresh clone, and its scan shift, four-state reset, size, lookup read and floorplan checks pass. All twelve bench runs pass on the RTL and on both netlists of run 20 and see every response at the latency that the reference model predicts. Release 1.0.1's hand-off views were built from run 20's database and read back (run 21): the late and early models agree with the block's derated analysis to 0.1 ps at every timed port, and each constraint view alone gives the sign-off's worst slack and the same port slacks as the project's constraints. Runs 25 and 27 rebuilt release 1.0 with one `make signoff` in a fresh clone on new machines with the same figures (run 27 at ee45035, after the 900 MHz grade's changes to shared flow files), and release 1.0.2's models, fitted at two loads, agree with the block within 0.8 ps at 2 and 16 fF. `make ci`, which also runs the function checks of release 1.1's configuration and the lock check of the 900 MHz grade, passed from a fresh clone with an empty HOME at b75c1e5 in 10.9 minutes (and at 488286d in 13.0 minutes). For release 1.1, the ECO stage's own proof, which stands in for the open equivalence item, fails as it must on three altered inputs (`make eco-check-bad`, run 26 at 11c0809), and release 1.1's views were written by the hand-off stage at ee45035 on the ECO's database and read back (run 27). For the 900 MHz grade, run 33's block (flow of 1e34640, sign-off configuration of 03c24cd, power and IR drop again at 3693214) meets setup (+6.4 ps at SS) and hold (+8.0 ps at FF) at 1.111 ns, the port register skew (47.2 ps) and every sign-off check but electrical, and passes the scan shift, four-state reset, lookup read and floorplan checks; its views were built and read back at 2425cec (runs/33_grade_routed.rst).
 
 The RTL was frozen at f42e276. Every change since names its reason in its commit message. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
