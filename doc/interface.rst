@@ -280,7 +280,7 @@ The register block is an AHB-Lite slave on `hclk`, with 32-bit registers at word
 ======= ============== ====== ========= ===============================================================
 address name           domain access    fields
 ======= ============== ====== ========= ===============================================================
-0x00    `CTRL`         fabric RW        [0] `IRQ_EN` error interrupt enable (reset 0)
+0x00    `CTRL`         fabric RW        [0] `IRQ_EN` error interrupt enable (reset 0), [1] `CE_IRQ_MASK` corrected errors raise no interrupt (reset 0)
 0x04    `STATUS`       fabric RO        [0] `MESH_READY` mesh domain out of reset and initialized, [1] `ERR_PENDING` any sticky error flag set, [2] `INJECT_ARMED`, [3] `ENTRY_BUSY`
 0x08    `ERR_FLAGS`    mesh   RW1C      [0] `CE` corrected ECC error, [1] `UE` uncorrectable ECC error (way poisoned), [2] `REQ_PARITY`, [3] `REQ_OPCODE`, [4] `REQ_SLICE` misrouted request, [5] `UNEXPECTED` response, [6] `OVERRUN` queue or credit overrun, [7] `POISON_MISS` a miss completed with error in a poisoned set
 0x0C    `ERR_COUNT`    mesh   RO, W clr [15:0] passes with a corrected error, [31:16] passes with an uncorrectable error, each saturating at 0xFFFF. Any write clears both
@@ -294,7 +294,26 @@ address name           domain access    fields
 0x2C    `ID`           fabric RO        [5:0] `slice_id` as sampled in the fabric domain, [31:16] 0x5346
 ======= ============== ====== ========= ===============================================================
 
-Error flags, counters and the first-error record are set in the mesh domain, because the pipeline can raise an error in any cycle and several in one cycle. `REQ_PARITY`, `REQ_OPCODE` and `REQ_SLICE` are raised in the request's C cycle, `UNEXPECTED` when the flit is taken from the snoop-response queue, `OVERRUN` in the cycle of the dropped flit or credit, and `CE`, `UE` and `POISON_MISS` in the pass's W cycle. `ERR_FIRST` records the lowest-numbered flag among the errors of the first cycle in which any error occurs while it is not valid, and for an ECC error the lowest-numbered way with that error. Its overflow bit is set by any error in a later cycle while it is valid. A register write takes effect before the events of the same cycle. A flag set in the cycle of its clear therefore stays set, and a counter cleared in the cycle of an increment reads 1. `err_irq` is high while `CTRL.IRQ_EN` is 1 and any bit of `ERR_FLAGS` is set. The flags reach it through a two-flop synchronizer, and it rises a few `hclk` cycles after the error.
+Error flags, counters and the first-error record are set in the mesh domain, because the pipeline can raise an error in any cycle and several in one cycle. `REQ_PARITY`, `REQ_OPCODE` and `REQ_SLICE` are raised in the request's C cycle, `UNEXPECTED` when the flit is taken from the snoop-response queue, `OVERRUN` in the cycle of the dropped flit or credit, and `CE`, `UE` and `POISON_MISS` in the pass's W cycle. `ERR_FIRST` records the first error that occurs while it is not valid. Errors of flags 1 to 7 take precedence over `CE`: in a cycle with several errors the record takes the lowest-numbered of flags 1 to 7 if any is raised, and `CE` only if it is alone. For `CE` and `UE` it also records the bank, set and lowest-numbered way with that error, so in a pass with both a corrected and an uncorrectable way the uncorrectable way is recorded. Every other flag records a location of 0. While the record holds a `CE`, the first later cycle that raises any of flags 1 to 7 replaces it with the lowest-numbered of them and its location, and sets the overflow bit. Any other error in a later cycle while it is valid sets the overflow bit alone. A register write takes effect before the events of the same cycle. A flag set in the cycle of its clear therefore stays set, a counter cleared in the cycle of an increment reads 1, and a record cleared in the cycle of an error holds that error with the overflow bit clear.
+
+Error interrupt
+^^^^^^^^^^^^^^^
+
+`err_irq` is high while `CTRL.IRQ_EN` is 1 and either any of `ERR_FLAGS[7:1]` is set, or `ERR_FLAGS.CE` is set and `CTRL.CE_IRQ_MASK` is 0. With the mask set, a corrected error is counted in `ERR_COUNT`, sets `ERR_FLAGS.CE` and `STATUS.ERR_PENDING` and raises no interrupt, so firmware can poll the count and handle only errors that need action. Firmware that writes `CTRL` as 0 or 1 sees the behaviour of a slice without the mask.
+
+An error raised in cycle n sets its flag at the end of cycle n + 1. The mesh domain presents two levels, any flag set and any of flags 1 to 7 set, each registered at the same edge as `ERR_FLAGS` and each passed to `hclk` through a two-flop synchronizer of its own. `err_irq` is a flip-flop on `hclk` and follows:
+
+================================= ===============================================================================
+change                            `err_irq` follows at
+================================= ===============================================================================
+an error sets a flag              the third or fourth rising edge of `hclk` after the `mesh_clk` edge that sets it
+a write clears a flag             the rising edge of `hclk` that ends the write's data phase, or earlier
+a write to `CTRL`                 the rising edge of `hclk` after the one that ends the write's data phase
+================================= ===============================================================================
+
+`err_irq` follows one level at a time, the any-flag level while `CE_IRQ_MASK` is 0 and the level of flags 1 to 7 while it is 1. Because the levels cross separately, the level of flags 1 to 7 can be 1 while the any-flag level is still 0, for one `hclk` cycle after both rise in one `mesh_clk` cycle, and the reverse holds when both fall. A `CTRL` write that changes the mask in that cycle therefore makes `err_irq` follow one cycle earlier or later.
+
+A mesh reset clears both levels, so `err_irq` and `STATUS.ERR_PENDING` are 0 from the second or third rising edge of `hclk` after `mesh_rst_n` falls until an error after the initialization. `err_irq` is 0 from the first rising edge of `hclk` at which `hresetn` is low, and `CTRL` then reads 0.
 
 Error injection
 ^^^^^^^^^^^^^^^

@@ -151,11 +151,12 @@ The two functional clocks are asynchronous. Every crossing goes through a `sync_
 ========================= =============== ======================================================
 crossing                  direction       scheme
 ========================= =============== ======================================================
-`CTRL.IRQ_EN`             none            used in the fabric domain only
+`CTRL` enable and mask    none            used in the fabric domain only
 mesh register access      fabric to mesh  four-phase handshake, address and write data held
 entry command             fabric to mesh  four-phase handshake, bank, set, way and command held
 injection                 fabric to mesh  four-phase handshake, bank, bits and position held
 error flags (for irq)     mesh to fabric  sticky flags ORed, quasi-static level, `sync_2ff`
+flags 1 to 7 (for irq)    mesh to fabric  `ERR_FLAGS[7:1]` ORed, quasi-static level, `sync_2ff`
 mesh ready                mesh to fabric  level, `sync_2ff`
 mesh reset                mesh to fabric  `reset_sync` on `hclk` resets the fabric end of every handshake
 ========================= =============== ======================================================

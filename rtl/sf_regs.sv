@@ -80,6 +80,7 @@ module sf_regs (
   logic        mesh_inject_acknowledge;
   logic        mesh_ready;
   logic        mesh_err_pending;
+  logic        mesh_err_action;
 
   // synchronized levels
   logic        synced_reg_request;
@@ -90,6 +91,7 @@ module sf_regs (
   logic        synced_inject_acknowledge;
   logic        synced_mesh_ready;
   logic        synced_err_pending;
+  logic        synced_err_action;
 
   sf_regs_fabric u_fabric (
     .hclk               (hclk),
@@ -110,6 +112,7 @@ module sf_regs (
     .err_irq            (err_irq),
     .mesh_ready         (synced_mesh_ready),
     .err_pending        (synced_err_pending),
+    .err_action         (synced_err_action),
     .reg_request        (fabric_reg_request),
     .reg_index          (fabric_reg_index),
     .reg_write          (fabric_reg_write),
@@ -156,6 +159,7 @@ module sf_regs (
     .inject_acknowledge     (mesh_inject_acknowledge),
     .mesh_ready             (mesh_ready),
     .err_pending            (mesh_err_pending),
+    .err_action             (mesh_err_action),
     .err_event              (err_event),
     .err_ecc_bank           (err_ecc_bank),
     .err_ecc_set            (err_ecc_set),
@@ -233,6 +237,13 @@ module sf_regs (
     .reset (crossing_reset),
     .d     (mesh_err_pending),
     .q     (synced_err_pending)
+  );
+
+  sync_2ff u_sync_err_action (
+    .clk   (hclk),
+    .reset (crossing_reset),
+    .d     (mesh_err_action),
+    .q     (synced_err_action)
   );
 
 endmodule

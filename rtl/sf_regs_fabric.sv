@@ -19,6 +19,7 @@ module sf_regs_fabric (
 
   input  logic        mesh_ready,
   input  logic        err_pending,
+  input  logic        err_action,
 
   output logic        reg_request,
   output logic [1:0]  reg_index,
@@ -203,23 +204,28 @@ module sf_regs_fabric (
   assign entry_complete = entry_request_q & entry_acknowledge & !entry_clear_q;
 
   logic        irq_enable_q;
+  logic        ce_irq_mask_q;
   logic [11:0] inject_fields_q;
   logic [11:0] entry_address_q;
   logic        irq_enable_next;
+  logic        ce_irq_mask_next;
   logic [11:0] inject_fields_next;
   logic [11:0] entry_address_next;
 
   assign irq_enable_next = write_ctrl ? hwdata[0] : irq_enable_q;
+  assign ce_irq_mask_next = write_ctrl ? hwdata[1] : ce_irq_mask_q;
   assign inject_fields_next = (write_inject & !inject_armed) ? hwdata[12:1] : inject_fields_q;
   assign entry_address_next = write_entry_address ? hwdata[11:0] : entry_address_q;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       irq_enable_q <= 1'b0;
+      ce_irq_mask_q <= 1'b0;
       inject_fields_q <= 12'd0;
       entry_address_q <= 12'd0;
     end else begin
       irq_enable_q <= irq_enable_next;
+      ce_irq_mask_q <= ce_irq_mask_next;
       inject_fields_q <= inject_fields_next;
       entry_address_q <= entry_address_next;
     end
@@ -318,7 +324,7 @@ module sf_regs_fabric (
     read_value = 32'd0;
     case (word)
       WORD_CTRL: begin
-        read_value[0] = irq_enable_next;
+        read_value[1:0] = {ce_irq_mask_next, irq_enable_next};
       end
       WORD_STATUS: begin
         read_value[3:0] = {entry_busy_next, inject_armed_next, err_pending, mesh_ready};
@@ -367,7 +373,12 @@ module sf_regs_fabric (
   assign hrdata = hrdata_q;
 
   // strap and interrupt
+  // the mask picks one synchronized level because the two can disagree for an hclk cycle, and a clear
+  // mask must behave exactly as a slice without it
   logic err_irq_q;
+  logic irq_level;
+
+  assign irq_level = ce_irq_mask_q ? err_action : err_pending;
 
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
@@ -375,7 +386,7 @@ module sf_regs_fabric (
       err_irq_q <= 1'b0;
     end else begin
       slice_id_q <= slice_id;
-      err_irq_q <= irq_enable_q & err_pending;
+      err_irq_q <= irq_enable_q & irq_level;
     end
   end
 

@@ -27,6 +27,7 @@ module sf_regs_mesh (
 
   output logic        mesh_ready,
   output logic        err_pending,
+  output logic        err_action,
 
   input  logic [7:0]  err_event,
   input  logic        err_ecc_bank,
@@ -147,6 +148,8 @@ module sf_regs_mesh (
   first_error_t first_next;
   logic [31:0]  request_base;
   logic [2:0]   lowest_flag;
+  logic         action_event;
+  logic         first_load;
 
   assign flags_next = (flags_q & ~({8{write_flags}} & reg_write_data_q)) | event_q;
   assign corrected_base = write_count ? 16'd0 : corrected_count_q;
@@ -154,29 +157,37 @@ module sf_regs_mesh (
   assign first_base = write_first ? '0 : first_q;
   assign request_base = write_requests ? 32'd0 : request_count_q;
 
+  // CE ranks below every other flag, so it is chosen only when it is alone
   always_comb begin
-    lowest_flag = 3'd7;
-    for (int i = 7; i >= 0; i--) begin
+    lowest_flag = 3'd0;
+    for (int i = 7; i >= 1; i--) begin
       if (event_q[i]) begin
         lowest_flag = 3'(i);
       end
     end
   end
 
+  assign action_event = |event_q[7:1];
+
+  // a record holding a CE is replaced by the first later error that needs action
+  assign first_load = (event_q != 8'd0) & (first_base.flag == 3'd0) & (!first_base.valid | action_event);
+
   always_comb begin
     first_next = first_base;
     if (event_q != 8'd0) begin
-      if (first_base.valid) begin
-        first_next.overflow = 1'b1;
-      end else begin
-        first_next.valid = 1'b1;
-        first_next.flag = lowest_flag;
-        // the location is kept for ECC errors only
-        if (event_q[1:0] != 2'd0) begin
-          first_next.bank = ecc_bank_q;
-          first_next.set = ecc_set_q;
-          first_next.way = ecc_way_q;
-        end
+      first_next.overflow = first_base.valid;
+    end
+    if (first_load) begin
+      first_next.valid = 1'b1;
+      first_next.flag = lowest_flag;
+      first_next.bank = 1'b0;
+      first_next.set = 8'd0;
+      first_next.way = 3'd0;
+      // the location is kept for ECC errors only
+      if (lowest_flag[2:1] == 2'd0) begin
+        first_next.bank = ecc_bank_q;
+        first_next.set = ecc_set_q;
+        first_next.way = ecc_way_q;
       end
     end
   end
@@ -231,19 +242,23 @@ module sf_regs_mesh (
   // status levels for the fabric domain
   logic mesh_ready_q;
   logic err_pending_q;
+  logic err_action_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mesh_ready_q <= 1'b0;
       err_pending_q <= 1'b0;
+      err_action_q <= 1'b0;
     end else begin
       mesh_ready_q <= 1'b1;
       err_pending_q <= |flags_next;
+      err_action_q <= |flags_next[7:1];
     end
   end
 
   assign mesh_ready = mesh_ready_q;
   assign err_pending = err_pending_q;
+  assign err_action = err_action_q;
 
   // entry command
   logic       entry_capture;

@@ -486,7 +486,7 @@ module sf_update
   // a pass that needs a victim and finds none sends nothing, which lets the snoop fields follow
   // need_victim rather than victim_taken and stay off the path through the busy test
   always_ff @(posedge control_clk) begin
-    err_way_w <= way_index(lowest_way((|correct) ? correct : poison));
+    err_way_w <= way_index(lowest_way((|poison) ? poison : correct));
     if (op_u.request) begin
       replace_way_w   <= target_way;
       new_entry_w     <= new_entry;
