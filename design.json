@@ -7,6 +7,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/scan_gate.sv",
+    "rtl/scan_enable_gate.sv",
     "rtl/sf_ring_stage.sv",
     "rtl/sf_ingress.sv",
     "rtl/sf_egress.sv",

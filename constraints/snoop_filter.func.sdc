@@ -11,9 +11,8 @@ set_clock_uncertainty -setup 120 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # test controls at their mission values
-# scan_en is low outside the tester, so the scan muxes and clock gate test enables stay off
-set_case_analysis 0 [get_ports scan_en]
-# scan_mode is low outside the tester, so scan_out is held low and the reset bypass is off
+# scan_mode is low outside the tester, so scan_out is held low, the reset bypass is off, and scan_en reaches
+# neither a scan flip-flop nor a clock gate
 set_case_analysis 0 [get_ports scan_mode]
 
 # on-chip variation
@@ -65,7 +64,10 @@ set_max_delay 1176 -ignore_clock_latency -from $mesh_async
 set_false_path -hold -from $mesh_async
 
 # scan inputs, south edge
-# scan_in is held low outside the tester like scan_en, so the chain heads see a constant in this mode
+# scan_en is free in this mode and stops at the scan enable gate
+set_input_delay {*}$mesh -max 2000 [get_ports scan_en]
+set_input_delay {*}$mesh -min 0 [get_ports scan_en]
+# scan_in is held low outside the tester, so the chain heads see a constant in this mode
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # clock domain crossings

@@ -1,8 +1,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
-if {$scan_enable eq "NULL"} { error "scan_swap: port scan_en drives no net" }
+# SE follows scan_en only in scan mode, through the kit cell of the scan enable wrapper
+set enable_gate [$block findInst u_scan_enable.u_and]
+if {$enable_gate eq "NULL"} { error "scan_swap: no scan enable gate u_scan_enable.u_and" }
+set scan_enable [[$enable_gate findITerm Y] getNet]
+if {$scan_enable eq "NULL"} { error "scan_swap: the scan enable gate drives no net" }
 
 # DFFHQNx<n> becomes SDFHx<n> of the same flavour. SDFH has extra pins, so each flop is rebuilt under
 # its own name rather than swapped in place. SI stays open until the chains are stitched after placement.

@@ -172,6 +172,15 @@ module snoop_filter
   logic [1:0][63:0]      entry_read_data;
   logic [1:0]            inject_done;
 
+  // scan enable, acting only in scan mode
+  logic shift_enable;
+
+  scan_enable_gate u_scan_enable (
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .shift_enable (shift_enable)
+  );
+
   // mesh reset and directory sweep
   reset_sync u_mesh_reset_sync (
     .clk       (mesh_clk),
@@ -216,7 +225,7 @@ module snoop_filter
   sf_ingress u_ingress (
     .clk                    (mesh_clk),
     .reset                  (reset),
-    .scan_en                (scan_en),
+    .scan_en                (shift_enable),
     .slice_id               (slice_id),
     .req_valid              (req_valid),
     .req_flit               (req_flit),
@@ -247,7 +256,7 @@ module snoop_filter
     .clk           (mesh_clk),
     .reset         (reset),
     .credit_reset  (~mesh_rst_n_sync),
-    .scan_en       (scan_en),
+    .scan_en       (shift_enable),
     .w_snp_valid   (w_snp_valid),
     .w_snp_payload (w_snp_payload),
     .w_cmp_valid   (w_cmp_valid),
@@ -272,7 +281,7 @@ module snoop_filter
   ) u_txn_table (
     .clk                    (mesh_clk),
     .reset                  (reset),
-    .scan_en                (scan_en),
+    .scan_en                (shift_enable),
     .slice_id               (slice_id),
     .req_head_valid         (req_head_valid),
     .req_head_opcode        (req_head_opcode),
@@ -348,7 +357,7 @@ module snoop_filter
   ) u_arbiter (
     .clk              (mesh_clk),
     .reset            (reset),
-    .scan_en          (scan_en),
+    .scan_en          (shift_enable),
     .entry_ready      (entry_ready),
     .entry_line       (entry_line),
     .entry_opcode     (entry_opcode),
@@ -383,7 +392,7 @@ module snoop_filter
   sf_lookup u_lookup0 (
     .clk          (mesh_clk),
     .reset        (reset),
-    .scan_en      (scan_en),
+    .scan_en      (shift_enable),
     .init_active  (init_active & mesh_rst_n_sync),
     .init_row     (init_row),
     .read_enable  (read_valid & ~read_bank),
@@ -403,7 +412,7 @@ module snoop_filter
   sf_lookup u_lookup1 (
     .clk          (mesh_clk),
     .reset        (reset),
-    .scan_en      (scan_en),
+    .scan_en      (shift_enable),
     .init_active  (init_active & mesh_rst_n_sync),
     .init_row     (init_row),
     .read_enable  (read_valid & read_bank),
@@ -425,7 +434,7 @@ module snoop_filter
   ) u_update0 (
     .clk                (mesh_clk),
     .reset              (reset),
-    .scan_en            (scan_en),
+    .scan_en            (shift_enable),
     .slice_id           (slice_id),
     .op_l_valid         (op_l_valid),
     .op_l               (op_l),
@@ -475,7 +484,7 @@ module snoop_filter
   ) u_update1 (
     .clk                (mesh_clk),
     .reset              (reset),
-    .scan_en            (scan_en),
+    .scan_en            (shift_enable),
     .slice_id           (slice_id),
     .op_l_valid         (op_l_valid),
     .op_l               (op_l),
@@ -536,7 +545,7 @@ module snoop_filter
     .mesh_clk         (mesh_clk),
     .mesh_rst_n       (mesh_rst_n),
     .scan_mode        (scan_mode),
-    .scan_en          (scan_en),
+    .scan_en          (shift_enable),
     .mesh_reset       (reset),
     .slice_id         (slice_id),
     .hsel             (hsel),
