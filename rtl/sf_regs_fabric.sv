@@ -85,13 +85,20 @@ module sf_regs_fabric (
   logic       format_ok;
   logic       word_exists;
   logic       mesh_word;
+  logic       command_write;
+  logic       mesh_up;
   logic       address_error;
 
   assign word = haddr[7:2];
   assign format_ok = (hsize == 3'd2) & (haddr[1:0] == 2'd0);
   assign word_exists = word <= WORD_ID;
   assign mesh_word = (word >= WORD_ERR_FLAGS) & (word <= WORD_REQ_COUNT);
-  assign address_error = !format_ok | !word_exists | (mesh_word & !mesh_ready);
+  assign command_write = hwrite & ((word == WORD_ENTRY_CMD) | (word == WORD_INJECT));
+
+  // The mesh reset reaches crossing_reset at once but the synchronized ready flag an edge later, and the
+  // handshake flops are held clear from the first, so both gate the accesses that act in the mesh domain.
+  assign mesh_up = mesh_ready & !crossing_reset;
+  assign address_error = !format_ok | !word_exists | ((mesh_word | command_write) & !mesh_up);
 
   // transfer control
   state_t     state_q;
