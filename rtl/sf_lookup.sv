@@ -21,7 +21,9 @@ module sf_lookup
   output logic [7:0][63:0] way_l,
   output logic [7:0][5:0]  syndrome_l,
   output logic [7:0]       parity_l,
-  output logic [7:0]       hit_l
+  output logic [7:0]       hit_l,
+  output logic [2:0]       hit_way_l,
+  output logic             any_hit_l
 );
 
   logic             sram_enable;
@@ -82,6 +84,8 @@ module sf_lookup
   end
 
   // L registers, one clock gate per SRAM pair of ways
+  logic [7:0] clean_hit;
+
   for (genvar m = 0; m < 4; m++) begin : g_channel
     logic channel_clk;
 
@@ -95,27 +99,58 @@ module sf_lookup
     for (genvar half = 0; half < 2; half++) begin : g_way
       localparam int W = 2 * m + half;
       logic [1:0]  state;
+      logic [5:0]  syndrome;
+      logic        parity;
       logic [63:0] way_q;
       logic [5:0]  syndrome_q;
       logic        parity_q;
-      logic        hit_q;
 
-      assign state = read_way[W][ENTRY_STATE_LSB +: 2];
+      assign state    = read_way[W][ENTRY_STATE_LSB +: 2];
+      assign syndrome = ecc_syndrome(read_way[W]);
+      assign parity   = ^read_way[W];
+
+      // a way with any ECC error is no hit, so that a damaged tag can never shadow the true one
+      assign clean_hit[W] = (state == DS_EXCLUSIVE || state == DS_SHARED) &&
+                            (read_way[W][ENTRY_TAG_LSB +: 31] == lookup_tag) &&
+                            !parity && (syndrome == 6'd0);
 
       always_ff @(posedge channel_clk) begin
         way_q      <= read_way[W];
-        syndrome_q <= ecc_syndrome(read_way[W]);
-        parity_q   <= ^read_way[W];
-        hit_q      <= (state == DS_EXCLUSIVE || state == DS_SHARED) &&
-                      (read_way[W][ENTRY_TAG_LSB +: 31] == lookup_tag);
+        syndrome_q <= syndrome;
+        parity_q   <= parity;
       end
 
       assign way_l[W]      = way_q;
       assign syndrome_l[W] = syndrome_q;
       assign parity_l[W]   = parity_q;
-      assign hit_l[W]      = hit_q;
     end
   end
+
+  // hit encode
+  logic       hit_clk;
+  logic [7:0] hit_select;
+  logic [7:0] hit_select_q;
+  logic [2:0] hit_way_q;
+  logic       any_hit_q;
+
+  assign hit_select = lowest_way(clean_hit);
+
+  clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    hit_select_q <= hit_select;
+    hit_way_q    <= way_index(hit_select);
+    any_hit_q    <= |clean_hit;
+  end
+
+  assign hit_l     = hit_select_q;
+  assign hit_way_l = hit_way_q;
+  assign any_hit_l = any_hit_q;
 
   // the single-port SRAM cannot read and write on one edge
   assert property (@(posedge clk) disable iff (reset) !(read_enable && write_enable));

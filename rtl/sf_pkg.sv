@@ -180,4 +180,27 @@ package sf_pkg;
     return total;
   endfunction
 
+  function automatic logic [7:0] lowest_way(input logic [7:0] candidates);
+    logic [7:0] result;
+    logic found;
+    result = '0;
+    found = 1'b0;
+    for (int w = 0; w < 8; w++) begin
+      result[w] = candidates[w] & ~found;
+      found = found | candidates[w];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [2:0] way_index(input logic [7:0] select);
+    logic [2:0] index;
+    index = '0;
+    for (int w = 0; w < 8; w++) begin
+      if (select[w]) begin
+        index = index | 3'(w);
+      end
+    end
+    return index;
+  endfunction
+
 endpackage

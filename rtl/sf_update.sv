@@ -16,6 +16,8 @@ module sf_update
   input  logic [7:0][5:0]  syndrome_l,
   input  logic [7:0]       parity_l,
   input  logic [7:0]       hit_l,
+  input  logic [2:0]       hit_way_l,
+  input  logic             any_hit_l,
   input  logic [7:0]       way_busy,
   input  logic             recall_available,
   input  logic [4:0]       recall_index,
@@ -57,29 +59,6 @@ module sf_update
   output logic             inject_done
 );
 
-  function automatic logic [7:0] lowest_way(input logic [7:0] candidates);
-    logic [7:0] result;
-    logic found;
-    result = '0;
-    found = 1'b0;
-    for (int w = 0; w < 8; w++) begin
-      result[w] = candidates[w] & ~found;
-      found = found | candidates[w];
-    end
-    return result;
-  endfunction
-
-  function automatic logic [2:0] way_index(input logic [7:0] select);
-    logic [2:0] index;
-    index = '0;
-    for (int w = 0; w < 8; w++) begin
-      if (select[w]) begin
-        index = index | 3'(w);
-      end
-    end
-    return index;
-  endfunction
-
   logic             here_u;
   // verilator lint_off UNUSEDSIGNAL
   stage_op_t        op_u;
@@ -96,7 +75,6 @@ module sf_update
   logic [7:0]       correct;
   logic [7:0]       poison;
   logic [7:0]       poisoned;
-  logic [7:0]       hit;
   logic [7:0]       hit_select;
   logic [7:0][63:0] fixed_way;
   logic             any_hit;
@@ -205,15 +183,14 @@ module sf_update
       end
       poisoned[w] = poison[w] | (~correctable[w] & ~uncorrectable[w] &
                                  (way_l[w][ENTRY_STATE_LSB +: 2] == DS_POISONED));
-      hit[w]      = hit_l[w] & ~correctable[w] & ~uncorrectable[w];
       invalid[w]  = (way_l[w][ENTRY_STATE_LSB +: 2] == DS_INVALID);
     end
   end
 
   assign replay     = op_u.request & (|correct);
-  assign any_hit    = |hit;
+  assign any_hit    = any_hit_l;
   assign has_poison = |poisoned;
-  assign hit_select = lowest_way(hit);
+  assign hit_select = hit_l;
 
   // hit entry
   always_comb begin
@@ -395,7 +372,7 @@ module sf_update
   assign victim_taken = need_victim & (|eligible) & recall_available;
   assign wait_pass     = here_u & need_victim & ~victim_taken;
   assign all_ways_busy = here_u & need_victim & ~(|eligible);
-  assign target_way   = any_hit ? way_index(hit_select) :
+  assign target_way   = any_hit ? hit_way_l :
                         ((|invalid) ? way_index(lowest_way(invalid)) : way_index(victim_select));
 
   // a clear zeroes its way only if the way is poisoned after this pass

@@ -147,6 +147,8 @@ module snoop_filter
   logic [1:0][7:0][5:0]  syndrome_l;
   logic [1:0][7:0]       parity_l;
   logic [1:0][7:0]       hit_l;
+  logic [1:0][2:0]       hit_way_l;
+  logic [1:0]            any_hit_l;
   logic [1:0]            write_enable;
   logic [1:0][7:0]       write_set;
   logic [1:0][511:0]     write_row;
@@ -406,7 +408,9 @@ module snoop_filter
     .way_l        (way_l[0]),
     .syndrome_l   (syndrome_l[0]),
     .parity_l     (parity_l[0]),
-    .hit_l        (hit_l[0])
+    .hit_l        (hit_l[0]),
+    .hit_way_l    (hit_way_l[0]),
+    .any_hit_l    (any_hit_l[0])
   );
 
   sf_lookup u_lookup1 (
@@ -426,7 +430,9 @@ module snoop_filter
     .way_l        (way_l[1]),
     .syndrome_l   (syndrome_l[1]),
     .parity_l     (parity_l[1]),
-    .hit_l        (hit_l[1])
+    .hit_l        (hit_l[1]),
+    .hit_way_l    (hit_way_l[1]),
+    .any_hit_l    (any_hit_l[1])
   );
 
   sf_update #(
@@ -442,6 +448,8 @@ module snoop_filter
     .syndrome_l         (syndrome_l[0]),
     .parity_l           (parity_l[0]),
     .hit_l              (hit_l[0]),
+    .hit_way_l          (hit_way_l[0]),
+    .any_hit_l          (any_hit_l[0]),
     .way_busy           (way_busy[0]),
     .recall_available   (recall_available),
     .recall_index       (recall_index),
@@ -492,6 +500,8 @@ module snoop_filter
     .syndrome_l         (syndrome_l[1]),
     .parity_l           (parity_l[1]),
     .hit_l              (hit_l[1]),
+    .hit_way_l          (hit_way_l[1]),
+    .any_hit_l          (any_hit_l[1]),
     .way_busy           (way_busy[1]),
     .recall_available   (recall_available),
     .recall_index       (recall_index),

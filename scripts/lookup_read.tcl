@@ -79,7 +79,7 @@ proc read_path {report} {
   return $path
 }
 
-# worst read of each bank, from its SRAM clock pins through the compare into a hit register
+# worst read of each bank, from its SRAM clock pins through the compare and the hit encode into a hit register
 set summary {}
 foreach bank {u_lookup0 u_lookup1} {
   set macros [get_cells -quiet $bank.u_sram*.u_macro]
@@ -90,9 +90,9 @@ foreach bank {u_lookup0 u_lookup1} {
     }
   }
   set clock_pins [get_pins -quiet $bank.u_sram*.u_macro/clk]
-  set hits [get_cells -quiet $bank.g_channel*.g_way*.hit_q*]
+  set hits [get_cells -quiet [list $bank.hit_select_q* $bank.hit_way_q* $bank.any_hit_q*]]
   if {[llength $clock_pins] != 4} { miss "$bank has [llength $clock_pins] SRAM clock pins, not 4"; continue }
-  if {[llength $hits] != 8} { miss "$bank has [llength $hits] hit registers, not 8"; continue }
+  if {[llength $hits] != 12} { miss "$bank has [llength $hits] hit registers, not 12"; continue }
 
   set report $output/$bank.rpt
   report_checks -path_delay max -from $clock_pins -to $hits -group_path_count 1 -format full -fields {input_pin} -digits 1 > $report
@@ -139,7 +139,7 @@ foreach bank {u_lookup0 u_lookup1} {
   }
   if {$broken ne ""} { miss "$bank: $broken"; continue }
   set end_pin [lindex $points end 2]
-  if {[file dirname $end_pin] ne [lindex [dict get $path ends] 0] || ![regexp {^u_lookup\d\.g_channel\[\d\]\.g_way\[\d\]\.hit_q} $end_pin] || [string first $bank. $end_pin] != 0} {
+  if {[file dirname $end_pin] ne [lindex [dict get $path ends] 0] || ![regexp {^u_lookup\d\.(hit_select_q|hit_way_q|any_hit_q)} $end_pin] || [string first $bank. $end_pin] != 0} {
     miss "$bank: path ends at $end_pin, not at a hit register"
     continue
   }
