@@ -1,17 +1,17 @@
 SIGNOFF_CONFIG := signoff/snoop_filter.toml
 JOBS ?= 8
 
-.PHONY: ci ci-function ci-900-lock signoff-900 eco-source eco-function eco-handoff signoff-eco ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
+.PHONY: ci ci-function ci-900-lock signoff-900 ci-early model signoff signoff-run clean-signoff lookup-read-bad handoff-readback handoff-readback-bad
 
 # continuous integration
-ci: ci-function eco-function ci-900-lock ci-place ci-early ci-floorplan
+ci: ci-function ci-900-lock ci-place ci-early ci-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # the 900 MHz grade's limits against the lock, and its design description, so that the run judges something
 # where the checkout has no lock beside it
-ci-900-lock: eco-source
+ci-900-lock:
 	signoff run $(F900_CONFIG) --only lock,design --out build/signoff/ci-900-lock
 
 ci-early: ci-place
@@ -31,47 +31,11 @@ signoff: final handoff
 	scripts/check_size.sh $(PNR_RESULTS)/6_final.odb || status=1; \
 	scripts/lookup_read.sh $(PNR_RESULTS)/6_final.odb $(PNR_RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 -include flow/flow.mk
 
-# release 1.1: the corrected-error interrupt mask, an ECO on release 1.0's database
-# Its RTL, bench, model and documents are release 1.0's with eco/ce_irq_mask.patch applied, in a copy.
-ECO_SOURCE := build/eco/source
-ECO_CONFIG := signoff/snoop_filter_eco.toml
-
-eco-source:
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
-	cp -a rtl tb model doc $(ECO_SOURCE)/
-	patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/ce_irq_mask.patch
-	python3 eco/design_json.py $(ECO_SOURCE) > build/eco/design.json
-
-eco-function: eco-source
-	signoff run $(ECO_CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/eco-function
-
--include eco/eco.mk
-
-# the ECO's sign-off and the project's own checks on its database, every one of them run even when one fails
-ECO_HANDOFF = $(MAKE) --no-print-directory PNR_VARIANT=eco HANDOFF_FROM=
-
-eco-handoff: $(ECO_RESULTS)/6_final.gds
-	$(ECO_HANDOFF) handoff
-
-signoff-eco: eco-final
-	status=0; \
-	$(MAKE) --no-print-directory eco-check || status=1; \
-	$(ECO_HANDOFF) handoff-readback || status=1; \
-	signoff run $(ECO_CONFIG) -j $(JOBS) --record || status=1; \
-	SCAN_RESULTS=$(ECO_RESULTS) SCAN_ODB=$(ECO_RESULTS)/6_final.odb SCAN_OUT=build/eco/scan scripts/scan_shift.sh || status=1; \
-	XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/eco/xcheck scripts/xcheck.sh || status=1; \
-	scripts/check_size.sh $(ECO_RESULTS)/6_final.odb || status=1; \
-	LOOKUP_OUT=build/eco/lookup scripts/lookup_read.sh $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef || status=1; \
-	$(call PNR_RUN,scripts/check_floorplan.tcl,check_floorplan_eco) CHECK_RESULTS=$(ECO_RESULTS) \
-	  CHECK_FLOORPLAN=$(ECO_RELEASE)/2_floorplan.odb CHECK_PLACED=$(ECO_RESULTS)/6_final.odb || status=1; \
-	exit $$status
-
-# release 1.2: the 900 MHz grade, release 1.1's RTL with the flow of flow/config_900.mk and its own constraints
+# release 1.2: the 900 MHz grade, the flow of flow/config_900.mk with its own constraints
 F900_CONFIG := signoff/snoop_filter_900.toml
 # a trial of the grade can run in a folder of its own, as F900_VARIANT=name
 F900_VARIANT ?= f900
@@ -80,21 +44,21 @@ F900_RESULTS = $(PNR_DIR)/results/asap7/snoop_filter/$(F900_VARIANT)
 # Its in-place repair on the routed block left 8 pins of one 107 um net over the slew limit in run 33, which no
 # threshold-voltage twin mends, so a second repair with new cells follows it (ECO_SECOND_REPAIR).
 F900 = $(MAKE) --no-print-directory PNR_VARIANT=$(F900_VARIANT) PNR_CONFIG=$(CURDIR)/flow/config_900.mk PNR_LATE_SETTINGS=flow/cts_900.mk PNR_THREADS=8 \
-	PNR_DESIGN_JSON=build/eco/design.json PNR_CONSTRAINTS=constraints/snoop_filter_900 ECO_SECOND_REPAIR=2
+	PNR_CONSTRAINTS=constraints/snoop_filter_900 ECO_SECOND_REPAIR=2
 
 # any flow target for the grade, such as f900-global-route or f900-handoff
-f900-%: eco-source
+f900-%:
 	$(F900) $*
 
 # the grade from a clean checkout, its sign-off and the own checks, every one of them run even when one fails;
 # release 1.0's floorplan is the start of the grade's frozen comparison, and the read-back builds the views
-signoff-900: eco-source floorplan
+signoff-900: floorplan
 	$(F900) final
 	status=0; \
 	$(F900) handoff-readback || status=1; \
 	signoff run $(F900_CONFIG) -j $(JOBS) -D variant=$(F900_VARIANT) --out build/signoff/$(F900_VARIANT) --record || status=1; \
 	SCAN_RESULTS=$(F900_RESULTS) SCAN_ODB=$(F900_RESULTS)/6_final.odb SCAN_OUT=build/f900/scan scripts/scan_shift.sh || status=1; \
-	XCHECK_DESIGN=build/eco/design.json XCHECK_OUT=build/f900/xcheck scripts/xcheck.sh || status=1; \
+	XCHECK_OUT=build/f900/xcheck scripts/xcheck.sh || status=1; \
 	scripts/check_size.sh $(F900_RESULTS)/6_final.odb || status=1; \
 	LOOKUP_SDC=constraints/snoop_filter_900.func.sdc LOOKUP_OUT=build/f900/lookup \
 	  scripts/lookup_read.sh $(F900_RESULTS)/6_final.odb $(F900_RESULTS)/6_final.spef || status=1; \

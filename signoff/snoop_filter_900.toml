@@ -1,5 +1,5 @@
 include = "signoff/snoop_filter_900.limits.toml"
-design = "build/eco/design.json"
+design = "design.json"
 # about 60,000 cells with eight SRAMs, so every tool of the sign-off gets three times its usual time
 patience = 3
 
