@@ -65,7 +65,7 @@ The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB
 
 `mesh_rst_n` and `slice_id` have no port budget. Inside the block they are bounded to one mesh period (1.176 ns) from their pins and have no hold check, so the parent times them as asynchronous inputs.
 
-`mesh_rst_n` may be asserted asynchronously and must be held low for at least two `mesh_clk` cycles. The router of the tile must be reset by the same signal, because flits in flight are lost on both sides. `hresetn` must be synchronous to `hclk`. `slice_id` must equal the tile's slice number and be stable whenever `mesh_rst_n` is high.
+`mesh_rst_n` may be asserted asynchronously and must be held low for at least two `mesh_clk` cycles. `hclk` may stop between AHB transfers while `mesh_rst_n` is high; the mesh domain keeps serving requests. The router of the tile must be reset by the same signal, because flits in flight are lost on both sides. `hresetn` must be synchronous to `hclk`. `slice_id` must equal the tile's slice number and be stable whenever `mesh_rst_n` is high.
 
 After the mesh reset, the slice spends 256 cycles clearing its directory and then returns 8 credits on each of its receive channels. It starts with no credits on its send channels, so the router must return its queue depth on `snp_credit` and `cmp_credit` after reset. The slice counts those pulses from its synchronized release on. The router must wait at least 16 `mesh_clk` cycles after its own release before its first pulse, and the two releases must lie within 8 cycles of each other.
 
@@ -106,7 +106,7 @@ chains                             clock      flip-flops
 15                                 `hclk`     196
 ================================== ========== ===========
 
-In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. The functional constraints hold `scan_en`, `scan_mode` and all of `scan_in` at 0, so outside the tester the chip must hold them there.
+In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. Outside the tester the chip must hold `scan_mode` at 0. `scan_en` and `scan_in` may then take any value, because the block gates `scan_en` with `scan_mode` before it reaches a scan flip-flop or a clock gate, and no scan flip-flop takes `scan_in` while its scan enable is low. The functional constraints hold `scan_mode` and `scan_in` at 0 and give `scan_en` the south edge's budget, where it ends at that gate.
 
 Corrected-error interrupt mask
 ------------------------------

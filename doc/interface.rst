@@ -242,7 +242,7 @@ Rejected requests
 
 A request flit with a parity error, a reserved opcode or a line that belongs to another slice is rejected. It takes a transaction entry, does no lookup, matches no line and is never the line in C for victim choice. Its entry sends a completion with `error` set, the flit's opcode, core and tag, and no grant, and then ends. Each reason that applies is logged (`ERR_FLAGS`).
 
-A snoop-response flit with a parity error, a reserved kind, or an id that is not waiting for that kind of flit is dropped and logged as `ERR_FLAGS.UNEXPECTED`.
+A snoop-response flit with a parity error, a reserved kind, or an id that is not waiting for that kind of flit is dropped and logged as `ERR_FLAGS.UNEXPECTED`. The transaction or recall that waits for the dropped flit stays open, and its line blocked, until a correct flit arrives or a mesh reset.
 
 Replacement
 ^^^^^^^^^^^
@@ -275,7 +275,9 @@ Mesh data ring
 Registers
 ---------
 
-The register block is an AHB-Lite slave on `hclk`, with 32-bit registers at word addresses. Only 32-bit transfers (`hsize` = 2, `haddr[1:0]` = 0) are accepted. Any other size or alignment, and an address with no register, ends with a two-cycle ERROR response and has no effect. A write to a read-only register is ignored with an OKAY response, and `ENTRY_CMD` reads 0. A transfer is taken when `hsel`, `hready` and `htrans[1]` are high. Registers marked mesh belong to the mesh domain and are reached over a handshake. An access to them inserts wait states (`hreadyout` low) for about 4 `hclk` cycles. While the mesh domain is in reset or initializing, an access to a mesh register ends with an ERROR response.
+The register block is an AHB-Lite slave on `hclk`, with 32-bit registers at word addresses. Only 32-bit transfers (`hsize` = 2, `haddr[1:0]` = 0) are accepted. Any other size or alignment, and an address with no register, ends with a two-cycle ERROR response and has no effect. A write to a read-only register is ignored with an OKAY response, and `ENTRY_CMD` reads 0. A transfer is taken when `hsel`, `hready` and `htrans[1]` are high. Fabric registers answer with no wait state. Registers marked mesh belong to the mesh domain and are reached over a handshake. An access to them inserts wait states (`hreadyout` low) for 4 to 6 `hclk` cycles at the rated clocks. While the mesh domain is in reset or initializing, an access to a mesh register and a write to `ENTRY_CMD` or `INJECT` end with an ERROR response and have no effect. A read returns the value that every earlier transfer left, even one in the cycle before. Outside the data phase of a transfer to the slice, `hreadyout` is 1 and `hresp` is OKAY.
+
+Bits not listed read as 0, and writes to them have no effect.
 
 ======= ============== ====== ========= ===============================================================
 address name           domain access    fields
@@ -286,9 +288,9 @@ address name           domain access    fields
 0x0C    `ERR_COUNT`    mesh   RO, W clr [15:0] passes with a corrected error, [31:16] passes with an uncorrectable error, each saturating at 0xFFFF. Any write clears both
 0x10    `ERR_FIRST`    mesh   RO, W clr [0] valid, [1] overflow (a later error arrived while valid), [4:2] flag number of the first error, [5] bank, [13:6] set, [16:14] way (ECC errors, else 0). Any write clears it
 0x14    `REQ_COUNT`    mesh   RO, W clr requests taken at C (rejected ones included) since reset or the last write, wrapping at 32 bits
-0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm, reads 1 until the injection is done), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128), [12] other way
-0x1C    `ENTRY_ADDR`   fabric RW        [0] bank, [8:1] set, [11:9] way
-0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned (read wins if both are set, and the write is ignored while `STATUS.ENTRY_BUSY` is 1). `STATUS.ENTRY_BUSY` is 1 until done
+0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm, reads 1 until the injection is done), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128), [12] other way. A write ends with ERROR while `STATUS.MESH_READY` is 0
+0x1C    `ENTRY_ADDR`   fabric RW        [0] bank, [8:1] set, [11:9] way. It may be written while `STATUS.ENTRY_BUSY` is 1; a running command keeps the address it started with
+0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned (read wins if both are set, and the write is ignored while `STATUS.ENTRY_BUSY` is 1). `STATUS.ENTRY_BUSY` is 1 until done. A write ends with ERROR while `STATUS.MESH_READY` is 0
 0x24    `ENTRY_LO`     fabric RO        bits 31:0 of the entry as read (before correction)
 0x28    `ENTRY_HI`     fabric RO        bits 63:32 of the entry as read
 0x2C    `ID`           fabric RO        [5:0] `slice_id` as sampled in the fabric domain, [31:16] 0x5346
@@ -333,9 +335,9 @@ A mesh register access, an entry command and an injection reach the mesh domain 
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register with ERROR. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The ERROR answer begins with the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
 
-After the initialization, the transaction table, the recall pool, the queues, the credit counters, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, and flits in flight are lost on both sides.
+After the initialization, the transaction table, the recall pool, the queues, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, and flits in flight are lost on both sides.
 
 Because the cleared directory knows of no cached line, `mesh_rst_n` may only be asserted together with a reset that invalidates all L2 caches that can hold a line of this slice and empties all mesh routers. Otherwise a line still held in a cache would miss, and be granted exclusive a second time, and a snoop response from before the reset could be counted for a new transaction that reuses its id.
 

@@ -42,7 +42,7 @@ stage cycle work
 A     0     request flit written into the request queue
 C     1     head of the queue: decode, reject check, line match against the table, entry allocated
 R     2     arbiter issues one entry, drives the four SRAMs of its bank (address captured at the end of R)
-L     3     SRAM read, tag compare of eight ways, hit encode, all eight ways registered
+L     3     SRAM read, tag compare and ECC syndrome of eight ways, hit encode, all eight ways registered
 U     4     ECC check and correction, outcome, victim, next data and tag state, target mask, recall allocation
 W     5     ECC encode, row merge, SRAM write (captured at the end of W), flit into the egress
 \     6     first snoop or completion flit presented
@@ -58,7 +58,7 @@ In each cycle the head of the request queue is taken if a request entry is free 
 Issue (R)
 ^^^^^^^^^
 
-At most one operation is issued in a cycle, to one bank. The candidates are a pending entry command from the register block, then the ready request entries in round-robin order: starting from the entry after the one last issued (entry 0 after reset), counting upwards and wrapping. The first candidate that meets all of these is issued:
+At most one operation is issued in a cycle, to one bank. The candidates are a pending entry command from the register block, then the ready request entries in round-robin order: starting from the entry after the one last issued, or from entry 0 after reset, counting upwards and wrapping. The first candidate that meets all of these is issued:
 
 - its bank holds no operation in W in this cycle (the SRAM cannot read and write on one edge);
 - no operation of its bank with the same set is in L, U or W (set interlock, there is no data bypass);
@@ -69,12 +69,12 @@ Free slots of a queue are its depth (4) less the flits queued at the start of th
 Lookup (L)
 ^^^^^^^^^^
 
-The four SRAMs of the bank return 512 bits. Each way's tag (bits 30:0 of the way) and data state are compared with the request's tag, and the eight hit bits and the raw 512 bits are registered in the bank's way channels. The hit uses the uncorrected entry. A hit in a way with an ECC error is not trusted, because that pass is replayed or the way is poisoned.
+The four SRAMs of the bank return 512 bits. Each way's tag (bits 30:0 of the way) and data state are compared with the request's tag, and each way's syndrome and parity are computed from the uncorrected entry. A way hits when it matches and has no ECC error, since a hit in a way with an error is not trusted (that pass is replayed or the way is poisoned). The hit encode then takes the lowest-numbered hitting way. Its one-hot select, its way number and an any-hit bit are registered at the end of L, beside the raw 512 bits and the syndromes in the bank's way channels. The encode follows the check, so that a tag damaged into a copy of another way's tag never hides the true hit.
 
 Update (U)
 ^^^^^^^^^^
 
-U checks all eight ways. It decides the pass outcome in this order:
+U classifies the ECC result of all eight ways. It decides the pass outcome in this order:
 
 1. any correctable error: correct the row, poison uncorrectable ways, replay;
 2. else, with the uncorrectable ways taken as poisoned: the request's outcome from the interface document's table, on a hit way, or on a miss: error if the set holds a poisoned way, nothing for a non-allocating miss, the lowest invalid way, or a victim.
@@ -108,7 +108,7 @@ Table events
 
 One snoop-response flit is taken from the head of its queue in each cycle. A snoop response decrements the count of its entry. When a request entry's count reaches zero, the entry moves to the send state. When a recall entry's count reaches zero, the recall ends. An acknowledgement ends its request entry.
 
-In each cycle one entry in the send state sends its completion, if the completion queue has a free slot (as defined above, before the issue of the same cycle). The entry is chosen in round-robin order from the entry after the one that sent last (entry 0 after reset). A completion needing an ack then waits for it. Otherwise the entry ends.
+In each cycle one entry in the send state sends its completion, if the completion queue has a free slot (as defined above, before the issue of the same cycle). The entry is chosen in round-robin order from the entry after the one that sent last, or from entry 0 after reset. A completion needing an ack then waits for it. Otherwise the entry ends.
 
 When an entry or recall ends, the entry waiting behind it (at most one) is made ready, and every entry waiting for any end is made ready. Both take effect at the end of the cycle.
 
@@ -196,7 +196,7 @@ east ring column                x 265 to 280         ring stage 2 (`u_ring_east`
 north band                      y 84 to 140          the ring wires, ingress under the `req` and `srsp` pins, conflict engine, egress under the `snp` and `cmp` pins, each bank's state update above its SRAMs
 =============================== ==================== ======================================================================
 
-The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only hit bits and the registered row cross to the north band. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the block in the north band, where M2, M4 and M6 are all free. Over an SRAM only M6 runs east-west, and the first placements showed that the 576 ring wires there, together with the nets from the centre column to the inner channels, overflowed it (runs 4 to 6 in runs/). The centre column above the register band is closed for the same reason, so that logic that talks to both banks sits in the north band and reaches the channels through their tops.
+The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only the encoded hit and the registered row cross to the north band. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the block in the north band, where M2, M4 and M6 are all free. Over an SRAM only M6 runs east-west, and the first placements showed that the 576 ring wires there, together with the nets from the centre column to the inner channels, overflowed it (runs 4 to 6 in runs/). The centre column above the register band is closed for the same reason, so that logic that talks to both banks sits in the north band and reaches the channels through their tops.
 
 The power grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps. M5 straps over the SRAMs reach their M4 supply pins, and the block's supply pins are its M9 straps.
 
@@ -211,7 +211,7 @@ standard-cell area             about 7,900 um2 after placement repair (6,476 um2
 core area at 50%               (11,237 + 7,900) / 0.5 = 38,270 um2, so 276.7 by 138.3 um at 2:1, rounded to the 280 by 140 um die
 bank width                     4 x 16.72 + 2 x 18 = 102.9 um, in a 103 um region
 north band height              140 - 84 = 56 um, for the table, the queues and the two update units
-lookup read in L               35 uncertainty + 240 SRAM clock-to-output with derate + 10 wire + 100 compare + 80 hit encode + 25 setup + 30 skew = 520 ps of 1,176 ps
+lookup read in L               35 uncertainty + 240 SRAM clock-to-output with derate + 10 wire + 100 compare (the syndrome in parallel) + 80 hit encode + 25 setup + 30 skew = 520 ps of 1,176 ps
 latency                        A, C, R, L, U, W and the output register: first flit in cycle 6, the limit, with no spare stage
 request queue                  8 entries, so the router can send a request every cycle across its credit loop
 egress queues                  4 entries each, one per operation in L, U and W plus the output register's refill
