@@ -90,7 +90,7 @@ foreach bank {u_lookup0 u_lookup1} {
     }
   }
   set clock_pins [get_pins -quiet $bank.u_sram*.u_macro/clk]
-  set hits [get_cells -quiet [list $bank.hit_select_q* $bank.hit_way_q* $bank.any_hit_q*]]
+  set hits [get_cells -quiet [list $bank.hit_l* $bank.hit_way_l* $bank.any_hit_l*]]
   if {[llength $clock_pins] != 4} { miss "$bank has [llength $clock_pins] SRAM clock pins, not 4"; continue }
   if {[llength $hits] != 12} { miss "$bank has [llength $hits] hit registers, not 12"; continue }
 
@@ -139,7 +139,7 @@ foreach bank {u_lookup0 u_lookup1} {
   }
   if {$broken ne ""} { miss "$bank: $broken"; continue }
   set end_pin [lindex $points end 2]
-  if {[file dirname $end_pin] ne [lindex [dict get $path ends] 0] || ![regexp {^u_lookup\d\.(hit_select_q|hit_way_q|any_hit_q)} $end_pin] || [string first $bank. $end_pin] != 0} {
+  if {[file dirname $end_pin] ne [lindex [dict get $path ends] 0] || ![regexp {^u_lookup\d\.(hit_l|hit_way_l|any_hit_l)} $end_pin] || [string first $bank. $end_pin] != 0} {
     miss "$bank: path ends at $end_pin, not at a hit register"
     continue
   }

@@ -5,7 +5,7 @@ set cut 0
 foreach inst [$block getInsts] {
   # the database escapes the brackets of bus bits in instance names
   set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^u_lookup1\.(hit_select_q|hit_way_q|any_hit_q)} $name]} continue
+  if {![regexp {^u_lookup1\.(hit_l|hit_way_l|any_hit_l)} $name]} continue
   [$inst findITerm D] disconnect
   incr cut
 }
