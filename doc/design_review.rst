@@ -337,3 +337,43 @@ A reading of the grade's plan (doc/plan.rst, 900 MHz grade) against release 1.0'
      - Both triggers are set to 51.7 ps, 3.8 ps under the limit as release 1.0's stood under its own (`PORT_CLOCK_MARGIN_PS`, `ECO_PORT_WINDOW_PS` in flow/cts_900.mk), and the grade's sign-off reads port register skew against 5% of its period.
      - the skew check of the grade's sign-off (`signoff-900`), not yet run on a routed grade database
 
+Findings on the changed plan
+----------------------------
+
+The hit encode in L, the scan enable gate and the ERROR answer to command writes during a mesh reset were reviewed from the requirements and the plan alone, in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-49
+     - The L budget put the ECC check beside the tag compare. A way now hits only without an ECC error, so the parity of the 64-bit way (six levels of XOR2, about 300 ps at SS) lies in series before the hit encode, and the stage needs about 800 ps of 1,176 ps, not 520.
+     - low
+     - The budget row counts the parity in series.
+     - `scripts/lookup_read.sh`, which ends at the encoded hit registers
+   * - DR-50
+     - The floorplan said that only hit bits and the registered row cross from the way channels. The encode needs the hit bits of all four channels of a bank in one place, and U reads the syndromes of all eight ways.
+     - low
+     - The floorplan names the syndromes among the crossings and places the encode between the channels.
+     - `scripts/lookup_read.sh` (the path includes the wire to the encode)
+   * - DR-51
+     - The plan, the interface and the integration notes disagreed on `scan_en` in the functional mode (held at 0, or free), and the flow's constraints held `scan_mode`, which would have left the gated enable constant and without a buffer tree.
+     - low
+     - One rule in each document: outside the tester only `scan_mode` must be 0, the functional constraints give `scan_en` a budget that ends at the gate, and the flow leaves `scan_mode` free.
+     - sign-off timing in both modes, `scripts/scan_shift.sh`, the bench with `scan_en` toggling while `scan_mode` is 0
+   * - DR-52
+     - An `ENTRY_CMD` write is taken at an `hclk` edge while the mesh domain is ready. The mesh reset falls 1 ns later, in the write's data phase. The write ends OKAY, and the crossing reset clears its request, so the command is dropped.
+     - medium
+     - None in the logic: the OKAY answer is already presented when the reset arrives. The interface document states that such a command is dropped like a pending one, and that the ERROR answer covers every write whose address phase ends once the reset has reached the fabric domain.
+     - not covered by a test: the bench's resets do not fall inside that data phase
+   * - DR-53
+     - `STATUS.MESH_READY` falls one `hclk` edge after the crossing reset, so a write at that edge ends with ERROR while a read of `STATUS` at the same edge still returns 1.
+     - low
+     - The Resets section gives the order of the two edges.
+     - not covered by a test
+

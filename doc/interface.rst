@@ -43,7 +43,7 @@ port                  dir    width   clock    use
 `hreadyout`           out    1       `hclk`   transfer done
 `hresp`               out    1       `hclk`   0 OKAY, 1 ERROR
 `err_irq`             out    1       `hclk`   error interrupt, level, high active
-`scan_en`             in     1       test     scan shift enable, 0 in functional mode
+`scan_en`             in     1       test     scan shift enable, acting only while `scan_mode` is 1
 `scan_mode`           in     1       test     scan mode, 0 in functional mode
 `scan_in`             in     16      test     scan chain inputs
 `scan_out`            out    16      test     scan chain outputs, 0 while `scan_mode` is 0
@@ -288,9 +288,9 @@ address name           domain access    fields
 0x0C    `ERR_COUNT`    mesh   RO, W clr [15:0] passes with a corrected error, [31:16] passes with an uncorrectable error, each saturating at 0xFFFF. Any write clears both
 0x10    `ERR_FIRST`    mesh   RO, W clr [0] valid, [1] overflow (a later error arrived while valid), [4:2] flag number of the first error, [5] bank, [13:6] set, [16:14] way (ECC errors, else 0). Any write clears it
 0x14    `REQ_COUNT`    mesh   RO, W clr requests taken at C (rejected ones included) since reset or the last write, wrapping at 32 bits
-0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm, reads 1 until the injection is done), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128), [12] other way. A write ends with ERROR while `STATUS.MESH_READY` is 0
+0x18    `INJECT`       fabric RW        [0] `ARM` (write 1 to arm, reads 1 until the injection is done and its handshake has returned to idle, and a write while it reads 1 is ignored), [1] bank, [2] two bits, [11:3] bit position p within the 512-bit set (SRAM p / 128, row bit p mod 128), [12] other way. A write ends with ERROR while the mesh domain is in reset or initializing (see Resets)
 0x1C    `ENTRY_ADDR`   fabric RW        [0] bank, [8:1] set, [11:9] way. It may be written while `STATUS.ENTRY_BUSY` is 1; a running command keeps the address it started with
-0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned (read wins if both are set, and the write is ignored while `STATUS.ENTRY_BUSY` is 1). `STATUS.ENTRY_BUSY` is 1 until done. A write ends with ERROR while `STATUS.MESH_READY` is 0
+0x20    `ENTRY_CMD`    fabric W         [0] read the entry at `ENTRY_ADDR`, [1] clear the entry at `ENTRY_ADDR` if it is poisoned (read wins if both are set, and the write is ignored while `STATUS.ENTRY_BUSY` is 1). `STATUS.ENTRY_BUSY` is 1 until the command is done and its handshake has returned to idle. A write ends with ERROR while the mesh domain is in reset or initializing (see Resets)
 0x24    `ENTRY_LO`     fabric RO        bits 31:0 of the entry as read (before correction)
 0x28    `ENTRY_HI`     fabric RO        bits 63:32 of the entry as read
 0x2C    `ID`           fabric RO        [5:0] `slice_id` as sampled in the fabric domain, [31:16] 0x5346
@@ -335,7 +335,7 @@ A mesh register access, an entry command and an injection reach the mesh domain 
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The ERROR answer begins with the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The ERROR answer applies to transfers whose address phase ends at or after the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer, and `STATUS.MESH_READY` reads 0 from the edge after. A write of `ENTRY_CMD` or `INJECT` whose address phase ended before that edge has been answered OKAY, and its command is dropped like a pending one. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
 
 After the initialization, the transaction table, the recall pool, the queues, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, and flits in flight are lost on both sides.
 

@@ -167,7 +167,7 @@ The clock tree is built of LVT BUFx12 buffers, with its wires estimated and late
 
 The SRAM clock pins are taken off the mesh clock net before the tree is built, because the tree builder would otherwise balance them as a macro tree of their own. Afterwards each SRAM clock pin is driven by its own BUFx12 beside the SRAM, fed from the level of the free tree above its nearest leaf buffer at which the SRAM, at the fast corner, arrives nearest 35 ps ahead of the mean of the registers that drive its inputs. The SRAM needs 50 ps of hold on every input at every corner, and this lead covers most of it without hold buffers, while the read gains the same time at the compare.
 
-Clock gates are instantiated through `clock_gate` on the registers that load under an enable (queue entries, table entries, stage registers of the data path). Its test enable is `scan_en`.
+Clock gates are instantiated through `clock_gate` on the registers that load under an enable (queue entries, table entries, stage registers of the data path). Its test enable is the scan enable, `scan_en` gated by `scan_mode` in `scan_enable_gate`, which also drives the SE pin of every scan flip-flop.
 
 The tree builder puts the clock gates on a tree of their own, as it does macros, and balances it against the tree of the free flip-flops. Their clusters are held to four gates within 30 um and the register leaves to 12 sinks within 30 um, so that no clock gate or leaf hangs at the end of a long wire (run 9, run 10).
 
@@ -178,7 +178,7 @@ Four corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_
 - Before global routing, a leaf whose registers span more than 45 um (half perimeter) is cut at the widest gap between them, and the far group gets a copy of the leaf buffer fed from the same net. On run 15's tree 9 leaves qualified, the longest spanning 78.7 um with 85 to 96 ps of clock slew at TT on its global route; after the split and a new global route no clock pin read over 50 ps at TT (the same estimate).
 - A clock gate whose registers arrive more than 30 ps before the mean of all registers at SS gets one to four BUFx12 in series ahead of its clock pin, as many as bring them nearest the mean. The tree builder balances the gates, which it treats as macros, against the free registers only coarsely, and run 16's global route had gated groups from 77 ps before to 32 ps after the mean. Its one setup miss at sign-off (-1.2 ps) ran from a free register into a gate clocked 186 ps earlier. On run 16's placed block, 10 gates took buffers and the stored global route met setup by 36.4 ps, against -23.4 ps (run 17).
 
-The sign-off modes hold `scan_en` and `scan_in` by case analysis. The flow's own constraints leave both free, with 400 ps of input delay at the mesh period, so that `scan_en` gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones.
+The sign-off modes hold `scan_mode` and `scan_in` by case analysis, and shift holds `scan_en` too. In the functional mode `scan_en` has the south edge's budget and stops at the scan enable gate. The flow's own constraints leave `scan_en`, `scan_mode` and `scan_in` free, with 400 ps of input and output delay at the mesh period on the scan ports, so that the scan enable net gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones. `scan_mode` gets no hold repair there, because it is static through a test.
 
 Floorplan
 ---------
@@ -196,7 +196,7 @@ east ring column                x 265 to 280         ring stage 2 (`u_ring_east`
 north band                      y 84 to 140          the ring wires, ingress under the `req` and `srsp` pins, conflict engine, egress under the `snp` and `cmp` pins, each bank's state update above its SRAMs
 =============================== ==================== ======================================================================
 
-The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only the encoded hit and the registered row cross to the north band. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the block in the north band, where M2, M4 and M6 are all free. Over an SRAM only M6 runs east-west, and the first placements showed that the 576 ring wires there, together with the nets from the centre column to the inner channels, overflowed it (runs 4 to 6 in runs/). The centre column above the register band is closed for the same reason, so that logic that talks to both banks sits in the north band and reaches the channels through their tops.
+The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only the registered row, its syndromes and the encoded hit cross to the north band. The hit bits of the four channels meet at the encode, whose registers the placer puts between the channels. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the block in the north band, where M2, M4 and M6 are all free. Over an SRAM only M6 runs east-west, and the first placements showed that the 576 ring wires there, together with the nets from the centre column to the inner channels, overflowed it (runs 4 to 6 in runs/). The centre column above the register band is closed for the same reason, so that logic that talks to both banks sits in the north band and reaches the channels through their tops.
 
 The power grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps. M5 straps over the SRAMs reach their M4 supply pins, and the block's supply pins are its M9 straps.
 
@@ -211,7 +211,7 @@ standard-cell area             about 7,900 um2 after placement repair (6,476 um2
 core area at 50%               (11,237 + 7,900) / 0.5 = 38,270 um2, so 276.7 by 138.3 um at 2:1, rounded to the 280 by 140 um die
 bank width                     4 x 16.72 + 2 x 18 = 102.9 um, in a 103 um region
 north band height              140 - 84 = 56 um, for the table, the queues and the two update units
-lookup read in L               35 uncertainty + 240 SRAM clock-to-output with derate + 10 wire + 100 compare (the syndrome in parallel) + 80 hit encode + 25 setup + 30 skew = 520 ps of 1,176 ps
+lookup read in L               35 uncertainty + 240 SRAM clock-to-output with derate + 10 wire + 300 parity of the 64-bit way (the tag compare and the syndrome in parallel) + 80 error test and match + 80 hit encode + 25 setup + 30 skew = 800 ps of 1,176 ps
 latency                        A, C, R, L, U, W and the output register: first flit in cycle 6, the limit, with no spare stage
 request queue                  8 entries, so the router can send a request every cycle across its credit loop
 egress queues                  4 entries each, one per operation in L, U and W plus the output register's refill
