@@ -1,8 +1,9 @@
 # flow additions to the functional constraints
-# The flow repairs the shift paths together with the functional ones, so scan_mode and scan_in are left free
-# here and keep their case analysis only in the sign-off modes. The scan enable net behind scan_en and scan_mode
+# The flow repairs the shift paths together with the functional ones, so scan_en, scan_mode and scan_in are left
+# free here and keep their case analysis only in the sign-off modes. The scan enable net behind scan_en and scan_mode
 # then gets a buffer tree, and the scan data paths get hold repair.
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports {scan_in[*]}]
 
 # scan, south edge

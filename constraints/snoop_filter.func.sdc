@@ -14,6 +14,9 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # scan_mode is low outside the tester, so scan_out is held low, the reset bypass is off, and scan_en reaches
 # neither a scan flip-flop nor a clock gate
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en stops at the scan enable gate in this mode, so holding it low times nothing differently and leaves it
+# without a port budget
+set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -64,10 +67,7 @@ set_max_delay 1176 -ignore_clock_latency -from $mesh_async
 set_false_path -hold -from $mesh_async
 
 # scan inputs, south edge
-# scan_en is free in this mode and stops at the scan enable gate
-set_input_delay {*}$mesh -max 2000 [get_ports scan_en]
-set_input_delay {*}$mesh -min 0 [get_ports scan_en]
-# scan_in is held low outside the tester, so the chain heads see a constant in this mode
+# scan_in is held low, so the chain heads see a constant in this mode
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # clock domain crossings

@@ -364,7 +364,7 @@ The hit encode in L, the scan enable gate and the ERROR answer to command writes
    * - DR-51
      - The plan, the interface and the integration notes disagreed on `scan_en` in the functional mode (held at 0, or free), and the flow's constraints held `scan_mode`, which would have left the gated enable constant and without a buffer tree.
      - low
-     - One rule in each document: outside the tester only `scan_mode` must be 0, the functional constraints give `scan_en` a budget that ends at the gate, and the flow leaves `scan_mode` free.
+     - One rule in each document: outside the tester only `scan_mode` must be 0, the functional constraints hold `scan_en` at 0 where it has no effect, and the flow leaves `scan_mode` free.
      - sign-off timing in both modes, `scripts/scan_shift.sh`, the bench with `scan_en` toggling while `scan_mode` is 0
    * - DR-52
      - An `ENTRY_CMD` write is taken at an `hclk` edge while the mesh domain is ready. The mesh reset falls 1 ns later, in the write's data phase. The write ends OKAY, and the crossing reset clears its request, so the command is dropped.

@@ -106,7 +106,7 @@ chains                             clock      flip-flops
 15                                 `hclk`     196
 ================================== ========== ===========
 
-In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. Outside the tester the chip must hold `scan_mode` at 0. `scan_en` and `scan_in` may then take any value, because the block gates `scan_en` with `scan_mode` before it reaches a scan flip-flop or a clock gate, and no scan flip-flop takes `scan_in` while its scan enable is low. The functional constraints hold `scan_mode` and `scan_in` at 0 and give `scan_en` the south edge's budget, where it ends at that gate.
+In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. Outside the tester the chip must hold `scan_mode` at 0. `scan_en` and `scan_in` may then take any value, because the block gates `scan_en` with `scan_mode` before it reaches a scan flip-flop or a clock gate, and no scan flip-flop takes `scan_in` while its scan enable is low. The functional constraints hold `scan_mode`, `scan_en` and `scan_in` at 0, which times nothing differently from any other value of the last two.
 
 Corrected-error interrupt mask
 ------------------------------

@@ -178,7 +178,7 @@ Four corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_
 - Before global routing, a leaf whose registers span more than 45 um (half perimeter) is cut at the widest gap between them, and the far group gets a copy of the leaf buffer fed from the same net. On run 15's tree 9 leaves qualified, the longest spanning 78.7 um with 85 to 96 ps of clock slew at TT on its global route; after the split and a new global route no clock pin read over 50 ps at TT (the same estimate).
 - A clock gate whose registers arrive more than 30 ps before the mean of all registers at SS gets one to four BUFx12 in series ahead of its clock pin, as many as bring them nearest the mean. The tree builder balances the gates, which it treats as macros, against the free registers only coarsely, and run 16's global route had gated groups from 77 ps before to 32 ps after the mean. Its one setup miss at sign-off (-1.2 ps) ran from a free register into a gate clocked 186 ps earlier. On run 16's placed block, 10 gates took buffers and the stored global route met setup by 36.4 ps, against -23.4 ps (run 17).
 
-The sign-off modes hold `scan_mode` and `scan_in` by case analysis, and shift holds `scan_en` too. In the functional mode `scan_en` has the south edge's budget and stops at the scan enable gate. The flow's own constraints leave `scan_en`, `scan_mode` and `scan_in` free, with 400 ps of input and output delay at the mesh period on the scan ports, so that the scan enable net gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones. `scan_mode` gets no hold repair there, because it is static through a test.
+The sign-off modes hold `scan_mode`, `scan_en` and `scan_in` by case analysis. In the functional mode `scan_en` stops at the scan enable gate, so its value there times nothing differently. The flow's own constraints leave `scan_en`, `scan_mode` and `scan_in` free, with 400 ps of input and output delay at the mesh period on the scan ports, so that the scan enable net gets a buffer tree and the shift paths get hold repair in the same passes as the functional ones. `scan_mode` gets no hold repair there, because it is static through a test.
 
 Floorplan
 ---------
