@@ -14,6 +14,12 @@ set_input_delay {*}$mesh -max 400 $scan_mesh_in
 set_input_delay {*}$mesh -min 0 $scan_mesh_in
 set_input_delay {*}$fabric -max 400 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+# scan_en is timed against the clock of each chain that it enables, as in shift. Across the crossing bounds, its
+# tree to the hclk chain missed by 179 ps after the tree (run 36), a path that no test clocks.
+set_input_delay {*}$fabric -max 400 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks mesh_clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks mesh_clk]
 set scan_mesh_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_output_delay {*}$mesh -max 400 $scan_mesh_out
 set_output_delay {*}$mesh -min 0 $scan_mesh_out
