@@ -48,7 +48,7 @@ run record                              stage reached   WNS    TNS      hold   o
 33  `33_grade_routed.rst`_              GDS, sign-off   +6.4   0        +8.0   0        0   20,080
 34  `34_grade_ungated_tree.rst`_        route, stopped  +15.5  n/a      +13.2  1        n/a n/a
 35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    n/a      n/a n/a
-36  `36_scan_enable_constraints.rst`_  route, stopped  -93.7  -40,706  n/a    n/a      n/a n/a
+36  `36_scan_enable_constraints.rst`_   route, stopped  -93.7  -40,706  n/a    n/a      n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
