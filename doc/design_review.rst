@@ -123,8 +123,8 @@ The specification changed the plan's pipeline in a few places (single issue per 
    * - DR-19
      - One request per cycle fails with any queued flit, any deferred completion, the same set two cycles apart, or late acknowledgements.
      - medium
-     - The plan states the conditions under which the rate holds, and the workload keeps to them.
-     - `+test=workload`
+     - The plan states the conditions under which the rate holds. Traffic outside them misses the requirement, which stands as a miss.
+     - `+test=workload`, which includes both kinds of traffic (one set per bank at 51%, one snoop in four at 80%, 75% over its window)
    * - DR-20
      - A fabric reset during a mesh register access left the old acknowledge up, so the next access completed at once with stale data.
      - medium

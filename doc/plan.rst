@@ -66,6 +66,8 @@ At most one operation is issued in a cycle, to one bank. The candidates are a pe
 
 Free slots of a queue are its depth (4) less the flits queued at the start of the cycle, less the request operations in L, U and W (each holds one reservation in each queue), less one in the completion queue if a deferred completion is sent in this cycle. W returns the reservation that it does not use by simply not queuing a flit. With requests alternating between the banks, the write of one bank always falls in a cycle in which the other bank issues, so the slice issues one request per cycle. That rate holds while these conditions hold: the mesh returns a credit for every flit in time to keep both egress queues empty, no pass sends a snoop (each deferred completion takes one issue slot), two requests of one bank issued two cycles apart are for different sets, and every completion is acknowledged within `TXN_ENTRIES` - 7 cycles of its presentation, so that fewer than `TXN_ENTRIES` transactions are open.
 
+The requirements ask for one request per cycle with alternating banks under the last condition alone, and the slice misses that. The set interlock has no bypass, so a bank that repeats a set every second cycle takes a request only every fourth cycle, and each deferred completion takes an issue slot. In the workload (`+test=workload`, credits and acknowledgements prompt), 400 hits that cycle through eight lines in one set of each bank take 782 cycles (51%), and 400 requests of which one in four snoops take 498 cycles (80%). Over the workload's measured window, which holds both with the traffic that keeps to the conditions above, the rate is 75%. In both kinds the table fills to 12 entries with requests waiting to issue, while at most 10 and 7 entries are past issue.
+
 Lookup (L)
 ^^^^^^^^^^
 
@@ -215,7 +217,7 @@ lookup read in L               35 uncertainty + 240 SRAM clock-to-output with de
 latency                        A, C, R, L, U, W and the output register: first flit in cycle 6, the limit, with no spare stage
 request queue                  8 entries, so the router can send a request every cycle across its credit loop
 egress queues                  4 entries each, one per operation in L, U and W plus the output register's refill
-transaction entries            `TXN_ENTRIES` = 12, the lowest legal value, gives the smallest placed size (see Placed size), and one request per cycle holds while acknowledgements return within 5 cycles
+transaction entries            `TXN_ENTRIES` = 12, the lowest legal value, gives the smallest placed size (see Placed size), and one request per cycle holds, under the conditions of Issue (R), while acknowledgements return within 5 cycles
 response counter               7 bits, because a recall can target all 64 cores
 repair margins                 80 ps of setup and 15 ps of hold on global-route parasitics, 25% of slew and capacitance (run 12)
 ============================== ================================================================================================
