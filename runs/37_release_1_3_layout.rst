@@ -1,0 +1,40 @@
+Release 1.3 layout
+==================
+
+Run 37 is `make signoff` in a worktree on twelve threads, from the synthesis of run 36 (whose inputs it
+shares) and the flow constraints of 58b5be5: release 1.1's function with the scan enable gate, the ERROR
+answer to command writes during a mesh reset and the hit encode in L.
+
+Tree stage
+----------
+
+Placement and the tree were those of release 1.0's flow. The tree stage's setup repair ran 84 minutes
+(5,066 s, against 1,137 s in run 36, whose worst endpoints were the unmendable scan paths), with 1,088
+endpoints under its 80 ps margin throughout and the worst one moving between the recall entries' line
+registers, `u_update1.target_core_w` and `u_regs.u_mesh.event_q[6]`::
+
+    final |       0 |     915 |      250 |     12 |   114 |    +0.2% |   -5.843 |   -44372.4 |       -5.8 |    609 | u_regs.u_mesh.event_q\[6\]$_SDFF_PP0_/D
+    Took 5066 seconds: repair_timing -setup_margin 80 -hold_margin 15 -repair_tns 100 -verbose
+
+Read on run 36's tree-stage database, the recall line paths start at the transaction table's state registers,
+which the tree clocked 564 ps after the clock port against 395 ps at the recall registers. Of the -85.2 ps on
+`u_txn_table.g_recall[0].line_q[31]` there, 169 ps are that clock skew, which no cell repair mends.
+
+Global route
+------------
+
+The route stage's global route stopped with GRT-0116 after its 30 rounds::
+
+    Total          4644438       1390255           29.93%             3 /  0 / 16
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow was one track, in the last column of routing cells before the east edge (x = 272.46 um) on
+M2, M4 and M6, on the ring output nets and their neighbours. Run 36 had cleared the same column in round 20.
+With 50 rounds (018d3d0) the router ended worse, at 65 overflows of at most 2 tracks, 41 of the 44 reported
+regions still in that column::
+
+    M2              747894        268830           35.94%             2 /  0 / 21
+    M4              746471        273481           36.64%             2 /  0 / 21
+    M6              726018        268287           36.95%             2 /  0 / 23
+
+and handed them to the detailed router, as that commit allows.
