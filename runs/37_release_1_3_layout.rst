@@ -38,3 +38,13 @@ regions still in that column::
     M6              726018        268287           36.95%             2 /  0 / 23
 
 and handed them to the detailed router, as that commit allows.
+
+Not run
+-------
+
+The repair on the global route's parasitics (repair_design over about 58,000 nets, at roughly 1,000 nets a
+minute) had not ended when the session's work was landed, so the detailed route, the repair on the routed
+block, the sign-off, the hand-off views and the own checks of release 1.3 have no figure from this run. Two
+causes stand before the next run: the clock skew between the transaction table's state registers and the
+recall line registers, which the tree stage's repair cannot mend and spent 84 minutes on, and the east edge's
+last column of routing cells, which 50 rounds of the global router made worse, not better.
