@@ -1,10 +1,5 @@
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-# In run 37 the router ended its 30 rounds with 16 overflows of one track each, all in the last column of cells
-# at the east edge on M2, M4 and M6, where the ring outputs reach their pins (run 36 cleared the same column in
-# round 20). It gets 50 rounds, and any overflow left there goes to the detailed router, whose count of
-# violations is the check.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 50 -congestion_report_iter_step 5 -allow_congestion -verbose
 # a clock leaf whose registers span more than this (half perimeter, um) is split in two before global routing:
 # run 15's longest such leaf spanned 78.7 um and read 96 ps of clock slew at TT on its global route, against 60 ps
 export LEAF_SPLIT_UM = 45
