@@ -39,12 +39,25 @@ regions still in that column::
 
 and handed them to the detailed router, as that commit allows.
 
+End
+---
+
+The repair on the global route's parasitics ran 86 minutes with the stage, and the incremental global route
+after it stopped the run::
+
+    global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
+    [WARNING GRT-0704] Try reduce the layer adjustment from 15.000001% to 12%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+That call does not take GLOBAL_ROUTE_ARGS, so 018d3d0 carried no overflow past it, and its 50 rounds had
+left the column worse than 30 did. It is reverted (06f9083).
+
 Not run
 -------
 
-The repair on the global route's parasitics (repair_design over about 58,000 nets, at roughly 1,000 nets a
-minute) had not ended when the session's work was landed, so the detailed route, the repair on the routed
-block, the sign-off, the hand-off views and the own checks of release 1.3 have no figure from this run. Two
-causes stand before the next run: the clock skew between the transaction table's state registers and the
-recall line registers, which the tree stage's repair cannot mend and spent 84 minutes on, and the east edge's
-last column of routing cells, which 50 rounds of the global router made worse, not better.
+The detailed route, the repair on the routed block, the sign-off, the hand-off views and the own checks of
+release 1.3 have no figure from this run. Two causes stand before the next run: the clock skew between the
+transaction table's state registers and the recall line registers, which the tree stage's repair cannot mend
+and spent 84 minutes on, and the east edge's last column of routing cells, which 50 rounds of the global router
+made worse, not better. The router's own hint points at the M6 adjustment of 0.15 that the flow sets for the
+crossings over the SRAMs.

@@ -49,7 +49,7 @@ run record                              stage reached   WNS    TNS      hold   o
 34  `34_grade_ungated_tree.rst`_        route, stopped  +15.5  n/a      +13.2  1        n/a n/a
 35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    n/a      n/a n/a
 36  `36_scan_enable_constraints.rst`_   route, stopped  -93.7  -40,706  n/a    n/a      n/a n/a
-37  `37_release_1_3_layout.rst`_       global route    -5.8   n/a      n/a    65       n/a n/a
+37  `37_release_1_3_layout.rst`_       route, stopped  -5.8   n/a      n/a    65       n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst

@@ -6,7 +6,7 @@ The snoop filter slice tracks which private L2 caches of a 64-core server proces
 
 Run 20's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
 
-## Release 1.3 (in layout)
+## Release 1.3 (not laid out)
 
 Release 1.3 is a new layout of the whole block at 850 MHz from the current sources. Its function is release 1.1's, with the corrected-error interrupt mask (`CTRL.CE_IRQ_MASK`) now in the RTL, and three changes:
 
@@ -14,7 +14,7 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Its layout (run 37, `make signoff` in a worktree on twelve threads) had no routed block when this README was written, so release 1.3 has no sign-off or own-check figure yet. Its tree stage (58b5be5) ended at -5.8 ps of setup on placement parasitics after 84 minutes of repair. Its first global route stopped with 16 overflows of one track, all in the last column of cells at the east edge where the ring outputs reach their pins, and the route stage was started again with 50 rounds and any overflow left to the detailed router (018d3d0). That global route ended with 65 overflows of at most two tracks, still in that column, and its repair on global-route parasitics was still running when this README was last written, so the detailed route, the sign-off and the own checks of release 1.3 (the lookup read to the encoded hit registers among them) have not run (runs/37_release_1_3_layout.rst). The first attempt, run 36, was stopped in its global route: two of the flow's new constraints gave misses that no repair can mend, and its early sign-off failed the sdc check (runs/36_scan_enable_constraints.rst).
+Its layout (run 37, `make signoff` in a worktree on twelve threads) had no routed block when this README was written, so release 1.3 has no sign-off or own-check figure yet. Its tree stage (58b5be5) ended at -5.8 ps of setup on placement parasitics after 84 minutes of repair. Its first global route stopped with 16 overflows of one track, all in the last column of cells at the east edge where the ring outputs reach their pins, and the route stage was started again with 50 rounds and any overflow left to the detailed router (018d3d0). That global route ended with 65 overflows of at most two tracks, still in that column, and the incremental route after its repair, which that setting does not reach, stopped the run with GRT-0116. The setting is reverted (06f9083). The detailed route, the sign-off and the own checks of release 1.3 (the lookup read to the encoded hit registers among them) have not run (runs/37_release_1_3_layout.rst). The first attempt, run 36, was stopped in its global route: two of the flow's new constraints gave misses that no repair can mend, and its early sign-off failed the sdc check (runs/36_scan_enable_constraints.rst).
 
 Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4):
 
@@ -76,7 +76,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 | release | content | sign-off |
 |---|---|---|
-| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L (run 37) | in layout; the sustained rate is a miss (75%) |
+| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L | not laid out: run 37 stopped in its global route; the sustained rate is a miss (75%) |
 | 1.2 | the 900 MHz grade (`mesh_clk` at 1.111 ns), run 33's block from the flow of 1e34640, views built from it | not signed off: SIGNOFF FAIL on electrical alone (8 pins over the slew limit) once power and IR drop were run again with the corrected workload; size 33 instances over the plan's 5% |
 | 1.1 | `CTRL.CE_IRQ_MASK` as an ECO on release 1.0's database (eco/ce_irq_mask.patch), built by `make signoff` in runs 25 (59adc77) and 27 (ee45035), views from run 27 | not signed off: SIGNOFF OPEN, 28 checks passed, equiv open on a 'tool:' row; release run SIGNOFF FAIL on equiv alone, 29 checks passed |
 | 1.0.2 | release 1.0 rebuilt by run 25 (59adc77), timing models whose output tables are fitted to the block at 4 and 24 fF (e510ac4) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
@@ -84,7 +84,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: run 37's tree stage and global routes at 58b5be5 and 018d3d0; release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
+The figures in this README come from the runs named beside them, each with its commit: run 37's tree stage and global routes at 58b5be5 and 018d3d0 (reverted by 06f9083); release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). On release 1.3's sources, the bench passes all twelve runs and coverage and mutants meet their limits, the flow's constraints pass the checks of `make ci` through global placement, and the early sign-off passes on the placed block.
 
@@ -92,7 +92,7 @@ The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, w
 
 Open:
 
-- Release 1.3 has no routed block, so it has no sign-off and no own-check figure. Run 37 reached the repair after its global route. Its tree stage spent 84 minutes of setup repair on paths whose launch is clocked 169 ps after their capture (the transaction table's state into the recall line registers, read on run 36), and its global route left 65 overflows in the last column of cells at the east edge. Both need a cause fixed before the next run, not more repair.
+- Release 1.3 has no routed block, so it has no sign-off and no own-check figure. Run 37 stopped in the incremental route after the repair on its global route. Its tree stage spent 84 minutes of setup repair on paths whose launch is clocked 169 ps after their capture (the transaction table's state into the recall line registers, read on run 36), and its global route left 65 overflows in the last column of cells at the east edge. Both need a cause fixed before the next run, not more repair.
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
 - `make ci` took 24.5 minutes beside a layout run, against about 11 minutes alone at b75c1e5; it has not been timed alone at 7ebe4d4.
