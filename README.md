@@ -84,7 +84,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: run 37's tree stage and global routes at 58b5be5 and 018d3d0 (reverted by 06f9083); release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
+The figures in this README come from the runs named beside them, each with its commit: run 37's tree stage and global routes at 58b5be5 and 018d3d0 (reverted by 06f9083); release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it, and passed again at 17acb22 in 15.1 minutes with the last ten minutes of run 37 beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). On release 1.3's sources, the bench passes all twelve runs and coverage and mutants meet their limits, the flow's constraints pass the checks of `make ci` through global placement, and the early sign-off passes on the placed block.
 
@@ -95,7 +95,7 @@ Open:
 - Release 1.3 has no routed block, so it has no sign-off and no own-check figure. Run 37 stopped in the incremental route after the repair on its global route. Its tree stage spent 84 minutes of setup repair on paths whose launch is clocked 169 ps after their capture (the transaction table's state into the recall line registers, read on run 36), and its global route left 65 overflows in the last column of cells at the east edge. Both need a cause fixed before the next run, not more repair.
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
-- `make ci` took 24.5 minutes beside a layout run, against about 11 minutes alone at b75c1e5; it has not been timed alone at 7ebe4d4.
+- `make ci` has not been timed alone on release 1.3's sources: 24.5 and 15.1 minutes beside a layout run, against 10.9 minutes alone at b75c1e5. The later commits change the documents, the run records and the route stage's settings, none of which a step of `make ci` reads.
 - The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain figures are release 1.0's (run 20) until release 1.3 has a routed block.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
