@@ -39,6 +39,14 @@ regions still in that column::
 
 and handed them to the detailed router, as that commit allows.
 
+What lies at the east edge
+--------------------------
+
+Read on run 37's tree-stage database: the 576 ring output pins are on M4 at the die edge (x = 280 um, core edge
+278.91 um), and the 7.6 um strip east of x = 271.3 um holds 2,476 cells with 412 um2 of area, among them 467
+scan flip-flops of the east ring column, 412 BUFx16f, 624 BUFx3, 113 BUFx5, 39 BUFx12 and 607 taps. Whether
+release 1.0's block had as many BUFx16f there was not read, since its database is not on this machine.
+
 End
 ---
 
