@@ -14,9 +14,9 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Its layout (run 37, `make signoff` in a worktree on twelve threads) had no routed block when this README was written, so release 1.3 has no sign-off or own-check figure yet. Its tree stage (58b5be5) ended at -5.8 ps of setup on placement parasitics after 84 minutes of repair. Its first global route stopped with 16 overflows of one track, all in the last column of cells at the east edge where the ring outputs reach their pins, and the route stage was started again with 50 rounds and any overflow left to the detailed router (018d3d0). That global route ended with 65 overflows of at most two tracks, still in that column, and the incremental route after its repair, which that setting does not reach, stopped the run with GRT-0116. The setting is reverted (06f9083). The detailed route, the sign-off and the own checks of release 1.3 (the lookup read to the encoded hit registers among them) have not run (runs/37_release_1_3_layout.rst). The first attempt, run 36, was stopped in its global route: two of the flow's new constraints gave misses that no repair can mend, and its early sign-off failed the sdc check (runs/36_scan_enable_constraints.rst).
+Its one layout run so far (run 37, `make signoff` in a worktree on twelve threads) stopped in its global route, so release 1.3 has no routed block, sign-off or own-check figure. Its tree stage (58b5be5) ended at -5.8 ps of setup on placement parasitics after 84 minutes of repair. Its first global route stopped with 16 overflows of one track, all in the last column of cells at the east edge where the ring outputs reach their pins, and the route stage was started again with 50 rounds and any overflow left to the detailed router (018d3d0). That global route ended with 65 overflows of at most two tracks, still in that column, and the incremental route after its repair, which that setting does not reach, stopped the run with GRT-0116. The setting is reverted (06f9083). The detailed route, the sign-off and the own checks of release 1.3 (the lookup read to the encoded hit registers among them) have not run (runs/37_release_1_3_layout.rst). The first attempt, run 36, was stopped in its global route: two of the flow's new constraints gave misses that no repair can mend, and its early sign-off failed the sdc check (runs/36_scan_enable_constraints.rst).
 
-Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4):
+Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4, repeated with the same figures at 17acb22):
 
 | target | limit | measured |
 |---|---|---|
