@@ -26,7 +26,7 @@ PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/r
 # settings of the tree stage and later that a variant keeps apart from its configuration
 PNR_LATE_SETTINGS ?=
 PNR_CTS_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(PNR_CONSTRAINTS).func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
-PNR_ROUTE_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/clock_leaf_split.tcl flow/post_global_route.tcl flow/layer_rc.tcl
+PNR_ROUTE_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/ring_out_chains.tcl flow/clock_leaf_split.tcl flow/post_global_route.tcl flow/layer_rc.tcl
 PNR_ECO_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/eco.mk flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(PNR_CONSTRAINTS).func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/route.mk flow/layer_rc.tcl
 
