@@ -200,6 +200,8 @@ north band                      y 84 to 140          the ring wires, ingress und
 
 The SRAM pins are on M4 along one long edge. In each pair the two SRAMs face each other across their way channel (orientations R180 and MX for bank 0, mirrored for bank 1), with the read data at the top nearest the update logic, and the backs of the two pairs abut. The way channel holds the L-stage registers, the tag compare of its four ways and their ECC syndromes, so that the 512 read bits of a bank stay inside the bank and only the registered row, its syndromes and the encoded hit cross to the north band. The hit bits of the four channels meet at the encode, whose registers the placer puts between the channels. The SRAMs carry a 2 um placement halo. Signals route on M2 to M7, and M8 and M9 carry power only. The ring wires cross the block in the north band, where M2, M4 and M6 are all free. Over an SRAM only M6 runs east-west, and the first placements showed that the 576 ring wires there, together with the nets from the centre column to the inner channels, overflowed it (runs 4 to 6 in runs/). The centre column above the register band is closed for the same reason, so that logic that talks to both banks sits in the north band and reaches the channels through their tops.
 
+The 576 ring pins on each side stand in the 52 um above the SRAM rows, three bits to a row of cells. Each ring output is driven by its register, the inverter behind the register's QN output and one BUFx4f port buffer, packed in that order against the east core edge before global routing. Placement repair puts two or three more buffers between the inverter and the port buffer, and with those scattered around the column every ring bit crossed the column's busiest routing cells up to three times. In run 37 the east-west tracks there ran out by one track in 16 places and the global route stopped. Removing those buffers and packing the rest cut the nets across the busiest column from 1,924 to 1,405, and the next global route had no overflow (run 38).
+
 The power grid has M1 and M2 rails, M5 and M7 vertical straps, M6 and M8 horizontal straps and M9 vertical straps. M5 straps over the SRAMs reach their M4 supply pins, and the block's supply pins are its M9 straps.
 
 Sizes and margins
