@@ -50,6 +50,7 @@ run record                              stage reached   WNS    TNS      hold   o
 35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    n/a      n/a n/a
 36  `36_scan_enable_constraints.rst`_   route, stopped  -93.7  -40,706  n/a    n/a      n/a n/a
 37  `37_release_1_3_layout.rst`_       route, stopped  -5.8   n/a      n/a    65       n/a n/a
+38  `38_ring_outputs.rst`_             route, stopped  -46.0  n/a      -145.2 0        n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -88,6 +89,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _35_grade_second_repair.rst: 35_grade_second_repair.rst
 .. _36_scan_enable_constraints.rst: 36_scan_enable_constraints.rst
 .. _37_release_1_3_layout.rst: 37_release_1_3_layout.rst
+.. _38_ring_outputs.rst: 38_ring_outputs.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst
