@@ -453,9 +453,10 @@ if {[info exists ::env(LEAF_LATE_PS)] && $::env(LEAF_LATE_PS) ne ""} {
 # port registers near the mean arrival
 # Port budgets count from the mean clock arrival at the registers, and every port register must stay within 5% of
 # the period of it. The tree's branches into the channel below the hard blockage reach their leaves late. In run 11
-# event_q[6] there was clocked 77 ps after the mean at the slow corner. A port register on an ungated leaf that
-# arrives more than PORT_CLOCK_MARGIN_PS after the mean at the slow corner gets a BUFx12 of its own beside it, fed
-# from the level above its leaf that brings it nearest the mean.
+# event_q[6] there was clocked 77 ps after the mean at the slow corner. The port registers of an ungated leaf that
+# arrive more than PORT_CLOCK_MARGIN_PS after the mean at the slow corner get one BUFx12 at their middle, fed from
+# the level above the leaf that brings them nearest the mean. A buffer for each register put 150 loads on one net
+# above the register tree in run 37, whose 254 ps of slew made every ungated register about 130 ps later.
 set margin [expr {$::env(PORT_CLOCK_MARGIN_PS)}]
 # the scan ports are left out, because this session times the shift paths too
 set inputs {}
@@ -475,7 +476,11 @@ foreach pin [all_registers -clock [get_clocks mesh_clk] -clock_pins] {
 }
 set mean_arrival [mean $arrivals]
 set late {}
+set index 0
 foreach leaf $leaves {
+  set pins {}
+  set iterms {}
+  set flops {}
   foreach pin [[[$leaf findITerm Y] getNet] getITerms] {
     if {[$pin isOutputSignal]} continue
     set flop [$pin getInst]
@@ -484,19 +489,29 @@ foreach leaf $leaves {
     set clock_pin $name/[[$pin getMTerm] getName]
     set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
     if {$arrival - $mean_arrival <= $margin} continue
-    set label [string map {. _ / _ [ _ ] _ $ _} $name]
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_$label]
-    set net [odb::dbNet_create $block clknet_$label]
-    $net setSigType CLOCK
+    lappend pins $clock_pin
+    lappend iterms $pin
+    lappend flops $flop
+  }
+  if {![llength $pins]} continue
+  # one buffer for the late port registers of a leaf, at their middle
+  set offset [expr {[mean [register_arrivals $pins]] - $mean_arrival}]
+  set x [expr {round([mean [lmap flop $flops { lindex [$flop getLocation] 0 }]])}]
+  set y [expr {round([mean [lmap flop $flops { lindex [$flop getLocation] 1 }]])}]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_$index]
+  set net [odb::dbNet_create $block clknet_port_$index]
+  incr index
+  $net setSigType CLOCK
+  foreach pin $iterms {
     $pin disconnect
     $pin connect $net
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation {*}[$flop getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "post_cts: port register %s arrives %.1f ps, %.1f ps after the mean" $name $arrival [expr {$arrival - $mean_arrival}]]
-    lappend late [dict create name $name pin $clock_pin iterm $pin buffer $buffer net $net leaf $leaf feeds [feeds_above $leaf] \
-      choice -1 error [expr {$arrival - $mean_arrival}]]
   }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "post_cts: %d port registers below %s arrive %.1f ps after the mean" [llength $pins] [$leaf getName] $offset]
+  lappend late [dict create name [$buffer getName] pins $pins iterms $iterms buffer $buffer net $net leaf $leaf \
+    feeds [feeds_above $leaf] choice -1 error $offset]
 }
 for {set level 0} {[llength $late]} {incr level} {
   set tried 0
@@ -512,7 +527,7 @@ for {set level 0} {[llength $late]} {incr level} {
   set updated {}
   foreach entry $late {
     if {$level < [llength [dict get $entry feeds]]} {
-      set arrival [get_property [get_pins [dict get $entry pin]] arrival_max_rise]
+      set arrival [mean [register_arrivals [dict get $entry pins]]]
       set error [expr {abs($arrival - $mean_arrival)}]
       puts [format "post_cts: %s level %d arrives %.1f ps, mean %.1f ps" [dict get $entry name] $level $arrival $mean_arrival]
       if {$error < [dict get $entry error]} {
@@ -525,18 +540,19 @@ for {set level 0} {[llength $late]} {incr level} {
   set late $updated
 }
 
-# a register that no level brings nearer the mean goes back to its leaf
+# registers that no level brings nearer the mean go back to their leaf
 foreach entry $late {
   set buffer [dict get $entry buffer]
   set input [$buffer findITerm A]
   $input disconnect
   if {[dict get $entry choice] < 0} {
-    set pin [dict get $entry iterm]
-    $pin disconnect
-    $pin connect [[[dict get $entry leaf] findITerm Y] getNet]
+    foreach pin [dict get $entry iterms] {
+      $pin disconnect
+      $pin connect [[[dict get $entry leaf] findITerm Y] getNet]
+    }
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy [dict get $entry net]
-    puts "post_cts: [dict get $entry name] stays on its leaf"
+    puts "post_cts: the port registers of [dict get $entry name] stay on [[dict get $entry leaf] getName]"
     continue
   }
   set feed [lindex [dict get $entry feeds] [dict get $entry choice]]
