@@ -510,8 +510,15 @@ foreach leaf $leaves {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "post_cts: %d port registers below %s arrive %.1f ps after the mean" [llength $pins] [$leaf getName] $offset]
+  # Feeds stay inside the register tree. The series buffers above its root and the port net also clock the SRAMs
+  # and every ungated register, and in run 39 the groups measured there all at once chose the port net.
+  set feeds {}
+  foreach feed [feeds_above $leaf] {
+    if {[llength [$feed getBTerms]] || [string match delaynet_* [$feed getName]]} break
+    lappend feeds $feed
+  }
   lappend late [dict create name [$buffer getName] pins $pins iterms $iterms buffer $buffer net $net leaf $leaf \
-    feeds [feeds_above $leaf] choice -1 error $offset]
+    feeds $feeds choice -1 error $offset]
 }
 for {set level 0} {[llength $late]} {incr level} {
   set tried 0
@@ -558,6 +565,30 @@ foreach entry $late {
   set feed [lindex [dict get $entry feeds] [dict get $entry choice]]
   $input connect $feed
   puts "post_cts: [dict get $entry name] clocked from [$feed getName], level [dict get $entry choice] above its leaf"
+}
+
+# The levels were measured with every group on the same level, so the chosen mix is measured again, and a group
+# that now arrives more than the margin before the mean moves one level down, up to three times.
+set chosen [lmap entry $late { expr {[dict get $entry choice] < 0 ? [continue] : $entry} }]
+for {set round 0} {$round < 3 && [llength $chosen]} {incr round} {
+  estimate_parasitics -placement
+  set mean_now [mean [register_arrivals $all_pins]]
+  set moved 0
+  set updated {}
+  foreach entry $chosen {
+    set offset [expr {[mean [register_arrivals [dict get $entry pins]]] - $mean_now}]
+    if {$offset < -$margin && [dict get $entry choice] > 0} {
+      dict incr entry choice -1
+      set input [[dict get $entry buffer] findITerm A]
+      $input disconnect
+      $input connect [lindex [dict get $entry feeds] [dict get $entry choice]]
+      puts [format "post_cts: %s %.1f ps before the mean, one level down" [dict get $entry name] [expr {-$offset}]]
+      incr moved
+    }
+    lappend updated $entry
+  }
+  set chosen $updated
+  if {!$moved} break
 }
 if {[llength $late]} { estimate_parasitics -placement }
 
