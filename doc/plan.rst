@@ -176,7 +176,7 @@ The tree builder puts the clock gates on a tree of their own, as it does macros,
 Four corrections follow the tree builder (`flow/post_cts.tcl`, `flow/clock_leaf_split.tcl`). The first three answer run 11's misses on `clocks`, which run 16 passed with them (27.5 ps of clock slew at TT, port registers within 56.7 ps of their mean at SS), and the fourth answers run 16's one setup miss:
 
 - A leaf buffer that the builder pushed off an SRAM to the macro's edge, more than 15 um from the middle of its registers, moves onto the register nearest that middle, so that the long wire moves to the net above, which drives buffers only (run 11: 135.6 ps of clock slew at TT on row registers of `u_update1`).
-- A port register more than 55 ps after the mean arrival at SS gets a BUFx12 of its own, fed from the level above its leaf that brings it nearest the mean, since every port register must lie within 5% of the period (58.8 ps) of the mean (run 11: `u_regs.u_mesh.event_q[6]` at 77.0 ps). Read on run 15's stored global route with the flow's parasitic estimate (not a sign-off figure), the port registers of `mesh_clk` lay within 46.7 ps of their mean at SS, and those of `hclk` within 5 ps. Once routed, run 19's tree still put 83 port registers up to 68.6 ps after the mean at SS, which the repair on the routed block corrects (below).
+- The port registers of a leaf that arrive more than 55 ps after the mean arrival at SS get one BUFx12 at their middle, fed from the level of the register tree above their leaf that brings them nearest the mean, since every port register must lie within 5% of the period (58.8 ps) of the mean (run 11: `u_regs.u_mesh.event_q[6]` at 77.0 ps). The levels are tried with every group on the same level, so the chosen mix is measured again and a group left more than 55 ps early moves one level down. A buffer for each register, as before, put 150 loads on one series buffer above the ungated tree in release 1.3's first runs and made every ungated register about 130 ps later, and groups allowed above the register tree's root chose the clock port's own net (runs 38 to 40). Read on run 15's stored global route with the flow's parasitic estimate (not a sign-off figure), the port registers of `mesh_clk` lay within 46.7 ps of their mean at SS, and those of `hclk` within 5 ps. Once routed, run 19's tree still put 83 port registers up to 68.6 ps after the mean at SS, which the repair on the routed block corrects (below).
 - Before global routing, a leaf whose registers span more than 45 um (half perimeter) is cut at the widest gap between them, and the far group gets a copy of the leaf buffer fed from the same net. On run 15's tree 9 leaves qualified, the longest spanning 78.7 um with 85 to 96 ps of clock slew at TT on its global route; after the split and a new global route no clock pin read over 50 ps at TT (the same estimate).
 - A clock gate whose registers arrive more than 30 ps before the mean of all registers at SS gets one to four BUFx12 in series ahead of its clock pin, as many as bring them nearest the mean. The tree builder balances the gates, which it treats as macros, against the free registers only coarsely, and run 16's global route had gated groups from 77 ps before to 32 ps after the mean. Its one setup miss at sign-off (-1.2 ps) ran from a free register into a gate clocked 186 ps earlier. On run 16's placed block, 10 gates took buffers and the stored global route met setup by 36.4 ps, against -23.4 ps (run 17).
 

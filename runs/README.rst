@@ -51,6 +51,8 @@ run record                              stage reached   WNS    TNS      hold   o
 36  `36_scan_enable_constraints.rst`_   route, stopped  -93.7  -40,706  n/a    n/a      n/a n/a
 37  `37_release_1_3_layout.rst`_       route, stopped  -5.8   n/a      n/a    65       n/a n/a
 38  `38_ring_outputs.rst`_             route, stopped  -46.0  n/a      -145.2 0        n/a n/a
+39  `39_port_register_groups.rst`_     tree, stopped   -42.8  n/a      n/a    n/a      n/a n/a
+40  `40_tree_stage.rst`_               global route    +61.7  n/a      -38.6  0        n/a n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -90,6 +92,8 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _36_scan_enable_constraints.rst: 36_scan_enable_constraints.rst
 .. _37_release_1_3_layout.rst: 37_release_1_3_layout.rst
 .. _38_ring_outputs.rst: 38_ring_outputs.rst
+.. _39_port_register_groups.rst: 39_port_register_groups.rst
+.. _40_tree_stage.rst: 40_tree_stage.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst

@@ -1,0 +1,49 @@
+Port register groups inside the register tree
+=============================================
+
+Change
+------
+
+Run 39's port register groups could be fed from any level up to the clock port, and with all 34 groups tried on
+the same level the top levels measured near the mean only because of the groups' own load
+(runs/39_port_register_groups.rst). In run 40 (1ee1276) a group's feeds stop below the series buffers that the
+tree builder puts above the register tree (`delaynet_*`) and below the port net, and once every group has its
+level the mix is measured again, a group left more than 55 ps before the mean moving one level down (none did).
+Run 40 is `make global-route` in a worktree on twelve threads, from run 37's placement.
+
+Tree stage
+----------
+
+The 34 groups went to `mesh_clk_regs` (15), `clknet_3_0_0_mesh_clk_regs` (17) and `clknet_1_1_0_mesh_clk_regs`
+(2). Read on the tree-stage database at SS with placement parasitics, against run 37's, which runs 38 and 39
+shared::
+
+    run 37: mean 534.1, delaybuf_23 out 322.7, ungated root 444.2, txn state 687.1, recall line 486.8, spread 201.0 to 731.9 ps
+    run 40: mean 507.1, delaybuf_23 out 191.6, ungated root 357.0, txn state 603.0, recall line 473.3, spread 407.2 to 681.9 ps
+
+The transaction table's state registers still arrive 130 ps after the recall line registers that they feed
+(200 ps in run 37), and the ungated root is 76 ps later than with no port register on the tree at all (281 ps,
+runs/38_ring_outputs.rst), so the register tree itself remains the next thing to balance.
+
+========================================== ========================= =========================
+tree stage                                 run 37                    run 40
+========================================== ========================= =========================
+setup repair, start                        -271.5 ps, 1,088 under 80 -192.0 ps, 646 under 80
+setup repair, end                          -5.8 ps                   +61.7 ps, 59 under 80
+hold repair, start                         -354.1 ps, 3,047 endpoints -189.8 ps, 1,387 endpoints
+hold repair, end                           -236.4 ps, +1.9% area     -38.6 ps, +1.1% area
+repair time                                5,066 s                   2,558 s
+========================================== ========================= =========================
+
+Global route
+------------
+
+With the ring outputs reduced and packed (a5214a5), the first global route had no overflow, at 1,276,955 of
+demand (run 38: 1,295,107)::
+
+    Total          4644562       1276955           27.49%             0 /  0 /  0
+
+The repair on the route started at -44.3 ps over 1,077 endpoints under the 80 ps margin (run 38: -104.0 ps over
+1,577)::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -44.273 |   -44731.8 |     -819.2 |   1077 | u_lookup1.u_sram2.u_macro/wd_in[18]

@@ -14,7 +14,10 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Its one layout run so far (run 37, `make signoff` in a worktree on twelve threads) stopped in its global route, so release 1.3 has no routed block, sign-off or own-check figure. Its tree stage (58b5be5) ended at -5.8 ps of setup on placement parasitics after 84 minutes of repair. Its first global route stopped with 16 overflows of one track, all in the last column of cells at the east edge where the ring outputs reach their pins, and the route stage was started again with 50 rounds and any overflow left to the detailed router (018d3d0). That global route ended with 65 overflows of at most two tracks, still in that column, and the incremental route after its repair, which that setting does not reach, stopped the run with GRT-0116. The setting is reverted (06f9083). The detailed route, the sign-off and the own checks of release 1.3 (the lookup read to the encoded hit registers among them) have not run (runs/37_release_1_3_layout.rst). The first attempt, run 36, was stopped in its global route: two of the flow's new constraints gave misses that no repair can mend, and its early sign-off failed the sdc check (runs/36_scan_enable_constraints.rst).
+Release 1.3 has no routed block yet, so it has no sign-off or own-check figure. Four layout runs found and mended three causes, each before the detailed route:
+
+- Run 37 (58b5be5) stopped in its global route with 16 overflows of one track, all in the last column of routing cells before the east edge, where the ring outputs reach their pins. Placement repair had put two or three buffers between each east ring register's inverter and its port buffer, and scattered around the column they made each ring bit cross it up to three times. The route stage now reduces each ring output to register, inverter and one BUFx4f port buffer and packs them against the core edge (a5214a5). Run 38's first global route, on run 37's tree, then had no overflow (runs/37_release_1_3_layout.rst, runs/38_ring_outputs.rst).
+- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree-stage repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and passed +40 ps (runs/40_tree_stage.rst).
 
 Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4, repeated with the same figures at 17acb22):
 
