@@ -79,7 +79,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 | release | content | sign-off |
 |---|---|---|
-| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L | not laid out: run 37 stopped in its global route; the sustained rate is a miss (75%) |
+| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L | not laid out: runs 37 to 40 reached the global route at most; the sustained rate is a miss (75%) |
 | 1.2 | the 900 MHz grade (`mesh_clk` at 1.111 ns), run 33's block from the flow of 1e34640, views built from it | not signed off: SIGNOFF FAIL on electrical alone (8 pins over the slew limit) once power and IR drop were run again with the corrected workload; size 33 instances over the plan's 5% |
 | 1.1 | `CTRL.CE_IRQ_MASK` as an ECO on release 1.0's database (eco/ce_irq_mask.patch), built by `make signoff` in runs 25 (59adc77) and 27 (ee45035), views from run 27 | not signed off: SIGNOFF OPEN, 28 checks passed, equiv open on a 'tool:' row; release run SIGNOFF FAIL on equiv alone, 29 checks passed |
 | 1.0.2 | release 1.0 rebuilt by run 25 (59adc77), timing models whose output tables are fitted to the block at 4 and 24 fF (e510ac4) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
@@ -87,7 +87,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: run 37's tree stage and global routes at 58b5be5 and 018d3d0 (reverted by 06f9083); release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it, and passed again at 17acb22 in 15.1 minutes with the last ten minutes of run 37 beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
+The figures in this README come from the runs named beside them, each with its commit: runs 37 to 40 of release 1.3 at 58b5be5, a5214a5, eb70fa6 and 1ee1276 (each record names the stages that ran); release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it, and passed again at 17acb22 in 15.1 minutes with the last ten minutes of run 37 beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). On release 1.3's sources, the bench passes all twelve runs and coverage and mutants meet their limits, the flow's constraints pass the checks of `make ci` through global placement, and the early sign-off passes on the placed block.
 
@@ -95,7 +95,7 @@ The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, w
 
 Open:
 
-- Release 1.3 has no routed block, so it has no sign-off and no own-check figure. Run 37 stopped in the incremental route after the repair on its global route. Its tree stage spent 84 minutes of setup repair on paths whose launch is clocked 169 ps after their capture (the transaction table's state into the recall line registers, read on run 36), and its global route left 65 overflows in the last column of cells at the east edge. Both need a cause fixed before the next run, not more repair.
+- Release 1.3 has no routed block, so it has no sign-off and no own-check figure (Release 1.3). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree.
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
 - `make ci` has not been timed alone on release 1.3's sources: 24.5 and 15.1 minutes beside a layout run, against 10.9 minutes alone at b75c1e5. The later commits change the documents, the run records and the route stage's settings, none of which a step of `make ci` reads.
