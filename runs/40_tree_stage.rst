@@ -47,3 +47,26 @@ The repair on the route started at -44.3 ps over 1,077 endpoints under the 80 ps
 1,577)::
 
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -44.273 |   -44731.8 |     -819.2 |   1077 | u_lookup1.u_sram2.u_macro/wd_in[18]
+
+It ended at +71.5 ps with 170 endpoints under the margin, after 1,986 s, most of it spent lifting endpoints that
+already met timing towards the margin. Hold started at -52.9 ps over 502 endpoints (the west ring column's
+inputs first) and was repaired within its 15 ps margin. Once legalized and routed incrementally, the stored route
+read::
+
+    post_global_route: stored route setup -26.0 ps, hold 14.8 ps, 17 slew misses, 0 capacitance misses
+
+and the second round, sizing within the footprint, was still running at the end of this record, near +1 ps on the
+recall entries' line registers.
+
+========================================== ========================= =========================
+route stage                                run 38 (run 37's tree)    run 40
+========================================== ========================= =========================
+first global route                         no overflow               no overflow
+repair on the route, setup start           -104.0 ps, 1,577 under 80 -44.3 ps, 1,077 under 80
+repair on the route, setup end             -46.0 ps                  +71.5 ps, 170 under 80
+repair on the route, hold                  -282.1 to -145.2 ps       -52.9 ps to within 15 ps
+repair time                                8,425 s                   1,986 s
+stored route                               none (stopped)            -26.0 ps setup, +14.8 ps hold
+========================================== ========================= =========================
+
+Not run yet: the detailed route, the repair on the routed block, the sign-off and the own checks.

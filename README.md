@@ -14,10 +14,10 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Release 1.3 has no routed block yet, so it has no sign-off or own-check figure. Four layout runs found and mended three causes, each before the detailed route:
+Release 1.3 has no routed block yet, so it has no sign-off or own-check figure. Four layout runs found three causes, each before the detailed route, and the flow now mends them:
 
 - Run 37 (58b5be5) stopped in its global route with 16 overflows of one track, all in the last column of routing cells before the east edge, where the ring outputs reach their pins. Placement repair had put two or three buffers between each east ring register's inverter and its port buffer, and scattered around the column they made each ring bit cross it up to three times. The route stage now reduces each ring output to register, inverter and one BUFx4f port buffer and packs them against the core edge (a5214a5). Run 38's first global route, on run 37's tree, then had no overflow (runs/37_release_1_3_layout.rst, runs/38_ring_outputs.rst).
-- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree-stage repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and passed +40 ps (runs/40_tree_stage.rst).
+- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and the stored route read -26.0 ps of setup and +14.8 ps of hold before the second round of repair on it (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
 
 Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4, repeated with the same figures at 17acb22):
 
@@ -98,7 +98,7 @@ Open:
 - Release 1.3 has no routed block, so it has no sign-off and no own-check figure (Release 1.3). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree.
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
-- `make ci` has not been timed alone on release 1.3's sources: 24.5 and 15.1 minutes beside a layout run, against 10.9 minutes alone at b75c1e5. The later commits change the documents, the run records and the route stage's settings, none of which a step of `make ci` reads.
+- `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1 and 24.2 minutes (7ebe4d4, 17acb22 and 7173535), each time beside a layout run, against 10.9 minutes alone at b75c1e5. The commits after 7173535 change documents and run records only.
 - The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain figures are release 1.0's (run 20) until release 1.3 has a routed block.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
