@@ -69,4 +69,20 @@ repair time                                8,425 s                   1,986 s
 stored route                               none (stopped)            -26.0 ps setup, +14.8 ps hold
 ========================================== ========================= =========================
 
+What still delays the ungated tree
+----------------------------------
+
+On run 40's tree the ungated root is reached through the four series buffers, and the last of them,
+`delaybuf_24_mesh_clk`, takes 130.3 ps because the SRAM clock step hangs bank 0's four SRAM clock buffers on its
+input net and bank 1's on the net before, both spanning about 200 um. Taken off those nets in a scratch session on
+the same database::
+
+    as built:                               delaybuf_24 321.9, root 357.0, state 603.3, recall 473.3 ps
+    SRAM clock buffers off the series nets: delaybuf_24 256.1, root 285.5, state 531.6, recall 473.3 ps
+
+So the SRAM feeds cost every ungated register about 71 ps, and the gap from the transaction table's state
+registers to the recall line registers that they feed would fall from 130 to 58 ps. Feeding the SRAM buffers
+through a buffer of their own at the series net, or from inside the register tree as the port groups now are, is
+the next change to the tree stage. It has not been tried in a run.
+
 Not run yet: the detailed route, the repair on the routed block, the sign-off and the own checks.

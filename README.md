@@ -95,7 +95,7 @@ The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, w
 
 Open:
 
-- Release 1.3 has no routed block, so it has no sign-off and no own-check figure (Release 1.3). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree.
+- Release 1.3 has no routed block, so it has no sign-off and no own-check figure (Release 1.3). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst).
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
 - `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1 and 24.2 minutes (7ebe4d4, 17acb22 and 7173535), each time beside a layout run, against 10.9 minutes alone at b75c1e5. The commits after 7173535 change documents and run records only.
