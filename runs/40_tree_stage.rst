@@ -55,8 +55,11 @@ read::
 
     post_global_route: stored route setup -26.0 ps, hold 14.8 ps, 17 slew misses, 0 capacitance misses
 
-and the second round, sizing within the footprint, was still running at the end of this record, near +1 ps on the
-recall entries' line registers.
+and the second round, sizing within the footprint, ended the stage (830 s)::
+
+    post_global_route: second round setup -1.4 ps, hold 15.0 ps, 40 slew misses, 0 capacitance misses
+
+Release 1.0's stored route read -12.0 ps of setup and +9.9 ps of hold at the same point (run 20).
 
 ========================================== ========================= =========================
 route stage                                run 38 (run 37's tree)    run 40
@@ -66,7 +69,7 @@ repair on the route, setup start           -104.0 ps, 1,577 under 80 -44.3 ps, 1
 repair on the route, setup end             -46.0 ps                  +71.5 ps, 170 under 80
 repair on the route, hold                  -282.1 to -145.2 ps       -52.9 ps to within 15 ps
 repair time                                8,425 s                   1,986 s
-stored route                               none (stopped)            -26.0 ps setup, +14.8 ps hold
+stored route, second round                 none (stopped)            -1.4 ps setup, +15.0 ps hold
 ========================================== ========================= =========================
 
 What still delays the ungated tree
