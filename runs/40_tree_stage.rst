@@ -88,4 +88,16 @@ registers to the recall line registers that they feed would fall from 130 to 58 
 through a buffer of their own at the series net, or from inside the register tree as the port groups now are, is
 the next change to the tree stage. It has not been tried in a run.
 
-Not run yet: the detailed route, the repair on the routed block, the sign-off and the own checks.
+Detailed route
+--------------
+
+`make signoff` then went on from the stored route (worktree at 30562a5, whose flow files are those of 1ee1276).
+The detailed route's first iteration ended with 29,143 violations after 50 minutes::
+
+    [INFO DRT-0199]   Number of violations = 29143.
+
+and the run was stopped in its second iteration, at the end of the session, with no routed database written.
+The stored route (`5_1_grt.odb`) stays in the run's build folder, from which `make signoff` in a checkout with the
+same flow files goes on at the detailed route.
+
+Not run: the rest of the detailed route, the repair on the routed block, the sign-off and the own checks.
