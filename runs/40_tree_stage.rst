@@ -96,8 +96,8 @@ The detailed route's first iteration ended with 29,143 violations after 50 minut
 
     [INFO DRT-0199]   Number of violations = 29143.
 
-and the run was stopped in its second iteration, at the end of the session, with no routed database written.
-The stored route (`5_1_grt.odb`) stays in the run's build folder, from which `make signoff` in a checkout with the
-same flow files goes on at the detailed route.
+The detailed route was still running when this record was last updated, and the session ended before this run's
+sign-off and own checks. Its build folder keeps the stored route (`5_1_grt.odb`) and any later stage written, from
+which `make signoff` in a checkout with the same flow files goes on.
 
-Not run: the rest of the detailed route, the repair on the routed block, the sign-off and the own checks.
+Not run: the sign-off and the own checks.

@@ -17,7 +17,7 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 Release 1.3 has no routed block yet, so it has no sign-off or own-check figure. Four layout runs found three causes, each before the detailed route, and the flow now mends them:
 
 - Run 37 (58b5be5) stopped in its global route with 16 overflows of one track, all in the last column of routing cells before the east edge, where the ring outputs reach their pins. Placement repair had put two or three buffers between each east ring register's inverter and its port buffer, and scattered around the column they made each ring bit cross it up to three times. The route stage now reduces each ring output to register, inverter and one BUFx4f port buffer and packs them against the core edge (a5214a5). Run 38's first global route, on run 37's tree, then had no overflow (runs/37_release_1_3_layout.rst, runs/38_ring_outputs.rst).
-- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and after the second round of repair on the stored route it read -1.4 ps of setup and +15.0 ps of hold, against -12.0 and +9.9 ps for release 1.0 at the same point. Its detailed route was stopped in its second iteration at the end of the session (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
+- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and after the second round of repair on the stored route it read -1.4 ps of setup and +15.0 ps of hold, against -12.0 and +9.9 ps for release 1.0 at the same point. The session ended during its detailed route, before its sign-off (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
 
 Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4, repeated with the same figures at 17acb22):
 
