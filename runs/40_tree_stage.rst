@@ -96,8 +96,17 @@ The detailed route's first iteration ended with 29,143 violations after 50 minut
 
     [INFO DRT-0199]   Number of violations = 29143.
 
-The detailed route was still running when this record was last updated, and the session ended before this run's
-sign-off and own checks. Its build folder keeps the stored route (`5_1_grt.odb`) and any later stage written, from
-which `make signoff` in a checkout with the same flow files goes on.
+The detailed route ended with no violation after 8,057 s in all::
 
-Not run: the sign-off and the own checks.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The repair on the routed block (`flow/eco.tcl`) then stopped the run right after its net name check, in the
+step that reads the routed block's extraction (`5_4_eco_before.spef`, written by its own session before it)::
+
+    eco: 0 nets renamed apart from their instances
+    [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+
+Which pin of the extraction the reader could not place was not found before the end of the session. The routed
+database (`5_route.odb`) and the extraction stay in the run's build folder.
+
+Not run: the repair on the routed block, the final report, the hand-off views, the sign-off and the own checks.

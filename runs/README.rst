@@ -52,7 +52,7 @@ run record                              stage reached   WNS    TNS      hold   o
 37  `37_release_1_3_layout.rst`_       route, stopped  -5.8   n/a      n/a    65       n/a n/a
 38  `38_ring_outputs.rst`_             route, stopped  -46.0  n/a      -145.2 0        n/a n/a
 39  `39_port_register_groups.rst`_     tree, stopped   -42.8  n/a      n/a    n/a      n/a n/a
-40  `40_tree_stage.rst`_               DR, stopped     -1.4   n/a      +15.0  0        n/a n/a
+40  `40_tree_stage.rst`_               DR, ECO failed  -1.4   n/a      +15.0  0        0   n/a
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst

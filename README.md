@@ -17,7 +17,7 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 Release 1.3 has no routed block yet, so it has no sign-off or own-check figure. Four layout runs found three causes, each before the detailed route, and the flow now mends them:
 
 - Run 37 (58b5be5) stopped in its global route with 16 overflows of one track, all in the last column of routing cells before the east edge, where the ring outputs reach their pins. Placement repair had put two or three buffers between each east ring register's inverter and its port buffer, and scattered around the column they made each ring bit cross it up to three times. The route stage now reduces each ring output to register, inverter and one BUFx4f port buffer and packs them against the core edge (a5214a5). Run 38's first global route, on run 37's tree, then had no overflow (runs/37_release_1_3_layout.rst, runs/38_ring_outputs.rst).
-- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and after the second round of repair on the stored route it read -1.4 ps of setup and +15.0 ps of hold, against -12.0 and +9.9 ps for release 1.0 at the same point. The session ended during its detailed route, before its sign-off (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
+- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and after the second round of repair on the stored route it read -1.4 ps of setup and +15.0 ps of hold, against -12.0 and +9.9 ps for release 1.0 at the same point. Its detailed route ended with no violation, and the repair on the routed block then stopped with ORD-2018 while reading the block's extraction, so release 1.3 has no final database, sign-off or own-check figure yet (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
 
 Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4, repeated with the same figures at 17acb22):
 
@@ -79,7 +79,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 | release | content | sign-off |
 |---|---|---|
-| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L | not laid out: runs 37 to 40 reached the detailed route at most; the sustained rate is a miss (75%) |
+| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L | not signed off: run 40 routed with no violation, its repair on the routed block stopped with ORD-2018; the sustained rate is a miss (75%) |
 | 1.2 | the 900 MHz grade (`mesh_clk` at 1.111 ns), run 33's block from the flow of 1e34640, views built from it | not signed off: SIGNOFF FAIL on electrical alone (8 pins over the slew limit) once power and IR drop were run again with the corrected workload; size 33 instances over the plan's 5% |
 | 1.1 | `CTRL.CE_IRQ_MASK` as an ECO on release 1.0's database (eco/ce_irq_mask.patch), built by `make signoff` in runs 25 (59adc77) and 27 (ee45035), views from run 27 | not signed off: SIGNOFF OPEN, 28 checks passed, equiv open on a 'tool:' row; release run SIGNOFF FAIL on equiv alone, 29 checks passed |
 | 1.0.2 | release 1.0 rebuilt by run 25 (59adc77), timing models whose output tables are fitted to the block at 4 and 24 fF (e510ac4) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
