@@ -6,7 +6,7 @@ The snoop filter slice tracks which private L2 caches of a 64-core server proces
 
 Run 20's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
 
-## Release 1.3 (not laid out)
+## Release 1.3 (not signed off)
 
 Release 1.3 is a new layout of the whole block at 850 MHz from the current sources. Its function is release 1.1's, with the corrected-error interrupt mask (`CTRL.CE_IRQ_MASK`) now in the RTL, and three changes:
 
@@ -14,7 +14,7 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Release 1.3 has no routed block yet, so it has no sign-off or own-check figure. Four layout runs found three causes, each before the detailed route, and the flow now mends them:
+Release 1.3 has a detailed-routed block (run 40) but no repaired final database, so it has no sign-off or own-check figure. Four layout runs found three causes, each before the detailed route, and the flow now mends them:
 
 - Run 37 (58b5be5) stopped in its global route with 16 overflows of one track, all in the last column of routing cells before the east edge, where the ring outputs reach their pins. Placement repair had put two or three buffers between each east ring register's inverter and its port buffer, and scattered around the column they made each ring bit cross it up to three times. The route stage now reduces each ring output to register, inverter and one BUFx4f port buffer and packs them against the core edge (a5214a5). Run 38's first global route, on run 37's tree, then had no overflow (runs/37_release_1_3_layout.rst, runs/38_ring_outputs.rst).
 - Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and after the second round of repair on the stored route it read -1.4 ps of setup and +15.0 ps of hold, against -12.0 and +9.9 ps for release 1.0 at the same point. Its detailed route ended with no violation, and the repair on the routed block then stopped with ORD-2018 while reading the block's extraction, so release 1.3 has no final database, sign-off or own-check figure yet (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
@@ -95,7 +95,7 @@ The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, w
 
 Open:
 
-- Release 1.3 has no routed block, so it has no sign-off and no own-check figure (Release 1.3). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst).
+- Release 1.3 has no final database, so it has no sign-off and no own-check figure: run 40's detailed route ended with no violation, and its repair on the routed block stopped with ORD-2018 while reading the extraction, cause not yet found (runs/40_tree_stage.rst). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst).
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
 - `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1 and 24.2 minutes (7ebe4d4, 17acb22 and 7173535), each time beside a layout run, against 10.9 minutes alone at b75c1e5. The commits after 7173535 change documents and run records only.
