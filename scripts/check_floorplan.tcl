@@ -243,10 +243,11 @@ proc clock_port {iterm} {
 }
 
 # the next flop on a chain, or the scan output it reaches, through any buffer tree or hold cells that repair added
+# (run 40's placement put eight buffers between the west ring's last flop and the gate of scan_out[1])
 proc next_in_chain {net} {
   set found {}
   set nets [list $net]
-  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach iterm [$net getITerms] {

@@ -46,7 +46,7 @@ reason = "slice number strap, stable whenever mesh_rst_n is high"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_mesh.entry_acknowledge", "u_regs.u_mesh.err_pending", "u_regs.u_mesh.inject_acknowledge", "u_regs.u_mesh.mesh_ready", "u_regs.u_mesh.reg_acknowledge"]
+from = ["u_regs.u_mesh.entry_acknowledge", "u_regs.u_mesh.err_pending", "u_regs.u_mesh.err_action", "u_regs.u_mesh.inject_acknowledge", "u_regs.u_mesh.mesh_ready", "u_regs.u_mesh.reg_acknowledge"]
 reason = "handshake acknowledges and quasi-static levels of the mesh domain, each into a two-flop synchronizer on hclk"
 
 [[crossing]]
