@@ -44,7 +44,7 @@ F900_RESULTS = $(PNR_DIR)/results/asap7/snoop_filter/$(F900_VARIANT)
 # Its in-place repair on the routed block left 8 pins of one 107 um net over the slew limit in run 33, which no
 # threshold-voltage twin mends, so a second repair with new cells follows it (ECO_SECOND_REPAIR).
 F900 = $(MAKE) --no-print-directory PNR_VARIANT=$(F900_VARIANT) PNR_CONFIG=$(CURDIR)/flow/config_900.mk PNR_LATE_SETTINGS=flow/cts_900.mk PNR_THREADS=8 \
-	PNR_CONSTRAINTS=constraints/snoop_filter_900 ECO_SECOND_REPAIR=2
+	PNR_CONSTRAINTS=constraints/snoop_filter_900 ECO_SECOND_REPAIR=2 ECO_LOCAL=0
 
 # any flow target for the grade, such as f900-global-route or f900-handoff
 f900-%:

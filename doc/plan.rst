@@ -228,6 +228,8 @@ The repair margins come from timing run 11's block on its stored global route an
 
 The last misses are repaired on the routed block from its extraction (`flow/eco.tcl`), without moving a wire. A cell on a path under 5 ps of setup slack takes its SLVT twin, which has the same outline and pins, and a cell on a path under 8 ps of hold slack takes its next slower twin where its setup slack allows. The clock is then adjusted by the same kind of swap on clock buffers, which moves the arrival of every register below a buffer by a few ps. First, the buffers above a port register more than 55 ps from the mean arrival at SS take a faster twin when it is late, and a slower one when it is early, because the tree stage judges that distance on placement parasitics and the routed leaves of the east ring column came out up to 70 ps late (run 19). Then, where a path has no data cell left to swap (in run 19 the worst hold path was all RVT), one of the three nearest buffers above its launching or capturing register is swapped. Each clock swap is kept only if no other check drops under its margin at either corner, no register or SRAM clock pin exceeds 60 ps of slew and, for the hold and setup swaps, no port register lies below the buffer. Inserting cells on the routed block was tried twice (runs 11 and 13) and stopped both times in detailed routing with DRT-1231 on a pin of an unchanged register, so the default repair inserts none (`ECO_REPAIR=2` does).
 
+What the in-place repair cannot mend is repaired next with new cells, each group of whose nets is routed in a window of its own while every other wire of the block stays as it was (`flow/eco_local.tcl` and `flow/route_local.tcl`, release 1.1's window router). An endpoint under 3 ps of hold slack gets the first delay cell, from BUFx2 up to HB4xp67, that lifts it over 3 ps while its setup slack stays over 5 ps. The driver of a net with a pin over the slew limit first takes a stronger buffer or inverter of its own function, and where the wire rather than the driver makes the slew, the loads over the limit get a BUFx4f at their centre. Spacer cells within 3 um of each new or resized cell are removed, so that the window's legalization finds room in rows that filler placement had closed, and the window fills them again. On run 40's block this was one hold cell on a scan link, one inverter and one buffer for two nets over the slew limit (runs/41_local_repair.rst).
+
 The lookup read of the released block (run 20, as run 19) took 239.8 ps in the SRAM, 142.0 ps in wires and 259.5 ps in logic on bank 0, with 510.2 ps of slack at SS, and had 589.9 ps of slack on bank 1 (`scripts/lookup_read.sh`). In run 11 the wire was 323.6 ps on bank 0, most of it the SRAM output net into the way channel (289.5 ps). Both are far over the 10 ps of the budget above, and the read still meets its cycle.
 
 The first clock tree (run 7 in runs/) needed 4,910 hold cells, against 3,000 in the plan's estimate, and gave 62,056 instances. With the LVT tree, the SRAM clock lead and the chains ordered by clock gate (run 8), it needed 1,185 and gave 57,629. Global routing keeps a reserve of 0.15 on M6 and 0.25 on the other signal layers. The kit has no antenna rules, so the flow runs no antenna repair, and the sign-off antenna check stands.

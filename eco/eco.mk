@@ -115,8 +115,8 @@ $(ECO_WORK)/patched/nets.txt: $(ECO_WORK)/dump/release_final.txt $(ECO_WORK)/dum
 # the wires that u_update1's window rerouted are copied in last.
 eco-route: $(ECO_WORK)/routed/rerouted.odb
 
-ECO_ROUTE = ECO_LEGALIZE=0 ECO_KEEP_CLEAR=eco/hold_path_cells.txt ECO_KEEP_CLEAR_UM=1 $(ECO_OPENROAD) eco/route_local.tcl
-ECO_ROUTE_SCRIPTS := eco/route_lists.tcl eco/route_local.tcl eco/wires.tcl eco/merge_wires.tcl
+ECO_ROUTE = ECO_LEGALIZE=0 ECO_KEEP_CLEAR=eco/hold_path_cells.txt ECO_KEEP_CLEAR_UM=1 $(ECO_OPENROAD) flow/route_local.tcl
+ECO_ROUTE_SCRIPTS := eco/route_lists.tcl flow/route_local.tcl flow/wires.tcl eco/merge_wires.tcl
 
 $(ECO_WORK)/routed/update1.odb: $(ECO_WORK)/patched/6_final.odb $(ECO_WORK)/patched/nets.txt $(ECO_ROUTE_SCRIPTS)
 	mkdir -p $(@D) $(ECO_WORK)/route_lists

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] wires.tcl]
+source [file join [file dirname [info script]] .. flow wires.tcl]
 
 # wires of the nets in ECO_NETS, one a line, copied from ECO_FROM into ECO_DB, for windows routed side by side
 read_db $::env(ECO_DB)

@@ -11,3 +11,15 @@ export ECO_CLOCK_LEVELS = 3
 export ECO_PORT_WINDOW_PS = 55
 # nets on SRAM pins routed again from scratch in the repair (see flow/eco.tcl)
 export ECO_SRAM_NETS_REROUTE ?= 0
+# local repair with new cells (flow/eco_local.tcl): hold margin of its changes in ps, and
+# the gap in um below which two changed nets share a routing window
+export ECO_LOCAL_HOLD_MARGIN_PS = 3
+export ECO_LOCAL_GAP_UM = 10
+# delay cells for hold, and stronger buffers and inverters for a driver over the slew limit, each in the order
+# tried, the buffer for loads far from their driver, and the room in um cleared of spacer cells beside each
+# new or resized cell for its legalization
+export ECO_LOCAL_HOLD_CELLS = BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export ECO_LOCAL_SLEW_BUFFERS = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export ECO_LOCAL_SLEW_INVERTERS = INVx2_ASAP7_75t_SL INVx3_ASAP7_75t_SL INVx4_ASAP7_75t_SL INVx5_ASAP7_75t_SL INVx6_ASAP7_75t_SL
+export ECO_LOCAL_SLEW_SPLIT_CELL = BUFx4f_ASAP7_75t_R
+export ECO_LOCAL_ROOM_UM = 3

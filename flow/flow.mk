@@ -27,10 +27,10 @@ PNR_PLACE_INPUTS = $(PNR_CONFIG) flow/place.mk flow/post_global_place.tcl flow/r
 PNR_LATE_SETTINGS ?=
 PNR_CTS_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl $(PNR_CONSTRAINTS).func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_ROUTE_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/route.mk flow/pre_global_route.tcl flow/ring_out_chains.tcl flow/clock_leaf_split.tcl flow/post_global_route.tcl flow/layer_rc.tcl
-PNR_ECO_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/eco.mk flow/eco.tcl flow/extract.tcl flow/net_names.tcl $(PNR_CONSTRAINTS).func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
+PNR_ECO_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/eco.mk flow/eco.tcl flow/eco_local.tcl flow/route_local.tcl flow/wires.tcl flow/extract.tcl flow/net_names.tcl $(PNR_CONSTRAINTS).func.sdc constraints/snoop_filter.flow.sdc flow/layer_rc.tcl
 PNR_FINAL_INPUTS = $(PNR_CONFIG) $(PNR_LATE_SETTINGS) flow/route.mk flow/layer_rc.tcl
 
-.PHONY: setup synth floorplan place global-place cts global-route route eco final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad grade-paths trial-route placement-image floorplan-image layout-image pnr-clean FORCE
+.PHONY: setup synth floorplan place global-place cts global-route route eco eco-local final handoff ci-place ci-floorplan ci-check-func ci-check-shift ci-check-grid ci-check-floorplan check-floorplan check-floorplan-bad grade-paths trial-route placement-image floorplan-image layout-image pnr-clean FORCE
 
 # a stage reruns only when the checksum of its inputs changes, because the stamp is rewritten only then
 # (contents only, so that a checkout in another folder reuses the results)
@@ -131,7 +131,9 @@ ECO_REPAIR ?= 1
 export ECO_SRAM_NETS_REROUTE ?= 0
 # a second repair on the first one's extracted result, by the mode given (2 inserts cells and routes what they touch)
 ECO_SECOND_REPAIR ?= 0
-$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)$(if $(filter-out 0,$(ECO_SECOND_REPAIR)), ECO_SECOND_REPAIR=$(ECO_SECOND_REPAIR))))
+# the local repair with new cells and windowed routes (flow/eco_local.tcl), 0 to leave it out
+ECO_LOCAL ?= 1
+$(eval $(call pnr_stamp,eco,$(PNR_ECO_INPUTS) $(PNR_RESULTS)/5_route.odb,ECO_REPAIR=$(ECO_REPAIR) ECO_SRAM_NETS_REROUTE=$(ECO_SRAM_NETS_REROUTE)$(if $(filter-out 0,$(ECO_SECOND_REPAIR)), ECO_SECOND_REPAIR=$(ECO_SECOND_REPAIR)) ECO_LOCAL=$(ECO_LOCAL)))
 
 eco: $(PNR_RESULTS)/5_4_eco.odb
 
@@ -145,7 +147,22 @@ $(PNR_RESULTS)/5_4_eco.odb: $(PNR_STAMPS)/eco.sum
 	  $(call PNR_RUN,flow/eco.tcl,5_4_eco_second) ECO_REPAIR=$(ECO_SECOND_REPAIR) ECO_FROM=5_4_eco ECO_SPEF=5_4_eco_after.spef && \
 	  $(call PNR_RUN,flow/extract.tcl,5_4_extract_second) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_second; \
 	fi
+	if [ "$(ECO_LOCAL)" != 0 ]; then $(MAKE) --no-print-directory eco-local; fi
 	touch $@
+
+# the local repair on the in-place repair's result: new and resized cells, each group of their nets routed in a
+# window of its own on the routed block, and an extraction of the result
+eco-local:
+	$(call PNR_RUN,flow/eco_local.tcl,5_4_eco_local) ECO_FROM=5_4_eco ECO_SPEF=5_4_eco_after.spef
+	from=$(PNR_RESULTS)/5_4_eco_local_placed.odb; index=0; \
+	for list in $$(cat $(PNR_RESULTS)/5_4_eco_local.lists); do \
+	  index=$$((index + 1)); \
+	  $(call PNR_RUN,flow/route_local.tcl,5_4_eco_local_route_$$index) ECO_DB=$$from ECO_LIST=$$list \
+	    ECO_RESULT=$(PNR_RESULTS)/5_4_eco_local_route_$$index.odb || exit 1; \
+	  from=$(PNR_RESULTS)/5_4_eco_local_route_$$index.odb; \
+	done; \
+	cp $$from $(PNR_RESULTS)/5_4_eco.odb
+	$(call PNR_RUN,flow/extract.tcl,5_4_extract_local) EXTRACT_ODB=5_4_eco.odb EXTRACT_NAME=5_4_eco_local
 
 # extraction, final report and GDS of the repaired block
 $(eval $(call pnr_stamp,final,$(PNR_FINAL_INPUTS) $(PNR_RESULTS)/5_4_eco.odb))
