@@ -1,7 +1,7 @@
 Snoop filter slice: integration notes
 =====================================
 
-The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 20, one `make signoff` from a fresh clone at 03ccac2 that ended SIGNOFF PASS (runs/20_single_invocation.rst).
+The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 20, one `make signoff` from a fresh clone at 03ccac2 that ended SIGNOFF PASS (runs/20_single_invocation.rst). Release 1.3 is a new layout of the same outline and ports (run 41, runs/41_local_repair.rst). Its sign-off figures are in the README, and the clock, port and chain tables of this document have not been measured again on it.
 
 Hand-off views
 --------------

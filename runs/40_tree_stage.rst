@@ -106,7 +106,9 @@ step that reads the routed block's extraction (`5_4_eco_before.spef`, written by
     eco: 0 nets renamed apart from their instances
     [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
 
-Which pin of the extraction the reader could not place was not found before the end of the session. The routed
-database (`5_route.odb`) and the extraction stay in the run's build folder.
+The stop came from the timing engine's threaded arrival search, not from the extraction reader, and the same
+script on the same inputs ran through in run 41 (runs/41_local_repair.rst), which takes this routed database to
+sign-off.
 
-Not run: the repair on the routed block, the final report, the hand-off views, the sign-off and the own checks.
+Not run in this session: the repair on the routed block, the final report, the hand-off views, the sign-off and the
+own checks (run 41).

@@ -49,10 +49,11 @@ run record                              stage reached   WNS    TNS      hold   o
 34  `34_grade_ungated_tree.rst`_        route, stopped  +15.5  n/a      +13.2  1        n/a n/a
 35  `35_grade_second_repair.rst`_       repair, stopped n/a    n/a      n/a    n/a      n/a n/a
 36  `36_scan_enable_constraints.rst`_   route, stopped  -93.7  -40,706  n/a    n/a      n/a n/a
-37  `37_release_1_3_layout.rst`_       route, stopped  -5.8   n/a      n/a    65       n/a n/a
-38  `38_ring_outputs.rst`_             route, stopped  -46.0  n/a      -145.2 0        n/a n/a
-39  `39_port_register_groups.rst`_     tree, stopped   -42.8  n/a      n/a    n/a      n/a n/a
-40  `40_tree_stage.rst`_               DR, ECO failed  -1.4   n/a      +15.0  0        0   n/a
+37  `37_release_1_3_layout.rst`_        route, stopped  -5.8   n/a      n/a    65       n/a n/a
+38  `38_ring_outputs.rst`_              route, stopped  -46.0  n/a      -145.2 0        n/a n/a
+39  `39_port_register_groups.rst`_      tree, stopped   -42.8  n/a      n/a    n/a      n/a n/a
+40  `40_tree_stage.rst`_                DR, ECO failed  -1.4   n/a      +15.0  0        0   n/a
+41  `41_local_repair.rst`_              GDS, sign-off   +20.3  0        +5.6   0        0   19,634
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -94,6 +95,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _38_ring_outputs.rst: 38_ring_outputs.rst
 .. _39_port_register_groups.rst: 39_port_register_groups.rst
 .. _40_tree_stage.rst: 40_tree_stage.rst
+.. _41_local_repair.rst: 41_local_repair.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst

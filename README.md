@@ -2,11 +2,11 @@
 
 The snoop filter slice tracks which private L2 caches of a 64-core server processor hold each line of one address-hashed sixty-fourth of memory, for the line's data and its allocation tags. It holds 4,096 directory entries (8 ways by 512 sets, two banks) in eight 256x128 SRAMs, takes up to one request per cycle from the mesh when requests alternate between the banks, sends snoops and completions within six cycles, and passes the 576-bit mesh data ring through two register stages. The block is `snoop_filter`, in SystemVerilog, implemented on ASAP7 at 850 MHz with OpenROAD-flow-scripts.
 
-![floorplan](runs/20_floorplan.png)
+![layout](runs/41_layout.png)
 
-Run 20's placed block (`make floorplan-image`): the ring columns at the west and east edges, the control logic in the north band, and the eight SRAMs in two banks along the south edge with the way channels between them. Registers are coloured by unit and other cells are grey. No wiring is drawn.
+Release 1.3's routed block, run 41 (`make layout-image`): the mesh channels and the control logic in the north band, the ring columns at the west and east edges, and the eight SRAMs in two banks along the south edge with the way channels between them.
 
-## Release 1.3 (not signed off)
+## Release 1.3 (not signed off: sustained rate)
 
 Release 1.3 is a new layout of the whole block at 850 MHz from the current sources. Its function is release 1.1's, with the corrected-error interrupt mask (`CTRL.CE_IRQ_MASK`) now in the RTL, and three changes:
 
@@ -14,21 +14,35 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Release 1.3 has a detailed-routed block (run 40) but no repaired final database, so it has no sign-off or own-check figure. Four layout runs found three causes, each before the detailed route, and the flow now mends them:
+Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and signed off by `make signoff` at fbab941 (runs/37 to runs/41). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst).
 
-- Run 37 (58b5be5) stopped in its global route with 16 overflows of one track, all in the last column of routing cells before the east edge, where the ring outputs reach their pins. Placement repair had put two or three buffers between each east ring register's inverter and its port buffer, and scattered around the column they made each ring bit cross it up to three times. The route stage now reduces each ring output to register, inverter and one BUFx4f port buffer and packs them against the core edge (a5214a5). Run 38's first global route, on run 37's tree, then had no overflow (runs/37_release_1_3_layout.rst, runs/38_ring_outputs.rst).
-- Run 38's repair on the route ran 140 minutes and ended at -46.0 ps of setup and -145.2 ps of hold on scan links, because the tree stage had given 184 late port registers a clock buffer each, 150 of them on one net above the ungated tree, which made every ungated register about 130 ps later. The run was stopped. One buffer for the late port registers of each leaf (eb70fa6, run 39) still let some groups climb to the clock port's own net, and its tree-stage repair stopped improving at -42.8 ps (runs/39_port_register_groups.rst). With the groups kept inside the register tree (1ee1276, run 40) the tree stage's repair started at -192.0 ps over 646 endpoints, against -271.5 ps over 1,088 in run 37, and ended at +61.7 ps in half the time. Run 40's global route had no overflow, its repair ended at +71.5 ps with hold met, and after the second round of repair on the stored route it read -1.4 ps of setup and +15.0 ps of hold, against -12.0 and +9.9 ps for release 1.0 at the same point. Its detailed route ended with no violation, and the repair on the routed block then stopped with ORD-2018 while reading the block's extraction, so release 1.3 has no final database, sign-off or own-check figure yet (runs/40_tree_stage.rst). The transaction table's state registers still arrive 130 ps after the recall line registers that they feed.
-
-Figures measured on the sources so far (`signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants` in `make ci` at 7ebe4d4, repeated with the same figures at 17acb22):
+The figures below come from run 41's `make signoff` at fbab941, unless the row names another source.
 
 | target | limit | measured |
 |---|---|---|
-| bench on RTL | every run | 16 of 16, all 12 runs pass |
-| sustained rate, alternating banks (`bench_sustained_requests_pct`) | 100% | **75%** over the workload's window: 100% for traffic within the specification's conditions, **51%** for hits that cycle through one set in each bank, **80%** when one request in four snoops |
+| mesh clock, setup at SS in func | 1.176 ns, WNS >= 0 | +20.3 ps (TT +207.6 ps, FF +290.0 ps) |
+| setup in shift | WNS >= 0 | +346.5 ps at SS |
+| hold at SS, TT and FF, both modes | >= 0 | +5.6 ps at FF, +7.0 ps at TT, +8.7 ps at SS |
+| slew and capacitance | Liberty limits | no pin over either limit; every port has its buffer (electrical, 13 of 13) |
+| clock slew and port register skew | 60 ps at TT; 58.8 ps | 31.8 ps; 57.0 ps at SS |
+| scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation of all 16 passes (9,272 bits) |
+| netlist against RTL, and against the synthesized netlist | every register equal | the rtl comparison and equivalence pass |
+| clock-domain crossings | every crossing listed | pass (8 of 8) |
+| bench on RTL and both netlists | every run | 16 of 16 on RTL, 24 of 24 gate-level items |
 | uncontended latency, accept to first flit | <= 6 cycles | 6 |
+| sustained rate, alternating banks (`bench_sustained_requests_pct`) | 100% | **75%** over the workload's window: 100% for traffic within the specification's conditions, **51%** for hits that cycle through one set in each bank, **80%** when one request in four snoops |
 | burst of misses into full sets | 100% | 100% |
-| coverage | 90% lines and branches | 98.7% lines, 98.4% branches |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 |
+| one-cycle lookup read (SRAM, wire, 8-way compare and hit encode, to `hit_way_l`) | one cycle | +248.6 ps at SS on bank 0 (239.8 ps SRAM, 177.8 ps wire, 509.0 ps logic), +243.7 ps on bank 1 (`scripts/lookup_read.sh`) |
+| placed instances | about 50,000; plan 61,000 at `TXN_ENTRIES` = 12, within 5% | 60,654 with taps and end caps (55,143 standard cells) (`scripts/check_size.sh`) |
+| SLVT share | <= 25% of cells | 10.3% (`scripts/check_size.sh`) |
+| die area, utilization | 39,200 um2; 50% at the start | 39,200 um2; 51.7% at sign-off |
+| static IR drop per rail, 1.5 mW per SRAM | <= 3% | 0.82% (5.8 mV) at 51.1 mW |
+| withdrawn 256x256 macro | none in any netlist or database | none (floorplan check and sign-off) |
+| routing | no overflow, no DRC | global route without overflow, 0 detailed-route violations, routing, DRC and LVS pass |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 98.7% lines, 98.4% branches; 27 of 30, 19 of 20 |
+| floorplan and scan targets | `make check-floorplan` | all met |
+
+The port register skew is 1.8 ps inside its limit and FF hold 5.6 ps, both thin. The SRAM paths rest on a typical-only SRAM view, so their slack is an estimate.
 
 The sustained rate is a miss and stands in signoff/pending. The requirements ask for one request per cycle with alternating banks whenever fewer than `TXN_ENTRIES` transactions are open. The set interlock has no bypass, so a bank that repeats a set every second cycle takes a request only every fourth cycle, and each deferred completion takes an issue slot (the specification, Issue (R)). The workload now includes both kinds of traffic, and the figure above is measured over them.
 
@@ -36,7 +50,7 @@ The new bench cases fail on the RTL before the changes (56bf4d8) and pass after 
 
 ## Earlier releases
 
-Releases 1.0 to 1.2 were built from the RTL frozen at f42e276 and, for 1.1 and 1.2, release 1.1's patch of it. Their databases are rebuilt by `make signoff` (releases 1.0 and 1.1) and `make signoff-900` (release 1.2) at f48f579, the last commit whose sources are theirs. The ECO of release 1.1 (eco/, with its patch eco/ce_irq_mask.patch, and signoff/snoop_filter_eco.toml) stays in the tree for that purpose only. It is outside the build and CI of later commits, whose sources already carry the patch. `make signoff-900` at a later commit builds the grade from the current sources, which has not been run.
+Releases 1.0 to 1.2 were built from the RTL frozen at f42e276 and, for 1.1 and 1.2, release 1.1's patch of it. Their databases are rebuilt by `make signoff` (releases 1.0 and 1.1) and `make signoff-900` (release 1.2) at f48f579, the last commit whose sources are theirs. The ECO of release 1.1 (eco/, with its patch eco/ce_irq_mask.patch, and signoff/snoop_filter_eco.toml) stays in the tree for that purpose only. It is outside the build and CI of later commits, whose sources already carry the patch. Its window router has since moved to flow/route_local.tcl, where release 1.3's local repair uses it, and eco/eco.mk names it there. `make signoff-900` at a later commit builds the grade from the current sources, which has not been run.
 
 ### Release 1.2, the 900 MHz grade (not signed off)
 
@@ -79,7 +93,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 | release | content | sign-off |
 |---|---|---|
-| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L | not signed off: run 40 routed with no violation, its repair on the routed block stopped with ORD-2018; the sustained rate is a miss (75%) |
+| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L; run 41's block, views from its `make signoff` at fbab941 | not signed off: SIGNOFF OPEN, 28 checks passed, goals open on the sustained rate (75%), a row of signoff/pending; every own check passes |
 | 1.2 | the 900 MHz grade (`mesh_clk` at 1.111 ns), run 33's block from the flow of 1e34640, views built from it | not signed off: SIGNOFF FAIL on electrical alone (8 pins over the slew limit) once power and IR drop were run again with the corrected workload; size 33 instances over the plan's 5% |
 | 1.1 | `CTRL.CE_IRQ_MASK` as an ECO on release 1.0's database (eco/ce_irq_mask.patch), built by `make signoff` in runs 25 (59adc77) and 27 (ee45035), views from run 27 | not signed off: SIGNOFF OPEN, 28 checks passed, equiv open on a 'tool:' row; release run SIGNOFF FAIL on equiv alone, 29 checks passed |
 | 1.0.2 | release 1.0 rebuilt by run 25 (59adc77), timing models whose output tables are fitted to the block at 4 and 24 fF (e510ac4) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
@@ -87,19 +101,21 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: runs 37 to 40 of release 1.3 at 58b5be5, a5214a5, eb70fa6 and 1ee1276 (each record names the stages that ran); release 1.3's function figures from `make ci` in a fresh clone of 7ebe4d4 with an empty HOME, which passed in 24.5 minutes while run 37 ran on twelve threads beside it, and passed again at 17acb22 in 15.1 minutes with the last ten minutes of run 37 beside it; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
+The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran); `make ci` from a fresh clone of f74a956 with an empty HOME, which passed in 20.1 minutes beside run 41's window route on eight threads; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). On release 1.3's sources, the bench passes all twelve runs and coverage and mutants meet their limits, the flow's constraints pass the checks of `make ci` through global placement, and the early sign-off passes on the placed block.
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
 
 The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, with each reason in its commit message, and is laid out anew. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
 Open:
 
-- Release 1.3 has no final database, so it has no sign-off and no own-check figure: run 40's detailed route ended with no violation, and its repair on the routed block stopped with ORD-2018 while reading the extraction, cause not yet found (runs/40_tree_stage.rst). The route stage's ring output step (a5214a5) and the tree stage's port register groups (1ee1276) were judged at the global route and the tree stage, not at sign-off. The transaction table's state registers still arrive 130 ps after the recall line registers that they feed, on run 40's tree, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst).
-- The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending).
+- The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending). Release 1.3 is therefore not signed off.
+- Run 41's ECO stage ran in two pieces in one build folder: the in-place repair by its own command, then `make eco-local` on eight threads, after which the stage's record was written for fbab941's inputs and `make signoff` went on from the final stage (runs/41_local_repair.rst). A clean `make signoff` runs the whole stage on twelve threads, and its window route may come out differently. No clean rebuild of release 1.3 from a fresh clone has run.
+- Port register skew (57.0 ps against 58.8 ps) and FF hold (+5.6 ps) have little margin. On run 40's tree the transaction table's state registers arrive 130 ps after the recall line registers that they feed, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst). That tree change has not been tried.
+- The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in run 41. No change was made for it.
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
-- `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1 and 24.2 minutes (7ebe4d4, 17acb22 and 7173535), each time beside a layout run, against 10.9 minutes alone at b75c1e5. The commits after 7173535 change documents and run records only.
-- The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain figures are release 1.0's (run 20) until release 1.3 has a routed block.
+- `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1, 24.2 and 20.1 minutes (7ebe4d4, 17acb22, 7173535 and f74a956), each time beside a layout run, against 10.9 minutes alone at b75c1e5.
+- The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
@@ -113,7 +129,7 @@ It runs the sign-off command on the lock, the design description, the bench, cov
 | target | does |
 |---|---|
 | `make model` | builds and runs the Murphi models of the protocol and the pipeline (needs Debian's `rumur`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | the flow stages, each redone only when the contents of its inputs change |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `eco-local`, `final` | the flow stages, each redone only when the contents of its inputs change |
 | `make global-route` | the route stage up to its repair on the stored global route, saved as a stage of its own, to judge a run before its detailed route |
 | `make handoff` | GDS, abstract, late and early Liberty for SS and FF corrected to the block's derated analysis, netlist, parasitics, constraints for each mode and corner, pin order and scan chains |
 | `make handoff-readback` | each hand-off view read once by the tool that takes it, the models and constraint views compared with the block, for the run record |
@@ -129,7 +145,7 @@ It runs the sign-off command on the lock, the design description, the bench, cov
 | `scripts/check_size.sh` | placed instances and SLVT share of a database |
 | `make signoff` | the whole flow, the hand-off views, the full sign-off run and the own checks |
 
-`build/` holds every result and is not committed. `PNR_VARIANT=name` puts a flow run in a folder of its own. The repair stage on the routed block swaps cells for twins of another threshold voltage with the same outline and pins, which leaves every routed wire as it is: cells on paths under its setup or hold margin, clock buffers above port registers far from the mean arrival, and clock buffers above registers whose paths have no cell left to swap. `ECO_REPAIR=0` passes the block through unchanged, and `ECO_REPAIR=2` also inserts cells and routes them, which stopped with DRT-1231 in run 13.
+`build/` holds every result and is not committed. `PNR_VARIANT=name` puts a flow run in a folder of its own. The repair stage on the routed block swaps cells for twins of another threshold voltage with the same outline and pins, which leaves every routed wire as it is: cells on paths under its setup or hold margin, clock buffers above port registers far from the mean arrival, and clock buffers above registers whose paths have no cell left to swap. A local repair then inserts a delay cell for each endpoint under 3 ps of hold and mends nets over the slew limit by a stronger driver or a buffer at their far loads, and routes each group of the changed nets in a window of its own with every other wire held (`make eco-local`, `ECO_LOCAL=0` leaves it out). `ECO_REPAIR=0` passes the block through the in-place repair unchanged, and `ECO_REPAIR=2` inserts cells and routes the whole block incrementally instead, which stopped with DRT-1231 in run 13.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout, and `rumur` from Debian's packages for `make model`. The flow copies the ASAP7 platform into `build/` at run time without the withdrawn `fakeram7_256x256` views.
 
