@@ -14,7 +14,7 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and signed off by `make signoff` at fbab941 (runs/37 to runs/41). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst).
+Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and put through the sign-off by `make signoff` at fbab941 (run records 37 to 41 in runs/). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst).
 
 The figures below come from run 41's `make signoff` at fbab941, unless the row names another source.
 
