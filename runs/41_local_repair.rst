@@ -124,5 +124,11 @@ power                           51.1 mW                 51.1 mW
 
 The layout picture is runs/41_layout.png (`make layout-image`).
 
+`make handoff-readback` rebuilt the views from the same database and read them back. The GDS (280 by 140 um,
+8 SRAMs, no withdrawn macro), the abstract (1,719 pins in the place and layer of the pin order) and the pins
+passed. At SS the late and early models agreed with the block within 0.6 ps at 2 and 16 fF, with no figure
+optimistic by more than 1 ps and no port unmatched. The FF corner and the constraint views were still being
+read when the session ended, so their result is not recorded.
+
 Not checked: a clean `make signoff` from a fresh clone, which would run the ECO stage as one piece on twelve
 threads. The port register skew has 1.8 ps of margin and FF hold 5.6 ps.

@@ -115,7 +115,7 @@ Open:
 - The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in run 41. No change was made for it.
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
 - `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1, 24.2 and 20.1 minutes (7ebe4d4, 17acb22, 7173535 and f74a956), each time beside a layout run, against 10.9 minutes alone at b75c1e5.
-- The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
+- The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
