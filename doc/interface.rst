@@ -335,7 +335,7 @@ A mesh register access, an entry command and an injection reach the mesh domain 
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The ERROR answer applies to transfers whose address phase ends at or after the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer, and `STATUS.MESH_READY` reads 0 from the edge after. A write of `ENTRY_CMD` or `INJECT` whose address phase ended before that edge has been answered OKAY, and its command is dropped like a pending one. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The synchronized release is the second rising edge of `mesh_clk` after `mesh_rst_n` rises, or the third when the rise comes close to the first edge, and the first credit pulses are presented in the cycle that begins 256 cycles after it. The ERROR answer applies to transfers whose address phase ends at or after the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer, and `STATUS.MESH_READY` reads 0 from the edge after. A write of `ENTRY_CMD` or `INJECT` whose address phase ended before that edge has been answered OKAY, and its command is dropped like a pending one. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
 
 After the initialization, the transaction table, the recall pool, the queues, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, and flits in flight are lost on both sides.
 
