@@ -101,7 +101,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran); `make ci` from a fresh clone of f74a956 with an empty HOME, which passed in 20.1 minutes beside run 41's window route on eight threads; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35.
+The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran); `make ci` from a fresh clone of df6df16 with an empty HOME, which passed in 14.6 minutes with nothing else running; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The gate-level runs have not been repeated with those checks.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
 
@@ -114,8 +114,8 @@ Open:
 - Port register skew (57.0 ps against 58.8 ps) and FF hold (+5.6 ps) have little margin. On run 40's tree the transaction table's state registers arrive 130 ps after the recall line registers that they feed, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst). That tree change has not been tried.
 - The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in run 41. No change was made for it.
 - A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
-- `make ci` has not been timed alone on release 1.3's sources: it passed from a fresh clone with an empty HOME in 24.5, 15.1, 24.2 and 20.1 minutes (7ebe4d4, 17acb22, 7173535 and f74a956), each time beside a layout run, against 10.9 minutes alone at b75c1e5.
 - The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
+- The sign-off's gate-level runs of the bench, on the synthesized and final netlists, have not been repeated with the bench of df6df16. They need release 1.3's routed block, which `make signoff` rebuilds.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
