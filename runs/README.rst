@@ -128,6 +128,9 @@ placement blockage``.
 ``make -k ci`` from a fresh clone with an empty build folder took 17 min 10 s, with a route run on four
 threads beside it. Every part passed.
 
+From a fresh clone of df6df16 with an empty HOME, ``.ci/run`` (``make ci``) passed in 14 min 36 s with
+nothing else running on the machine.
+
 =============================================== ==========
 step                                            time
 =============================================== ==========
