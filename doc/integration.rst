@@ -67,7 +67,7 @@ The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB
 
 `mesh_rst_n` may be asserted asynchronously and must be held low for at least two `mesh_clk` cycles. `hclk` may stop between AHB transfers while `mesh_rst_n` is high; the mesh domain keeps serving requests. The router of the tile must be reset by the same signal, because flits in flight are lost on both sides. `hresetn` must be synchronous to `hclk`. `slice_id` must equal the tile's slice number and be stable whenever `mesh_rst_n` is high.
 
-After the mesh reset, the slice spends 256 cycles clearing its directory and then returns 8 credits on each of its receive channels. It starts with no credits on its send channels, so the router must return its queue depth on `snp_credit` and `cmp_credit` after reset. The slice counts those pulses from its synchronized release on. The router must wait at least 16 `mesh_clk` cycles after its own release before its first pulse, and the two releases must lie within 8 cycles of each other.
+After the mesh reset, the slice spends 256 cycles clearing its directory and then returns 8 credits on each of its receive channels, from the cycle that Resets in the interface document gives. It starts with no credits on its send channels, so the router must return its queue depth on `snp_credit` and `cmp_credit` after reset. The slice counts those pulses from its synchronized release on. The router must wait at least 16 `mesh_clk` cycles after its own release before its first pulse, and the two releases must lie within 8 cycles of each other.
 
 The cleared directory knows of no cached line, so `mesh_rst_n` may only be asserted together with a reset that invalidates every L2 cache that can hold a line of the slice and empties every mesh router. On this chip that is the mesh-wide reset, never a reset of one tile.
 

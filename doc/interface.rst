@@ -59,11 +59,11 @@ Flit transfer and credits
 
 A flit is transferred in each `mesh_clk` cycle in which its valid is high. Because there is no ready signal, a sender may only send while it holds a credit. One credit is one slot in the receiving queue, and each cycle in which a credit output is high returns one credit.
 
-The slice receives on two channels. The request queue and the snoop-response queue each have 8 slots. Each receiver keeps a count of credits owed. When the mesh domain leaves reset and its directory initialization is done (see Resets), the count is 8. It grows by one at the end of each cycle in which a flit leaves the queue, and a credit pulse is presented in each cycle in which the count (as registered at the start of the cycle) is above zero, which takes one from it. The slice therefore returns 8 credits in the first 8 cycles after initialization, and after that one credit in the cycle after each flit leaves a queue while nothing else is owed. A sender must not send more flits than it holds credits. A flit that arrives while its queue holds 8 flits at the start of the cycle is dropped and logged as `ERR_FLAGS.OVERRUN`.
+The slice receives on two channels. The request queue and the snoop-response queue each have 8 slots. Each receiver keeps a count of credits owed. The count is 8 at the start of the cycle of the first credit pulse (see Resets). It grows by one at the end of each cycle in which a flit leaves the queue, and a credit pulse is presented in each cycle in which the count (as registered at the start of the cycle) is above zero, which takes one from it. The slice therefore returns 8 credits in the 8 cycles from its first credit pulse, and after that one credit in the cycle after each flit leaves a queue while nothing else is owed. A sender must not send more flits than it holds credits. A flit that arrives while its queue holds 8 flits at the start of the cycle is dropped and logged as `ERR_FLAGS.OVERRUN`.
 
 The slice sends on two channels and starts with no credits after reset. It counts credit pulses from the first cycle after the synchronized release of `mesh_rst_n`. Pulses that arrive during the directory initialization are therefore kept. It sends a snoop only while it holds a snoop credit and a completion only while it holds a completion credit. A credit pulse in cycle t can be spent from cycle t+1. Each counter holds at most 15 credits. A pulse that would make the count, after the credit spent in the same cycle, exceed 15 is ignored and logged as `ERR_FLAGS.OVERRUN`.
 
-The slice and the router leave reset through separate synchronizers, and their releases can differ by a few cycles. The router must present its first credit pulse no earlier than 16 `mesh_clk` cycles after its release, and the two releases must lie within 8 cycles of each other, in either order. A pulse then cannot reach a slice still in reset, and the first pulse of the slice, 256 cycles after its release, cannot reach a router still in reset.
+The slice and the router leave reset through separate synchronizers, and their releases can differ by a few cycles. The router must present its first credit pulse no earlier than 16 `mesh_clk` cycles after its release, and the two releases must lie within 8 cycles of each other, in either order. A pulse then cannot reach a slice still in reset, and the first pulse of the slice, 257 cycles after its synchronized release, cannot reach a router still in reset.
 
 Flit protection
 ^^^^^^^^^^^^^^^
@@ -335,7 +335,7 @@ A mesh register access, an entry command and an injection reach the mesh domain 
 Resets
 ------
 
-`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The synchronized release is the second rising edge of `mesh_clk` after `mesh_rst_n` rises, or the third when the rise comes close to the first edge, and the first credit pulses are presented in the cycle that begins 256 cycles after it. The ERROR answer applies to transfers whose address phase ends at or after the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer, and `STATUS.MESH_READY` reads 0 from the edge after. A write of `ENTRY_CMD` or `INJECT` whose address phase ended before that edge has been answered OKAY, and its command is dropped like a pending one. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
+`mesh_rst_n` is asynchronous, synchronized inside the block, and resets the mesh domain. Because the mesh domain resets synchronously, its outputs are defined from the second rising edge of `mesh_clk` after `mesh_rst_n` falls. While it is low, and for the 256 cycles after its synchronized release in which the directory is cleared (all rows of all SRAMs written to zero), the mesh domain is in reset. During that time the slice returns no credits, presents no snoop or completion, ignores `req_valid` and `srsp_valid`, and answers any access to a mesh register and any write to `ENTRY_CMD` or `INJECT` with the two-cycle ERROR response, so no port takes a transfer that the reset would lose. The synchronized release is the second rising edge of `mesh_clk` after `mesh_rst_n` rises, or the third when the rise comes close to the first edge, and the first credit pulses are presented in the cycle that begins 257 cycles after it. The ERROR answer applies to transfers whose address phase ends at or after the first `hclk` edge at which the mesh reset has reached the fabric domain's reset synchronizer, and `STATUS.MESH_READY` reads 0 from the edge after. A write of `ENTRY_CMD` or `INJECT` whose address phase ended before that edge has been answered OKAY, and its command is dropped like a pending one. It ignores `snp_credit` and `cmp_credit` only while the synchronized reset is asserted, and counts them during the initialization (see Flit transfer and credits). `STATUS.MESH_READY` is 0.
 
 After the initialization, the transaction table, the recall pool, the queues, the replacement pointers, the mesh error registers and `REQ_COUNT` are cleared, and the credit pulses begin. The fabric registers (`CTRL`, `INJECT` apart from `ARM`, `ENTRY_ADDR`, `ENTRY_LO`, `ENTRY_HI`) keep their values. An armed injection and a pending entry command are dropped, `INJECT.ARM` and `STATUS.ENTRY_BUSY` return to 0, and a mesh register access in wait states when the mesh reset arrives ends with the two-cycle ERROR response. The mesh router of the tile is reset by the same signal, and flits in flight are lost on both sides.
 
