@@ -370,10 +370,10 @@ The hit encode in L, the scan enable gate and the ERROR answer to command writes
      - An `ENTRY_CMD` write is taken at an `hclk` edge while the mesh domain is ready. The mesh reset falls 1 ns later, in the write's data phase. The write ends OKAY, and the crossing reset clears its request, so the command is dropped.
      - medium
      - None in the logic: the OKAY answer is already presented when the reset arrives. The interface document states that such a command is dropped like a pending one, and that the ERROR answer covers every write whose address phase ends once the reset has reached the fabric domain.
-     - not covered by a test: the bench's resets do not fall inside that data phase
+     - `+test=mesh_reset` (an `ENTRY_CMD` read and an `INJECT` arm taken 1.1 ns before `mesh_rst_n` falls end OKAY and are dropped, and `ENTRY_LO`, `ENTRY_HI` and the other `INJECT` fields keep their values)
    * - DR-53
      - `STATUS.MESH_READY` falls one `hclk` edge after the crossing reset, so a write at that edge ends with ERROR while a read of `STATUS` at the same edge still returns 1.
      - low
      - The Resets section gives the order of the two edges.
-     - not covered by a test
+     - `+test=mesh_reset` (with the fall 1.1 ns after an `hclk` edge in two resets, a write at the next edge ends with ERROR, and `STATUS` reads `MESH_READY` 1 at that edge and 0 at the edge after)
 
