@@ -46,7 +46,7 @@ The port register skew is 1.8 ps inside its limit and FF hold 5.6 ps, both thin.
 
 The sustained rate is a miss and stands in signoff/pending. The requirements ask for one request per cycle with alternating banks whenever fewer than `TXN_ENTRIES` transactions are open. The set interlock has no bypass, so a bank that repeats a set every second cycle takes a request only every fourth cycle, and each deferred completion takes an issue slot (the specification, Issue (R)). The workload now includes both kinds of traffic, and the figure above is measured over them.
 
-The new bench cases fail on the RTL before the changes (56bf4d8) and pass after them: `+test=registers` (40 edges of `scan_en` with `scan_mode` low change an entry), both random runs (`scan_en` toggling through all traffic gives a completion the wrong tag) and `+test=mesh_reset` (an `ENTRY_CMD` write in the first `hclk` cycle after the mesh reset falls, another 8 cycles later, and an `INJECT` write end OKAY). A command write whose address phase ends before the mesh reset reaches the fabric domain is still answered OKAY and dropped, and no test covers that edge (doc/design_review.rst, DR-52).
+The new bench cases fail on the RTL before the changes (56bf4d8) and pass after them: `+test=registers` (40 edges of `scan_en` with `scan_mode` low change an entry), both random runs (`scan_en` toggling through all traffic gives a completion the wrong tag) and `+test=mesh_reset` (an `ENTRY_CMD` write in the first `hclk` cycle after the mesh reset falls, another 8 cycles later, and an `INJECT` write end OKAY). A command write whose address phase ends before the mesh reset reaches the fabric domain is still answered OKAY and dropped. Since 70e3bd5, `+test=mesh_reset` checks that for an `ENTRY_CMD` read and an `INJECT` arm taken 1.1 ns before the fall (DR-52), and that `STATUS.MESH_READY` still reads 1 at the first edge that refuses a command write and 0 at the next (DR-53).
 
 ## Earlier releases
 
@@ -101,7 +101,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran); `make ci` from a fresh clone of df6df16 with an empty HOME, which passed in 14.6 minutes with nothing else running; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The gate-level runs have not been repeated with those checks.
+The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran); `make ci` from a fresh clone of df6df16 with an empty HOME, which passed in 14.6 minutes with nothing else running; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The gate-level runs have not been repeated with those checks. The bench gained the data-phase cases of DR-52 and DR-53 at 70e3bd5, after which the same command passed with the same figures.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
 
@@ -113,9 +113,9 @@ Open:
 - Run 41's ECO stage ran in two pieces in one build folder: the in-place repair by its own command, then `make eco-local` on eight threads, after which the stage's record was written for fbab941's inputs and `make signoff` went on from the final stage (runs/41_local_repair.rst). A clean `make signoff` runs the whole stage on twelve threads, and its window route may come out differently. No clean rebuild of release 1.3 from a fresh clone has run.
 - Port register skew (57.0 ps against 58.8 ps) and FF hold (+5.6 ps) have little margin. On run 40's tree the transaction table's state registers arrive 130 ps after the recall line registers that they feed, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst). That tree change has not been tried.
 - The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in run 41. No change was made for it.
-- A command write whose address phase ends before the mesh reset reaches the fabric domain ends OKAY and is dropped, and no test covers that edge (DR-52). `STATUS.MESH_READY` falls one `hclk` edge after the ERROR answer starts (DR-53).
+- The bench checks a command write in the data phase of the mesh reset's fall (DR-52) at one offset of the fall only, with an entry read and an injection and no clear command. Two of its checks (`ERR_FLAGS` after the dropped injection, the new command after the reset) have not been seen to fail on their own (tb/README.rst).
 - The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
-- The sign-off's gate-level runs of the bench, on the synthesized and final netlists, have not been repeated with the bench of df6df16. They need release 1.3's routed block, which `make signoff` rebuilds.
+- The sign-off's gate-level runs of the bench, on the synthesized and final netlists, have not been repeated with the bench of df6df16 or 70e3bd5. They need release 1.3's routed block, which `make signoff` rebuilds.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
