@@ -54,6 +54,7 @@ run record                              stage reached   WNS    TNS      hold   o
 39  `39_port_register_groups.rst`_      tree, stopped   -42.8  n/a      n/a    n/a      n/a n/a
 40  `40_tree_stage.rst`_                DR, ECO failed  -1.4   n/a      +15.0  0        0   n/a
 41  `41_local_repair.rst`_              GDS, sign-off   +20.3  0        +5.6   0        0   19,634
+42  `42_fresh_clone_release_1_3.rst`_   GDS, sign-off   +20.3  0        +5.6   0        0   19,634
 === =================================== =============== ====== ======== ====== ======== === ==========
 
 .. _01_first_placement.rst: 01_first_placement.rst
@@ -96,6 +97,7 @@ run record                              stage reached   WNS    TNS      hold   o
 .. _39_port_register_groups.rst: 39_port_register_groups.rst
 .. _40_tree_stage.rst: 40_tree_stage.rst
 .. _41_local_repair.rst: 41_local_repair.rst
+.. _42_fresh_clone_release_1_3.rst: 42_fresh_clone_release_1_3.rst
 .. _11_handoff_readback.rst: 11_handoff_readback.rst
 .. _16_handoff_readback.rst: 16_handoff_readback.rst
 .. _19_handoff_readback.rst: 19_handoff_readback.rst
@@ -108,7 +110,7 @@ and its overflow is the global router's after 25 of its 30 extra iterations. Run
 sign-off runs' at 9111b06 and ff86d87, on the routed block without the repair stage. Run 12 built nothing:
 it timed run 11's block on its stored global route and after extraction, to set the repair margins. Run 13
 was the repair stage on a copy of run 11's routed block, stopped by the detailed router. Run 14's figures are
-its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are those of its sign-off run at d538930, with hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are those of their stored global routes, with hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, with hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. Run 21 built nothing of the flow: it wrote and read back the hand-off views of run 20's database with the hand-off stage of 214d509, and its figures are run 20's. Run 22 is the first trial of release 1.1's ECO on run 20's database, by hand in working copies; its figures are its sign-off run's, with DRC the routing check's count. Run 26 built nothing: it ran the ECO stage's own proof on three altered inputs made from run 25's databases. Run 28 is the first run of the 900 MHz grade (`mesh_clk` at 1.111 ns), stopped after the route stage's repair on the stored global route as planned; its figures are that stage's second round, with hold the worst of both corners. Run 29 stopped with an error in the route stage's global route (overflow after the slew repair), before any timing figure of that stage. Run 30's figures are its stored route's second round: its detailed route was killed for want of memory. Run 31 was stopped after the route stage as planned, and its figures are that stage's second round. Run 32 was stopped after the tree stage, and its figures are that stage's repair on placement parasitics. Run 27 is one `make signoff` in a fresh clone at ee45035, through both releases, with run 25's figures; its row gives the ECO's. The hand-off views
+its stored global route's, at SS: it was stopped in its second detailed-route iteration. Run 16's figures are those of its sign-off run at d538930, with hold the worst of both corners. Runs 15 and 17 were stopped after global routing, and their figures are those of their stored global routes, with hold the worst of both corners. Run 17 tried one change to the tree stage on run 16's placed block, on three threads. Run 18 was stopped in global routing when its machine was replaced. Run 19's figures are those of its second sign-off step, at 1722477, with hold the worst of both corners. Run 20 is one `make signoff` from a fresh clone at 03ccac2, and its sign-off figures equal run 19's. Run 21 built nothing of the flow: it wrote and read back the hand-off views of run 20's database with the hand-off stage of 214d509, and its figures are run 20's. Run 22 is the first trial of release 1.1's ECO on run 20's database, by hand in working copies; its figures are its sign-off run's, with DRC the routing check's count. Run 26 built nothing: it ran the ECO stage's own proof on three altered inputs made from run 25's databases. Run 28 is the first run of the 900 MHz grade (`mesh_clk` at 1.111 ns), stopped after the route stage's repair on the stored global route as planned; its figures are that stage's second round, with hold the worst of both corners. Run 29 stopped with an error in the route stage's global route (overflow after the slew repair), before any timing figure of that stage. Run 30's figures are its stored route's second round: its detailed route was killed for want of memory. Run 31 was stopped after the route stage as planned, and its figures are that stage's second round. Run 32 was stopped after the tree stage, and its figures are that stage's repair on placement parasitics. Run 27 is one `make signoff` in a fresh clone at ee45035, through both releases, with run 25's figures; its row gives the ECO's. Run 42 is one `make signoff` in a fresh clone of release 1.3's sources (9e15d8b, moved to 9db0aba before its sign-off step), which repeated run 41's figures. The hand-off views
 of runs 11, 16, 19 and 20 were read back once by the tools that take them (`11_handoff_readback.rst`_, `16_handoff_readback.rst`_,
 `19_handoff_readback.rst`_, `20_handoff_readback.rst`_).
 

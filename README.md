@@ -14,9 +14,9 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and put through the sign-off by `make signoff` at fbab941 (run records 37 to 41 in runs/). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst).
+Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and put through the sign-off by `make signoff` at fbab941 (run records 37 to 41 in runs/). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst). Run 42 rebuilt the block with one `make signoff` in a fresh clone of 9e15d8b, moved to 9db0aba before its sign-off step, in 3 h 35 min. Every sign-off and own-check figure repeated run 41's, the layout picture is byte for byte the same, and the gate-level runs passed with the bench of 70e3bd5 (runs/42_fresh_clone_release_1_3.rst).
 
-The figures below come from run 41's `make signoff` at fbab941, unless the row names another source.
+The figures below come from run 41's `make signoff` at fbab941, and run 42's repeated each of them, unless the row names another source.
 
 | target | limit | measured |
 |---|---|---|
@@ -28,7 +28,7 @@ The figures below come from run 41's `make signoff` at fbab941, unless the row n
 | scan chains | 16, one clock each | 15 on `mesh_clk`, 1 on `hclk`; shift simulation of all 16 passes (9,272 bits) |
 | netlist against RTL, and against the synthesized netlist | every register equal | the rtl comparison and equivalence pass |
 | clock-domain crossings | every crossing listed | pass (8 of 8) |
-| bench on RTL and both netlists | every run | 16 of 16 on RTL, 24 of 24 gate-level items |
+| bench on RTL and both netlists | every run | 16 of 16 on RTL, 24 of 24 gate-level items (run 42 with the bench of 70e3bd5) |
 | uncontended latency, accept to first flit | <= 6 cycles | 6 |
 | sustained rate, alternating banks (`bench_sustained_requests_pct`) | 100% | **75%** over the workload's window: 100% for traffic within the specification's conditions, **51%** for hits that cycle through one set in each bank, **80%** when one request in four snoops |
 | burst of misses into full sets | 100% | 100% |
@@ -93,7 +93,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 | release | content | sign-off |
 |---|---|---|
-| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L; run 41's block, views from its `make signoff` at fbab941 | not signed off: SIGNOFF OPEN, 28 checks passed, goals open on the sustained rate (75%), a row of signoff/pending; every own check passes |
+| 1.3 | a new layout at 850 MHz from the current sources: release 1.1's function, `scan_en` gated by `scan_mode`, `ENTRY_CMD` and `INJECT` writes refused during a mesh reset, hit encode in L; run 41's block, views from its `make signoff` at fbab941, rebuilt with equal figures by run 42 from a fresh clone | not signed off: SIGNOFF OPEN, 28 checks passed, goals open on the sustained rate (75%), a row of signoff/pending; every own check passes |
 | 1.2 | the 900 MHz grade (`mesh_clk` at 1.111 ns), run 33's block from the flow of 1e34640, views built from it | not signed off: SIGNOFF FAIL on electrical alone (8 pins over the slew limit) once power and IR drop were run again with the corrected workload; size 33 instances over the plan's 5% |
 | 1.1 | `CTRL.CE_IRQ_MASK` as an ECO on release 1.0's database (eco/ce_irq_mask.patch), built by `make signoff` in runs 25 (59adc77) and 27 (ee45035), views from run 27 | not signed off: SIGNOFF OPEN, 28 checks passed, equiv open on a 'tool:' row; release run SIGNOFF FAIL on equiv alone, 29 checks passed |
 | 1.0.2 | release 1.0 rebuilt by run 25 (59adc77), timing models whose output tables are fitted to the block at 4 and 24 fF (e510ac4) | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
@@ -101,7 +101,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran); `make ci` from a fresh clone of df6df16 with an empty HOME, which passed in 14.6 minutes with nothing else running; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The gate-level runs have not been repeated with those checks. The bench gained the data-phase cases of DR-52 and DR-53 at 70e3bd5, after which the same command passed with the same figures.
+The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran), repeated by run 42's `make signoff` in a fresh clone of 9e15d8b moved to 9db0aba before its sign-off step; `make ci` from a fresh clone of df6df16 with an empty HOME, which passed in 14.6 minutes with nothing else running; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The bench gained the data-phase cases of DR-52 and DR-53 at 70e3bd5, after which the same command passed with the same figures, and run 42's gate-level runs passed with that bench on both netlists.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
 
@@ -110,12 +110,10 @@ The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, w
 Open:
 
 - The sustained rate with alternating banks is 75% over the workload's window, against one request per cycle: 51% for a bank that repeats a set every second cycle and 80% when one request in four snoops (signoff/pending). Release 1.3 is therefore not signed off.
-- Run 41's ECO stage ran in two pieces in one build folder: the in-place repair by its own command, then `make eco-local` on eight threads, after which the stage's record was written for fbab941's inputs and `make signoff` went on from the final stage (runs/41_local_repair.rst). A clean `make signoff` runs the whole stage on twelve threads, and its window route may come out differently. No clean rebuild of release 1.3 from a fresh clone has run.
 - Port register skew (57.0 ps against 58.8 ps) and FF hold (+5.6 ps) have little margin. On run 40's tree the transaction table's state registers arrive 130 ps after the recall line registers that they feed, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst). That tree change has not been tried.
-- The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in run 41. No change was made for it.
+- The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in runs 41 and 42. No change was made for it.
 - The bench checks a command write in the data phase of the mesh reset's fall (DR-52) at one offset of the fall only, with an entry read and an injection and no clear command. Two of its checks (`ERR_FLAGS` after the dropped injection, the new command after the reset) have not been seen to fail on their own (tb/README.rst).
 - The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
-- The sign-off's gate-level runs of the bench, on the synthesized and final netlists, have not been repeated with the bench of df6df16 or 70e3bd5. They need release 1.3's routed block, which `make signoff` rebuilds.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
