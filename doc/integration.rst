@@ -1,7 +1,7 @@
 Snoop filter slice: integration notes
 =====================================
 
-The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are those of run 20, one `make signoff` from a fresh clone at 03ccac2 that ended SIGNOFF PASS (runs/20_single_invocation.rst). Release 1.3 is a new layout of the same outline and ports (run 41, runs/41_local_repair.rst). Its sign-off figures are in the README, and the clock, port and chain tables of this document have not been measured again on it.
+The slice is one hardened block, `snoop_filter`, placed once per mesh tile. This document gives what the tile and the chip need to connect it: the views that are handed off, the pin order, the clocks, resets and straps, the set-and-way-to-macro map, the test connections and the supplies. The ports and the behaviour at them are in the interface document. The figures are release 1.3's, from run 42, one `make signoff` from a fresh clone (runs/42_fresh_clone_release_1_3.rst), unless a paragraph names release 1.0's run 20 or its read-back. Release 1.3 keeps release 1.0's outline, ports, pin order and supplies.
 
 Hand-off views
 --------------
@@ -48,18 +48,18 @@ Because each `ring_in` bit and its `ring_out` bit are at the same height, slices
 Clocks, resets and straps
 -------------------------
 
-`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,642 on `mesh_clk` and 198 on `hclk`) and skew (latest less earliest arrival) at each port, from run 20's sign-off timing with its own extraction, in ps. They include the BUFx2 driving cell that the block's constraints put on every input, the clock ports among them. Driven by the parent's tree instead, the mean arrival is 334.2 ps at SS and 208.1 ps at FF on `mesh_clk`, and 168.5 ps and 100.4 ps on `hclk` (runs/20_handoff_readback.rst), and the timing models, which are written without that driver, count from there.
+`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,659 on `mesh_clk` and 201 on `hclk`) and skew (latest less earliest arrival) at each port, in ps. They were read on run 42's final database with its extraction, one corner to a session, with the sign-off's procedure for clock arrivals, and the means agree with the sign-off's within 0.1 ps. They include the BUFx2 driving cell that the block's constraints put on every input, the clock ports among them. Driven by the parent's tree instead, without that cell, the mean arrival is 362.6 ps at SS and 228.7 ps at FF on `mesh_clk`, and 170.0 ps and 101.0 ps on `hclk`, and the timing models, which are written without that driver, count from there.
 
 ========== ====== ========= ======== ======== ====== ==========================
 clock      corner insertion earliest latest   skew   port registers from mean
 ========== ====== ========= ======== ======== ====== ==========================
-`mesh_clk` SS     388.1     324.4    498.2    173.8  53.3 (limit 58.8)
-`mesh_clk` FF     227.9     185.6    308.0    122.4  35.9 (limit 58.8)
-`hclk`     SS     192.3     182.7    199.1    16.4   9.6 (limit 200)
-`hclk`     FF     110.6     101.8    117.6    15.8   8.8 (limit 200)
+`mesh_clk` SS     415.4     244.9    468.0    223.1  56.8 (limit 58.8)
+`mesh_clk` FF     247.6     147.9    287.8    139.9  40.1 (limit 58.8)
+`hclk`     SS     195.4     187.5    201.7    14.2   7.9 (limit 200)
+`hclk`     FF     111.9     103.4    118.9    15.5   8.5 (limit 200)
 ========== ====== ========= ======== ======== ====== ==========================
 
-The last column is the largest distance from the mean of the registers that drive or capture a port (1,965 on `mesh_clk` and 182 on `hclk`), measured from the mean of all registers. The limit is 5% of the period, and every port register is within it in run 20. The nearest to the limit is `u_ingress.g_head_bank[0].bank_valid_q`, 53.3 ps after the mean at SS. The repair on the routed block moved twelve clock buffers above port registers of the east ring column and the egress to faster twins, since the routed leaves there came out up to 68.6 ps late (run 19).
+The last column is the largest distance from the mean of the registers that drive or capture a port (1,965 on `mesh_clk` and 182 on `hclk`), measured from the mean of all registers. The limit is 5% of the period, and every port register is within it in run 42's sign-off. The nearest to the limit is `u_regs.u_mesh.event_q[6]`, 56.8 ps before the mean at SS. The repair on the routed block moved 39 clock buffers above port registers more than 55 ps from the mean to faster twins, and left 154 registers outside that window of its own, all within the limit (runs/41_local_repair.rst).
 
 The port budgets (470 ps on the mesh channels, 650 ps on the ring, 2.0 ns on AHB-Lite and `err_irq`, each against its clock) count from the clock at a register of the block near the mean arrival, not from the clock port. The parent must therefore treat each clock port of the block as a clock sink with the insertion delay above inside it, and balance its tree so that its own registers at the block's ports are clocked at the same time as the block's registers. The budgets then hold as they stand. The Liberty models time their arcs from the clock port, so if the parent clocks the port together with its own registers, the outputs of the block lose about the insertion delay of setup and the inputs as much of hold. In run 20's read-back at SS, `ring_out_data[100]` missed setup by 103.0 ps through the model against 241.4 ps of slack in the block, and `req_flit[17]` and `ring_in_data[100]` needed a hold of 265.5 ps and 169.4 ps after the clock at the port, which the parent's own clock latency must cover.
 
@@ -96,22 +96,22 @@ Test
 
 In scan shift, `scan_mode` and `scan_en` are 1 and both clocks run at 10 ns from the tester. Chains 0 to 14 are on `mesh_clk` and chain 15 on `hclk`. The scan flip-flops have only an inverting output, so a chain inverts at every flip-flop, and scan_chains.txt gives each chain's length and order. While `scan_mode` is 0, `scan_out` is 0.
 
-Chain n runs from `scan_in[n]` to `scan_out[n]`, and every pin of the chains, `scan_en` and `scan_mode` is on the south edge. Run 20's chains hold 7,836 flip-flops. The four flip-flops of the two reset synchronizers are not scanned.
+Chain n runs from `scan_in[n]` to `scan_out[n]`, and every pin of the chains, `scan_en` and `scan_mode` is on the south edge. Run 42's chains hold 7,848 flip-flops. The four flip-flops of the two reset synchronizers are not scanned.
 
 ================================== ========== ===========
 chains                             clock      flip-flops
 ================================== ========== ===========
-0, 1, 3, 4, 6, 7, 9, 10, 12, 13    `mesh_clk` 509 each
-2, 5, 8, 11, 14                    `mesh_clk` 510 each
-15                                 `hclk`     196
+0                                  `mesh_clk` 509
+1 to 14                            `mesh_clk` 510 each
+15                                 `hclk`     199
 ================================== ========== ===========
 
-In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 96.8 ps from the mean at SS against 500 ps (run 20). `scan_mode` also bypasses each reset synchronizer to its port. Outside the tester the chip must hold `scan_mode` at 0. `scan_en` and `scan_in` may then take any value, because the block gates `scan_en` with `scan_mode` before it reaches a scan flip-flop or a clock gate, and no scan flip-flop takes `scan_in` while its scan enable is low. The functional constraints hold `scan_mode`, `scan_en` and `scan_in` at 0, which times nothing differently from any other value of the last two.
+In shift, the scan ports have 2.0 ns budgets against the clock of their chain (`hclk` for `scan_in[15]` and `scan_out[15]`, `mesh_clk` for the others, `scan_en` and `scan_mode`), counted from the mean arrival as in functional mode. The insertion delays are those of the clock table, and the port registers of `mesh_clk` lie at most 57.0 ps from the mean at SS against 500 ps (run 42). `scan_mode` also bypasses each reset synchronizer to its port. Outside the tester the chip must hold `scan_mode` at 0. `scan_en` and `scan_in` may then take any value, because the block gates `scan_en` with `scan_mode` before it reaches a scan flip-flop or a clock gate, and no scan flip-flop takes `scan_in` while its scan enable is low. The functional constraints hold `scan_mode`, `scan_en` and `scan_in` at 0, which times nothing differently from any other value of the last two.
 
 Corrected-error interrupt mask
 ------------------------------
 
-Release 1.1 adds one register bit, `CTRL[1]` (`CE_IRQ_MASK`), by an ECO on release 1.0's routed block. No port, pin position, clock, budget or supply changes, and the abstract's outline and pins, the pin order and the set-and-way-to-macro map are release 1.0's. Its views are built by `make signoff` (or `make eco-handoff`) in `build/pnr/handoff/eco/`, and the figures of this document stay release 1.0's except where this section gives others.
+Release 1.1 added one register bit, `CTRL[1]` (`CE_IRQ_MASK`), by an ECO on release 1.0's routed block, and release 1.3 has it in its RTL, as the interface document describes. The rest of this section is release 1.1's. No port, pin position, clock, budget or supply changed, and the abstract's outline and pins, the pin order and the set-and-way-to-macro map are release 1.0's. Its views are built by `make signoff` at f48f579 (or `make eco-handoff`) in `build/pnr/handoff/eco/`, and its figures are release 1.0's (run 20) except where this section gives others.
 
 ========== ============== ======= ========== ===== ==================================================================
 bit        name           clock   access     reset function
@@ -139,27 +139,27 @@ pin    use    strap left edges
 
 The abstract obstructs the whole block on M1 to M9, so the parent connects to the straps and routes nothing of its own over the block.
 
-The static drop is held to 3% of 0.7 V per rail, from the chip's supply to the block's cells, and the chip's drop to the M9 straps adds to the block's own. Run 20's sign-off measured the block's own drop with ideal supplies on the straps, and it leaves the rest of the 3% to the chip.
+The static drop is held to 3% of 0.7 V per rail, from the chip's supply to the block's cells, and the chip's drop to the M9 straps adds to the block's own. Run 42's sign-off measured the block's own drop with ideal supplies on the straps, and it leaves the rest of the 3% to the chip.
 
 ====== =================== ===================
-rail   block (run 20)      left to the chip
+rail   block (run 42)      left to the chip
 ====== =================== ===================
-VDD    0.75% (5.25 mV)     2.25% (15.7 mV)
-VSS    0.92% (6.46 mV)     2.08% (14.5 mV)
+VDD    0.74% (5.20 mV)     2.26% (15.8 mV)
+VSS    0.82% (5.77 mV)     2.18% (15.2 mV)
 ====== =================== ===================
 
-The block's figures are at the power below, in which each SRAM is charged 1.5 mW (`power.macro_mw` of signoff/snoop_filter.limits.toml) on top of the 2.43 mW of its Liberty view at the workload, 3.93 mW in all.
+The block's figures are at the power below, in which each SRAM is charged 1.5 mW (`power.macro_mw` of signoff/snoop_filter.limits.toml) on top of the 2.47 mW of its Liberty view at the workload, 3.97 mW in all.
 
-Run 20's power was taken at the sign-off corner (TT, func mode, 0.7 V) from the activity of the `test=workload` bench run (3,246.9 ns, 168.6 nJ) with `mesh_clk` at 1.176 ns and `hclk` at 4 ns.
+Run 42's power was taken at the sign-off corner (TT, func mode, 0.7 V) from the activity of the `test=workload` bench run (3,196.4 ns, 163.4 nJ) with `mesh_clk` at 1.176 ns and `hclk` at 4 ns.
 
 =============== ========
 group           mW
 =============== ========
-SRAMs           31.47
-combinational   10.31
-sequential      5.34
-clock tree      4.81
-total           51.92
+SRAMs           31.77
+combinational   9.51
+sequential      5.01
+clock tree      4.83
+total           51.12
 =============== ========
 
 Of the total, 1.12 mW is leakage. The activity comes from a simulation without cell delays, so glitch power is left out.
@@ -167,7 +167,7 @@ Of the total, 1.12 mW is leakage. The activity comes from a simulation without c
 Sign-off and estimates
 ----------------------
 
-Run 20's sign-off passed every check in both modes at SS, TT and FF, with hold met by 0.9 ps at FF on one scan link and setup by 30.8 ps at SS.
+Run 42's sign-off passed every check in both modes at SS, TT and FF, with hold met by 5.6 ps at FF and setup by 20.3 ps at SS. Its goals check is open on the sustained request rate, which the README gives.
 
 The timing models are estimates, and the sign-off does not read them. The arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate, and the same holds for the slack of any path through an SRAM. The SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too.
 

@@ -113,7 +113,7 @@ Open:
 - Port register skew (57.0 ps against 58.8 ps) and FF hold (+5.6 ps) have little margin. On run 40's tree the transaction table's state registers arrive 130 ps after the recall line registers that they feed, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst). That tree change has not been tried.
 - The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in runs 41 and 42. No change was made for it.
 - The bench checks a command write in the data phase of the mesh reset's fall (DR-52) at one offset of the fall only, with an entry read and an injection and no clear command. Two of its checks (`ERR_FLAGS` after the dropped injection, the new command after the reset) have not been seen to fail on their own (tb/README.rst).
-- The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, port and chain tables are release 1.0's (run 20); release 1.3's sign-off figures are in the table above.
+- The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, chain, IR-drop and power tables are release 1.3's (run 42), and their read-back paragraphs release 1.0's.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
