@@ -133,6 +133,9 @@ threads beside it. Every part passed.
 From a fresh clone of df6df16 with an empty HOME, ``.ci/run`` (``make ci``) passed in 14 min 36 s with
 nothing else running on the machine.
 
+From a fresh clone of 13fbf47 with an empty HOME, it passed in 12 min 56 s, with the hand-off read-back of
+run 42 running beside it on about two cores.
+
 =============================================== ==========
 step                                            time
 =============================================== ==========

@@ -101,7 +101,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 | 1.0 | the block signed off from one `make signoff` in a fresh clone at 03ccac2 (run 20, 2 h 57 min); nominal timing models and constraints that sourced the sign-off installation's procedures | SIGNOFF PASS, 29 checks; release run SIGNOFF PASS, 30 checks, nothing open |
 ## Status
 
-The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran), repeated by run 42's `make signoff` in a fresh clone of 9e15d8b moved to 9db0aba before its sign-off step; `make ci` from a fresh clone of df6df16 with an empty HOME, which passed in 14.6 minutes with nothing else running; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The bench gained the data-phase cases of DR-52 and DR-53 at 70e3bd5, after which the same command passed with the same figures, and run 42's gate-level runs passed with that bench on both netlists.
+The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran), repeated by run 42's `make signoff` in a fresh clone of 9e15d8b moved to 9db0aba before its sign-off step; `make ci` from fresh clones of df6df16 and 13fbf47 with an empty HOME, which passed in 14.6 minutes with nothing else running and in 12.9 minutes beside a read-back; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The bench gained the data-phase cases of DR-52 and DR-53 at 70e3bd5, after which the same command passed with the same figures, and run 42's gate-level runs passed with that bench on both netlists.
 
 Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
 
