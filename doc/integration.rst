@@ -27,7 +27,7 @@ At each corner the parent reads the late model for its max analysis and the earl
 
 Each constraint view is the block's own constraints for one mode at one corner, with the register that the port budgets count from written out, the driving cell (BUFx2) and the load (4 fF) of the sign-off, and nothing else to source. Times are in ps and loads in fF. The register differs between the corners, so each view serves its own corner only. The shift views count from the mean over all registers of a clock, the gated ones included. OpenSTA gives a kit clock gate no clock edge while `scan_en` holds its SE at 1, because the kit's Liberty makes the gate's clock arc conditional on `ENA + !ENA * SE`. The sign-off reads copies of the three SEQ libraries of each corner whose ten clock gate arcs drop that condition, and so do the hand-off stage and the read-back. A parent that times shift must do the same, or the gated registers lose their clock and the budgets count from another register.
 
-Run 20's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`scripts/handoff_readback.sh`, which `make handoff-readback` runs, runs/20_handoff_readback.rst). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and both constraint files read without a warning.
+Run 42's views are in `build/pnr/handoff/base/`. Each was read back once by the tool that consumes it (`scripts/handoff_readback.sh`, which `make handoff-readback` runs, runs/42_fresh_clone_release_1_3.rst). All 1,719 signal pins of the abstract lie at the edge, layer and position of pin_order.txt, each scan flip-flop of the netlist is on one chain of scan_chains.txt and on no other, and all 1,024 way registers trace to the SRAM bit that the map below gives. The SPEF annotates all routed nets, and all four constraint views read without a warning.
 
 Pin order
 ---------
@@ -48,7 +48,7 @@ Because each `ring_in` bit and its `ring_out` bit are at the same height, slices
 Clocks, resets and straps
 -------------------------
 
-`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,659 on `mesh_clk` and 201 on `hclk`) and skew (latest less earliest arrival) at each port, in ps. They were read on run 42's final database with its extraction, one corner to a session, with the sign-off's procedure for clock arrivals, and the means agree with the sign-off's within 0.1 ps. They include the BUFx2 driving cell that the block's constraints put on every input, the clock ports among them. Driven by the parent's tree instead, without that cell, the mean arrival is 362.6 ps at SS and 228.7 ps at FF on `mesh_clk`, and 170.0 ps and 101.0 ps on `hclk`, and the timing models, which are written without that driver, count from there.
+`mesh_clk` and `hclk` are asynchronous, and the slice synchronizes every crossing itself, so the chip needs no relation between them. Each clock port feeds a propagated tree inside the block. The parent sees the following insertion delay (the mean clock arrival over the block's registers, 7,659 on `mesh_clk` and 201 on `hclk`) and skew (latest less earliest arrival) at each port, in ps. They were read on run 42's final database with its extraction, one corner to a session, with the sign-off's procedure for clock arrivals, and the means agree with the sign-off's within 0.1 ps. They include the BUFx2 driving cell that the block's constraints put on every input, the clock ports among them. Driven by the parent's tree instead, without that cell, the mean arrival is 362.7 ps at SS and 228.8 ps at FF on `mesh_clk`, and 170.0 ps and 101.0 ps on `hclk` (run 42's read-back), and the timing models, which are written without that driver, count from there.
 
 ========== ====== ========= ======== ======== ====== ==========================
 clock      corner insertion earliest latest   skew   port registers from mean
@@ -172,5 +172,7 @@ Run 42's sign-off passed every check in both modes at SS, TT and FF, with hold m
 The timing models are estimates, and the sign-off does not read them. The arcs through an SRAM rest on the SRAM's typical-only timing view, which is timed with a 10% derate, and the same holds for the slack of any path through an SRAM. The SRAM power is only what its Liberty view and the 1.5 mW added to it give, so the power and the IR drop are estimates too.
 
 Run 21 read the models back against the block at every port that the block times, at both corners and both ends, with the parent's derates off the model cell as above. No check or arrival of the models differed from the block's by more than 0.1 ps (runs/21_corrected_views.rst). The correction is exact with no input driver and 4 fF on each output. Release 1.0.1's output tables follow the writer's load dependence away from 4 fF, scaled by the block's derate. That dependence leaves out the resistance of the wire from the output buffer to the pin, so a port with a long wire there arrives later in the block than in the model as the load grows. Read back at 2 and 16 fF on run 25, which rebuilt release 1.0's database, release 1.0.1's models were up to 7.0 ps early at SS and 8.7 ps at FF at 16 fF (`ring_out_data[322]`, 1.19 kohm from its BUFx16f to the pin), and the earliest arrival up to 1.3 ps late at 2 fF. A parent that uses release 1.0.1's models at a load other than 4 fF must widen both output ends by 0.75 ps per fF of difference, the worst rate seen. Release 1.0.2's models come from the hand-off stage that fits each output table to the block at 4 and 24 fF. Its models of the same database were within 0.8 ps of the block at 2 and 16 fF at both corners and both ends (runs/25_fresh_clone_both_releases.rst). Loads above 24 fF were not compared. Each constraint view, read alone on the netlist and SPEF, gave the worst setup and hold of its mode and corner and the slack at the read-back's named ports exactly as the project's constraints on the database, which are the sign-off's figures.
+
+Run 42 read release 1.3's models back in the same way. At both corners and both ends they were within 0.1 ps of the block at 4 fF, 0.3 ps at 2 fF and 0.6 ps at 16 fF, and each constraint view gave the project's figures (runs/42_fresh_clone_release_1_3.rst).
 
 The abstract was read in a trial floorplan rather than in the tile.

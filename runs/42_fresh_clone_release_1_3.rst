@@ -89,4 +89,31 @@ gate-level bench                24 of 24 (bench of      24 of 24 (bench of
                                 fbab941)                70e3bd5)
 =============================== ======================= ======================= =================
 
-Not run here: the hand-off read-back, which follows in its own command (see the run table's notes).
+Hand-off read-back
+------------------
+
+`make handoff-readback` then ran in the same clone (1 h 2 min, the hand-off stage written again first). Every
+view was read::
+
+    abstract: 1719 signal pins, 1719 on the edge, layer and position of pin_order.txt (1719 lines)
+    netlist: 16 chains in scan_chains.txt, lengths 199 to 510, 7848 members, 0 chains whose member count differs from the stated length
+    waymap: 1024 way registers traced to their SRAM bit, 0 not at the bit of the stated map
+    ports slow: models against the block at 16 fF, 0 figures optimistic by more than 1 ps, 0 pessimistic by more than 10 ps, 0 ports unmatched
+    ports fast: models against the block at 16 fF, 0 figures optimistic by more than 1 ps, 0 pessimistic by more than 10 ps, 0 ports unmatched
+    constraints shift fast: the view's figures equal the project's constraints' on the database
+    readback: every view read
+
+The late and early models agree with the block within 0.1 ps at 4 fF, 0.3 ps at 2 fF and 0.6 ps at 16 fF at
+both corners (`hrdata[7]` at SS, `snp_flit[97]` at FF, each the most optimistic). Each of the four constraint
+views, read alone on the netlist and SPEF, gave the worst setup and hold and the named ports' slack of the
+project's constraints on the database, with no warning. This completes the read-back that run 41 left at SS.
+
+The extraction leaves 674 drivers without parasitics. 626 are the tree's dummy loads (`clkload*`), which drive
+nothing, and 20 are inputs that reach no cell (`htrans[0]`, `hwdata[31:13]`), as in release 1.0. The other 28
+are leaf clock buffers (`clkbuf_leaf_143_mesh_clk_regs` and others, BUFx12 in L) whose output nets have no load
+in the netlist: 15 hang on `clknet_4_1__leaf_mesh_clk_regs`, 8 on `clknet_4_8__`, 3 on `clknet_4_9__` and 2 on
+`clknet_4_6__`. They serve no function and load those four nets. They are taken to be leaves whose registers
+the tree stage moved to the port register groups, and the tree stage does not remove them. Neither the
+sign-off nor the own checks report them. Removing them changes the arrival at every register below those four
+nets, so it belongs in the tree stage of the next layout rather than in an ECO on this one, where the port
+register skew has 1.8 ps of margin. It has not been done.

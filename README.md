@@ -14,7 +14,7 @@ Release 1.3 is a new layout of the whole block at 850 MHz from the current sourc
 - Writes to `ENTRY_CMD` and `INJECT` end with the two-cycle ERROR response while the mesh domain is in reset or initializing. Before, they ended OKAY and were lost.
 - The hit encode is in L, as the specification places it: a way hits only with no ECC error, and the lowest hitting way's select, number and any-hit bit are registered at the end of L. The lookup read check ends at those registers.
 
-Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and put through the sign-off by `make signoff` at fbab941 (run records 37 to 41 in runs/). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst). Run 42 rebuilt the block with one `make signoff` in a fresh clone of 9e15d8b, moved to 9db0aba before its sign-off step, in 3 h 35 min. Every sign-off and own-check figure repeated run 41's, the layout picture is byte for byte the same, and the gate-level runs passed with the bench of 70e3bd5 (runs/42_fresh_clone_release_1_3.rst).
+Run 41 is release 1.3's block: run 40's routed database (placement of run 37 at 58b5be5, route stage of a5214a5, tree stage of 1ee1276), repaired on the routed block by the in-place repair and the local repair of fbab941, and put through the sign-off by `make signoff` at fbab941 (run records 37 to 41 in runs/). The sign-off ends SIGNOFF OPEN: 28 checks pass, and the goals check is open on the sustained rate alone, a row of signoff/pending. Every own check passes. The sign-off's first run on the in-place repair alone failed hold at FF by 13.3 ps on one scan link, slew on 17 pins and one unlisted crossing, which the local repair and the sign-off configuration now mend (runs/41_local_repair.rst). Run 42 rebuilt the block with one `make signoff` in a fresh clone of 9e15d8b, moved to 9db0aba before its sign-off step, in 3 h 35 min. Every sign-off and own-check figure repeated run 41's, the layout picture is byte for byte the same, and the gate-level runs passed with the bench of 70e3bd5. Its hand-off views were read back at both corners, with the models within 0.6 ps of the block at 2, 4 and 16 fF and every constraint view equal to the project's constraints (runs/42_fresh_clone_release_1_3.rst).
 
 The figures below come from run 41's `make signoff` at fbab941, and run 42's repeated each of them, unless the row names another source.
 
@@ -103,7 +103,7 @@ The figures below come from run 20's sign-off step at 03ccac2 unless the row nam
 
 The figures in this README come from the runs named beside them, each with its commit: release 1.3 from run 41's `make signoff` at fbab941 on run 40's routed block (runs 37 to 41 at 58b5be5, a5214a5, eb70fa6, 1ee1276 and fbab941, each record naming the stages that ran), repeated by run 42's `make signoff` in a fresh clone of 9e15d8b moved to 9db0aba before its sign-off step; `make ci` from fresh clones of df6df16 and 13fbf47 with an empty HOME, which passed in 14.6 minutes with nothing else running and in 12.9 minutes beside a read-back; releases 1.0 and 1.1 from runs 20, 25 and 27; the 900 MHz grade from runs 28 to 35. The bench gained two checks at df6df16 (the cycle of the first credit after each mesh reset, and lines in set 255 of each bank that must miss after one). At df6df16, `signoff run --only lock,design,bench,coverage,mutants` passed with the figures of the table (16 of 16 bench items, 98.7% lines, 98.4% branches, 27 of 30 and 19 of 20 mutants). The bench gained the data-phase cases of DR-52 and DR-53 at 70e3bd5, after which the same command passed with the same figures, and run 42's gate-level runs passed with that bench on both netlists.
 
-Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
+Closed: the specification (doc/), the two Murphi models (`make model`), the reference model and the self-checking testbench with the cases of release 1.3's changes, the full-size RTL, the constraints for both modes, the flow from synthesis to GDS with its repair on the routed block, its hand-off views (`make handoff`) and `make signoff`, which rebuilt release 1.3 from a fresh clone in run 42, whose views were then read back at both corners. Release 1.0.2 is signed off (runs 20 and 25, SIGNOFF PASS on the release run). Release 1.3 meets every target of the sign-off but the sustained rate: setup and hold in both modes at every corner, slew, clocks and port skew, crossings, equivalence, routing, DRC, LVS and IR drop, and every own check (scan shift, four-state reset, size, lookup read to the encoded hit, floorplan).
 
 The RTL was frozen at f42e276 for releases 1.0 to 1.2. Release 1.3 changes it, with each reason in its commit message, and is laid out anew. The outline, 280 by 140 um (39,200 um2, core 1.08 um inside the die), follows from the measured cell and SRAM area at 50% utilization, as the specification derives.
 
@@ -113,7 +113,8 @@ Open:
 - Port register skew (57.0 ps against 58.8 ps) and FF hold (+5.6 ps) have little margin. On run 40's tree the transaction table's state registers arrive 130 ps after the recall line registers that they feed, about 71 ps of it because the SRAM clock buffers hang on the series buffers above the ungated tree (runs/40_tree_stage.rst). That tree change has not been tried.
 - The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in runs 41 and 42. No change was made for it.
 - The bench checks a command write in the data phase of the mesh reset's fall (DR-52) at one offset of the fall only, with an entry read and an injection and no clear command. Two of its checks (`ERR_FLAGS` after the dropped injection, the new command after the reset) have not been seen to fail on their own (tb/README.rst).
-- The hand-off views of run 41 were read back at SS only (models within 0.6 ps of the block at 2 and 16 fF, GDS, abstract and pins as expected). The FF corner and the constraint views were not finished (runs/41_local_repair.rst). The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, chain, IR-drop and power tables are release 1.3's (run 42), and their read-back paragraphs release 1.0's.
+- 28 leaf clock buffers of `mesh_clk` (BUFx12) drive nets without a load in release 1.3's block, found by the hand-off read-back of run 42. Neither the sign-off nor the own checks report them. Removing them moves the arrivals below their four parent nets, so it is left to the tree stage of the next layout (runs/42_fresh_clone_release_1_3.rst).
+- The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, chain, IR-drop and power tables are release 1.3's (run 42), and their read-back paragraphs release 1.0's.
 - Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
 
 ## Building and testing
