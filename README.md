@@ -114,8 +114,8 @@ Open:
 - The in-place repair stopped once in run 40 with ORD-2018 inside the timing engine's threaded arrival search, and ran through on the same inputs in runs 41 and 42. No change was made for it.
 - The bench checks a command write in the data phase of the mesh reset's fall (DR-52) at one offset of the fall only, with an entry read and an injection and no clear command. Two of its checks (`ERR_FLAGS` after the dropped injection, the new command after the reset) have not been seen to fail on their own (tb/README.rst).
 - 28 leaf clock buffers of `mesh_clk` (BUFx12) drive nets without a load in release 1.3's block, found by the hand-off read-back of run 42. Neither the sign-off nor the own checks report them. Removing them moves the arrivals below their four parent nets, so it is left to the tree stage of the next layout (runs/42_fresh_clone_release_1_3.rst).
-- The timing models are estimates, since the SRAM has a typical view only. The integration notes' clock, chain, IR-drop and power tables are release 1.3's (run 42), and their read-back paragraphs release 1.0's.
-- Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1.
+- The timing models are estimates, since the SRAM has a typical view only. The integration notes' figures are release 1.3's (run 42), apart from the paragraphs that name release 1.0's runs.
+- Release 1.2 and release 1.1 are not signed off (Earlier releases), and no run since run 27 has rebuilt releases 1.0 and 1.1, so release 1.1's equivalence row ('tool:' in signoff/pending) has not been tried again on its database.
 
 ## Building and testing
 
